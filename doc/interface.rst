@@ -1,0 +1,375 @@
+Firenze-MSU interface
+=====================
+
+Firenze-MSU merges up to sixteen sorted runs of records into one sorted stream.
+Records enter on one AXI4-Stream, tagged with their run, and leave on another in
+key order. The unit returns a credit for every slot it frees, and software sets
+the number of active runs and reads counters over APB3. This page gives
+everything that can be seen at the ports and registers. Numbers in it are the
+ones a testbench should check.
+
+Records and codes
+-----------------
+
+A record is a 256-bit key, a 64-bit payload and an offset-value code. The key is
+eight 32-bit words, and word 0 is compared first. The code of a record is taken
+against the record before it in the same run and batch: the offset is the index
+of the first key word that differs, and the value is that word of the record.
+A key equal to its predecessor has offset 8 and value 0. The first record of a
+run in a batch is coded against a key below every key, so its offset is 0 and
+its value is word 0.
+
+.. list-table:: Record layout on ``s_axis_tdata`` and ``m_axis_tdata``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 255:0
+     - key, word w at [255-32w -: 32]
+   * - 319:256
+     - payload
+   * - 351:320
+     - code value
+   * - 355:352
+     - code offset, 0 to 8
+   * - 383:356
+     - reserved, 0 on output, ignored on input
+
+For example, a run holding keys A = (5, 7, 1, ...) and then B = (5, 9, 0, ...)
+sends A with offset 0 and value 5, and B with offset 1 and value 9.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to clk
+   * - presetn
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - s_axis_tvalid, s_axis_tready
+     - in, out
+     - 1, 1
+     - clk
+     - record input handshake
+   * - s_axis_tdata
+     - in
+     - 384
+     - clk
+     - record
+   * - s_axis_tid
+     - in
+     - 4
+     - clk
+     - run of the record
+   * - s_axis_tlast
+     - in
+     - 1
+     - clk
+     - last record of its run in this batch
+   * - credit_valid
+     - out
+     - 1
+     - clk
+     - one slot returned, one pulse per credit
+   * - credit_run
+     - out
+     - 4
+     - clk
+     - run of the returned slot
+   * - m_axis_tvalid, m_axis_tready
+     - out, in
+     - 1, 1
+     - clk
+     - record output handshake
+   * - m_axis_tdata
+     - out
+     - 384
+     - clk
+     - record, coded against the previous output record
+   * - m_axis_tid
+     - out
+     - 4
+     - clk
+     - run that the record came from
+   * - m_axis_tlast
+     - out
+     - 1
+     - clk
+     - last record of the batch
+   * - psel, penable, pwrite, paddr[11:0], pwdata[31:0]
+     - in
+     -
+     - pclk
+     - APB3 request
+   * - prdata[31:0], pready, pslverr
+     - out
+     -
+     - pclk
+     - APB3 response
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     -
+     - scan shift enable, test mode; both 0 in functional use
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - clk, pclk
+     - scan chains
+
+Both AXI4-Stream interfaces follow the usual rule: a transfer happens on a rising
+edge of clk where tvalid and tready are both 1.
+
+Batches and merge order
+-----------------------
+
+The active runs are runs 0 to RUNS-1, where RUNS is CONFIG.RUNS. A batch holds,
+for every active run, that run's records up to and including the next one with
+s_axis_tlast set. Each run's records must arrive in non-decreasing key order
+within a batch, with their codes as defined above. The unit sends each batch as
+one merged stream in non-decreasing key order and sets m_axis_tlast on its last
+record. Records with equal keys leave in order of run index, lower first, and
+records of one run leave in the order they arrived. The output order of a batch
+is therefore fully determined.
+
+A batch leaves only once every active run has sent the record with s_axis_tlast,
+so an active run that sends nothing stops the merge. Runs can interleave freely
+on the input, and records of the next batch of a run can arrive before the
+current batch has left.
+
+The output code of a record is taken against the previous output record of the
+same batch. The first output record of every batch is coded against the key
+below every key: offset 0, value word 0.
+
+The unit holds a record until it knows whether the next one from the merge ends
+the batch, so the last record of a run-down merge leaves only when the
+following record or the batch end is known.
+
+Credits and drops
+-----------------
+
+Each run owns sixteen slots. After a core reset every run has sixteen credits,
+and the writer spends one for each record it sends on that run. A credit comes
+back as a pulse of credit_valid with credit_run, at most one a cycle.
+
+.. list-table:: What happens to a record
+   :header-rows: 1
+
+   * - case, checked in this order
+     - result
+     - credit
+     - counter
+   * - all sixteen slots of the run are in use, the record came without a credit
+     - dropped, STATUS.overflow set
+     - none
+     - OVERFLOWS
+   * - run index at or above RUNS
+     - dropped, STATUS.malformed set
+     - returned
+     - MALFORMED
+   * - code offset above 8
+     - dropped, STATUS.malformed set
+     - returned
+     - MALFORMED
+   * - otherwise
+     - written to a slot
+     - returned once the record has been read out
+     - RECORDS_IN
+
+A slot's credit is returned within four cycles of the record winning the merge,
+whatever m_axis_tready does, and this bound is what the writer's sixteen credits
+are sized for. A malformed record's credit waits behind these, and is returned in
+the first cycle in which the output side returns none. When several runs have
+malformed credits waiting, the order in which they return is free. A dropped
+record's s_axis_tlast is lost with it, so the writer must end that run's batch
+with another record.
+
+s_axis_tready is 1 whenever the core is out of reset, so the input never stalls
+the writer.
+
+Throughput
+----------
+
+With m_axis_tready held at 1 and a writer that sends a record within four cycles
+of each credit, the unit sustains one record per cycle, whether the records come
+evenly from all runs or a single run wins for a long stretch. A tie, where the
+codes of two records meeting at a node are equal, makes that node read both keys.
+A tie between runs of different slot groups (run index even against odd) costs
+the node one cycle, and a tie within one group costs two. With fewer than one
+node decision in 32 tied, the unit sustains at least 0.8 records per cycle.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses, and paddr[1:0] is ignored. Every
+register is in the core clock domain, so an access takes a few pclk cycles
+(pready is low until it completes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D535501
+     - identification
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0x00000010
+     - [4:0] RUNS, active run count, 1 to 16; other bits read 0
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0x00000001
+     - [0] idle (RO); [1] overflow, sticky, write 1 to clear; [2] malformed, sticky, write 1 to clear
+   * - 0x010
+     - RECORDS_IN
+     - RO
+     - 0
+     - records written to a slot
+   * - 0x014
+     - RECORDS_OUT
+     - RO
+     - 0
+     - records sent on m_axis
+   * - 0x018
+     - BATCHES
+     - RO
+     - 0
+     - records sent with m_axis_tlast
+   * - 0x01C
+     - TIES
+     - RO
+     - 0
+     - ties settled from the keys
+   * - 0x020
+     - OVERFLOWS
+     - RO
+     - 0
+     - records dropped for want of a slot
+   * - 0x024
+     - MALFORMED
+     - RO
+     - 0
+     - records dropped as malformed
+   * - 0x028
+     - STALLS
+     - RO
+     - 0
+     - cycles with m_axis_tvalid = 1 and m_axis_tready = 0
+
+Counters are 32 bits and wrap. STATUS.idle is 1 when the unit holds no record,
+no end-of-batch mark and no credit still to return. It follows the unit's state
+within three cycles.
+
+.. list-table:: Accesses that end with pslverr = 1
+   :header-rows: 1
+
+   * - access
+     - effect
+   * - any access while the core is in reset
+     - none, prdata = 0
+   * - write to CONFIG while STATUS.idle = 0
+     - none
+   * - write to CONFIG with RUNS of 0 or above 16
+     - none
+   * - write to ID or a counter
+     - none
+   * - access to an address not in the table
+     - none, prdata = 0
+
+A write to STATUS never fails. Bit 0 of the write data is ignored there.
+
+Requests that meet
+------------------
+
+The unit has several places where two requests compete for one resource. Their
+outcomes are fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - slot write and code, key or payload read of one slot
+     - never in the same cycle: a slot is read only after its write has completed,
+       and written again only after its credit has been returned
+   * - key read port of one slot group, wanted by the output side and by the two tie resolvers
+     - a resolver that holds one key gets the port first; then an output read that
+       has waited one cycle; then a resolver's first read (resolver 0 before 1);
+       then a fresh output read. An output read that has waited two cycles goes
+       before all of these, so no output read waits longer than two cycles
+   * - tie requests from the fifteen nodes
+     - served round-robin by the two resolvers, so a node waits behind at most fourteen others
+   * - credit port, wanted by a slot release and by a malformed record
+     - the slot release goes first; malformed credits wait, in a free order
+   * - CONFIG write against a batch in progress
+     - refused with pslverr while STATUS.idle = 0; the batch is unaffected
+   * - APB access against a core reset
+     - an access that overlaps a core reset ends at once with pslverr and has no effect
+   * - STATUS write 1 to clear against a new drop in the same cycle
+     - the flag stays set
+   * - counter read against an increment in the same cycle
+     - the value before or after the increment; which one is free
+
+Resets
+------
+
+The two resets are independent and asynchronous, and each is released through a
+two-stage synchronizer in its own domain. rst_n must stay low for at least four
+pclk cycles so that the APB side sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - rst_n low
+     - s_axis_tready, m_axis_tvalid and credit_valid fall at once, without waiting for
+       a clock edge. Every record held is lost, the batch in progress is cut without
+       m_axis_tlast, and every run's pool is back at sixteen free slots. CONFIG returns
+       to RUNS = 16, and STATUS flags and counters clear. APB accesses end at once with
+       pslverr for as long as the core is in reset.
+   * - rst_n rises
+     - s_axis_tready rises by the third clk edge. APB accesses that start within four
+       pclk cycles may still end with pslverr; later ones are carried out.
+   * - presetn low
+     - pready is low and an access in flight is abandoned. The core keeps running and
+       its registers keep their values.
+   * - presetn rises
+     - the next access is carried out normally, with some extra wait states if the
+       abandoned one had not finished on the core side.
+
+After a core reset alone the writer must reset its own credit pools to sixteen,
+the reader must drop any partial batch, and software must write CONFIG.RUNS again
+before the writer sends records, because RUNS is back at 16. The integration notes
+give the details.

@@ -1,0 +1,394 @@
+Firenze-MSU specification
+=========================
+
+Firenze-MSU is a 16-way merge-sort unit for a database sort offload chip. Records
+come in on a 384-bit AXI4-Stream, tagged with their run, and are parked in twelve
+128x64 register-file macros. Only an 8-bit slot number and a 37-bit rank then
+travel through a tree of fifteen two-input nodes. The rank is built from the
+record's offset-value code, so most decisions are one compare of two ranks. When
+two ranks are equal, one of two tie resolvers reads both keys and settles it. The
+output unit reads the winner back from the macros and sends it east, and the
+freed slot goes back to the writer as a credit. What is seen at the ports and
+registers is given in the interface page; this page gives the design behind it.
+
+The block is one flat level, ``firenze_msu``, in ASAP7 at 900 MHz (1.111 ns).
+
+Ranks and slots
+---------------
+
+Inside the unit a code is compared as the 37-bit rank {end, 8 - offset, value},
+and the smaller rank is the smaller record. A full-key match (offset 8, value 0)
+has rank 0. The end bit marks a sentinel, which closes a run's batch and ranks
+above every record.
+
+This works because of the usual offset-value coding property. When two records
+are coded against the same base and their ranks differ, the smaller rank is the
+smaller key, and the loser's code against the winner equals its code against
+the base. So a node keeps both heads coded against its own previous output, and
+only equal ranks need the keys.
+
+A slot is s = {run[3:0], index[3:0]}. Each run has sixteen slots used as a ring.
+The slot group is run[0]: even runs live in group 0 and odd runs in group 1, so
+the two inputs of every first-level node read from different groups. Within a
+group the macro address is {run[3:1], index}.
+
+.. list-table:: Macros (fakeregfile_128x64, 1R1W, 8.36 x 33.6 um)
+   :header-rows: 1
+
+   * - instance
+     - contents
+     - read by
+   * - group[g].lane[l].u_key (8)
+     - key words 2l and 2l+1 of group g
+     - resolvers, output unit
+   * - group[g].u_payload (2)
+     - payload
+     - output unit
+   * - group[g].u_code (2)
+     - {last, offset, value} in bits 36:0
+     - leaf feeders
+
+Every macro sits behind ``msu_sram``. Its read is synchronous: the address is
+sampled on the clock edge and the data is valid 218 ps later in the typical view.
+The wrapper gates rclk and wclk with the read and write enables through two clock
+gates, because the view counts 1.345 pJ on every clock edge and a free-running
+pair of clocks would add about 4.8 mW a macro. All write ports belong to the input
+unit. Reads of the code macros belong to the leaf feeders, reads of the payload
+macros to the output unit, and the key macros of a group have one read port that
+the output unit and the two resolvers share.
+
+Cycle conventions
+-----------------
+
+Edge n is a rising edge of clk, and cycle n is the time between edge n and edge
+n+1. A register loads at an edge, so a value computed in cycle n is seen in
+cycle n+1.
+
+.. list-table:: Path of one record, no ties, no stalls
+   :header-rows: 1
+
+   * - event
+     - when
+   * - record on s_axis, accepted
+     - cycle x
+   * - input register loaded, checks and write address computed
+     - edge x+1, cycle x+1
+   * - slot written in six macros of its group, ring write pointer advanced
+     - edge x+2
+   * - code read by the leaf feeder
+     - edge x+3
+   * - code pushed into the leaf FIFO, head valid
+     - edge x+4
+   * - decisions at levels 1, 2, 3 and the root
+     - cycles x+4, x+5, x+6, x+7
+   * - output entry reserved
+     - edge x+8
+   * - key and payload read, credit_valid for the slot
+     - edge x+9, cycle x+9 (up to two cycles later if resolvers hold the port)
+   * - key and payload captured in the output entry
+     - edge x+10
+   * - record on m_axis
+     - from cycle x+10
+
+The credit loop for a run that wins alone: the credit in cycle c, the writer's
+record four cycles later (the testbench models two), and the credit of that
+record nine cycles after it is accepted (1 + 1 + 1 + 1 + 3 + 2). The loop is 13
+cycles, or 15 with a two-cycle wait at the key port, so sixteen slots keep one
+record a cycle flowing. The root decision to credit is two cycles, and four at most,
+against the five that the writer's pool is sized for.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - clock
+   * - msu_input
+     - s_axis register, drop checks, slot write to twelve macros
+     - clk
+   * - msu_runbuf
+     - run ring pointers, slot pools, credits, leaf feeders
+     - clk, and clk_feeder for the feeders
+   * - msu_fifo
+     - FIFO of {slot, rank} with a registered head
+     - clk_tree
+   * - msu_node (15)
+     - two input FIFOs, one decision a cycle, tie request
+     - clk_tree
+   * - msu_tie_arbiter
+     - assigns node ties to the two resolvers, routes their answers back
+     - clk_resolver
+   * - msu_resolver (2)
+     - key compare, run tie-break, the loser's new code
+     - clk_resolver
+   * - msu_keyport (2)
+     - key read port arbitration for one slot group
+     - none
+   * - msu_output
+     - six-entry output buffer, key and payload read, TLAST, slot release
+     - clk_output
+   * - msu_regs
+     - register file and counters
+     - clk
+   * - msu_apb
+     - APB3 slave, request and acknowledge crossing to msu_regs
+     - pclk
+   * - msu_gate_control
+     - enable registers of the four root clock gates
+     - clk
+   * - msu_sram, msu_clock_gate, msu_sync, msu_reset_sync
+     - wrappers for the macro, the ICG cell, the two-flop synchronizer and the reset synchronizer
+     -
+
+All control flops use a synchronous, active-high reset ``rst`` taken from the
+reset synchronizer of their domain, because no ASAP7 scan flop has an asynchronous
+reset. Datapath storage (FIFO entries, output buffer data, key registers) is not
+reset.
+
+msu_input
+~~~~~~~~~
+
+s_axis_tready is a register that is 1 out of reset, ANDed with the inverted
+reset so that it falls as soon as rst_n is asserted. A transfer loads the input
+register. In the next cycle the input unit checks the record against the table
+in the interface page: the run's pool is full (``run_full`` from the run buffer),
+the run is at or above RUNS, or the offset is above 8. An accepted record drives
+``write_enable`` of its group with address {run[3:1], write_index[run]} for the
+next edge, and raises ``accept`` with ``accept_run`` in the same cycle. A
+malformed record raises ``malformed`` with ``malformed_run``. The counter pulses
+follow the same cycle. ``busy`` is the input register's valid bit.
+
+msu_runbuf
+~~~~~~~~~~
+
+For every run the run buffer keeps a write pointer, a feeder read pointer, a
+release pointer (5 bits each, so that a full ring differs from an empty one) and
+a count of malformed credits still to return. The pool is full when ring
+occupancy plus waiting malformed credits is sixteen. All of this is on clk.
+
+``release_valid`` with ``release_run`` comes from the output unit in the cycle
+before the edge at which the slot is read. At that edge the release pointer
+advances and credit_valid is loaded with the run. In a cycle without a release,
+one waiting malformed credit (lowest run first) is loaded instead. credit_valid
+is ANDed with the inverted reset.
+
+The leaf feeders run on clk_feeder, one for each group, and each reads one code
+a cycle for one of the eight runs of its group, in round-robin order. A run may be
+read when its ring holds an unread record, its leaf FIFO has room (the feeder
+counts free entries, less one for each read in flight, plus one for each pop), it
+has no sentinel waiting, and the code coming back from the macro in this cycle is
+not the last of that run's batch. The data is pushed into the leaf FIFO at the
+next edge as {slot, rank}. When the code carries the last flag, the feeder marks a
+sentinel as waiting for that run and pushes it, {end = 1}, at the first edge where
+the leaf FIFO has room. The run's next read follows the sentinel. This keeps one
+run at one record a cycle, because the last flag blocks only the read right after
+it.
+
+A run at or above RUNS is absent: ``leaf_absent`` is set for it, and nothing is
+ever read for it. ``ring_busy`` is set while any run holds a slot or a malformed
+credit; ``feeder_busy`` while a read is in flight, a sentinel waits, or a leaf FIFO
+is not empty in the feeder's count.
+
+msu_fifo
+~~~~~~~~
+
+A FIFO of DEPTH entries of {slot, rank}, one of which is the registered head that
+the node compares. A push into an empty FIFO goes straight to the head. ``full``
+is a register that is 1 when all DEPTH entries are in use, so the writer needs no
+combinational path from the reader. A pop loads the next entry into the head. The
+node can also replace the head's rank (the loser's new code after a tie). Because
+``full`` does not see a pop in the same cycle, a FIFO of two entries is the least
+that passes one entry a cycle.
+
+The leaf FIFOs have at least three entries, because a pop is refilled from the
+macro three edges later; the other FIFOs have FIFO_DEPTH entries.
+
+msu_node
+~~~~~~~~
+
+A node holds two FIFOs, left and right. The left input always holds the lower
+runs. In each cycle where both sides have a head (or are absent) and the output
+side is not full, the node decides from its two head registers alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - heads
+     - action
+   * - both ends (sentinel or absent), at least one a sentinel
+     - push one sentinel, pop every sentinel, never an absent side
+   * - both absent
+     - nothing; the node reports itself absent upward
+   * - left rank below right rank
+     - push left, pop left
+   * - right rank below left rank
+     - push right, pop right
+   * - equal ranks, no end bit
+     - raise ``tie_req`` with both head slots and wait
+
+This compare, select, pop and next-head choice is a loop of one decision a cycle
+and is never pipelined.
+
+``tie_req`` is combinational in the cycle the tie is seen, so that the request
+reaches the key macros' address pins in that same cycle, and it stays high until
+``tie_done``. With ``tie_done`` the node pushes the winner (left when
+``tie_left_wins``), pops the winner's side and loads ``tie_loser_rank`` into the
+loser's head. The node asks only while its output side has room, and only this
+node pushes there, so the room is still there when the answer comes. ``busy`` is
+set while either FIFO holds an entry or a tie is waiting.
+
+A sentinel that ends a batch leaves as one sentinel, and the next batch's heads
+are coded against the base again, which is what the node's previous output (the
+sentinel) stands for.
+
+msu_tie_arbiter and msu_resolver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter gives waiting nodes to free resolvers in round-robin order, starting
+after the node served last, and never gives a node that a resolver already
+serves. A resolver takes a new tie in the cycle it is given (``start``), so in the
+tie cycle the resolver already asks its key ports for the next edge. Slot a is the
+left head, slot b the right.
+
+For a tie across groups the resolver asks both ports at once; for a tie within a
+group it asks for slot a first and then for slot b, marked ``second`` so that the
+port keeps the pair together. Each key is captured in the resolver's own register
+at the edge after its read, so the compare takes each key from its register or,
+when it was read at the last edge, straight from the macro outputs. In the cycle
+after the last read the resolver compares the two 256-bit keys word by word and
+answers with ``done``:
+
+* the first differing word decides, and the loser's new code is that word's
+  index and the loser's word there;
+* equal keys go to the lower run, which is the left side, and the loser's new
+  code is offset 8, value 0.
+
+Words before the tied offset are equal in both keys, so a full compare gives the
+same first differing word as one from the tied word on.
+
+The answer goes straight into the node's next state in that cycle. A tie across
+groups therefore costs the node one cycle and a tie within a group two, with free
+ports. The resolver takes its next tie in the cycle it answers.
+
+msu_keyport
+~~~~~~~~~~~
+
+One combinational arbiter for each group's key port. Its priority order, from
+highest:
+
+#. the output read, when it has waited two cycles;
+#. a resolver read marked ``second`` (the resolver holds one key already);
+#. the output read, when it has waited one cycle;
+#. a resolver's first read, resolver 0 before resolver 1;
+#. a fresh output read.
+
+The first rule bounds the output's wait at two cycles. Under rule 2 a resolver
+finishes its pair before a waiting output read, so a tie within a group still
+costs two cycles while the output side reads that group every cycle. Rules 1 and
+2 never meet: an output read waits two cycles only behind a first read and its
+second, and a new first read then loses to the waiting output.
+
+msu_output
+~~~~~~~~~~
+
+The root pushes a winner only when the output unit has a free entry (``full``
+is a register, counting reserved entries). Each of the six entries holds the slot,
+the rank, the key, the payload and a last flag. Reads are issued in push order:
+the oldest unread entry asks the port of its group for the next edge, with its
+age (0, 1 or 2 cycles past the edge after its push). When the port is granted,
+the payload macro of the group is read at the same edge, and ``release_valid``
+with the run goes to the run buffer in that cycle. The key and payload are
+captured at the following edge.
+
+A sentinel from the root takes no entry and sets the last flag of the newest
+record. An entry is sent once it is captured and the next push after it (record
+or sentinel) has arrived, so m_axis_tlast is always known. m_axis_tdata holds the
+key, the payload and the code from the rank (offset = 8 - rank[35:32]).
+m_axis_tvalid is ANDed with the inverted reset.
+
+Six entries cover the four-cycle turn of an entry (reserve, read, capture, send),
+a two-cycle wait at the key port and nothing more, or a one-cycle wait and one
+cycle of m_axis backpressure, without costing an output cycle.
+
+msu_regs and msu_apb
+~~~~~~~~~~~~~~~~~~~~
+
+msu_apb runs on pclk. In the setup phase of an access it holds the address,
+direction and write data, and raises ``req``. msu_regs synchronizes ``req``,
+carries out the access, and raises ``ack`` with the read data and error bit held
+stable. msu_apb synchronizes ``ack``, ends the access with pready and the held
+response, drops ``req``, and starts no new access until it sees ``ack`` low. The
+response is sampled only after ``ack`` has passed the synchronizer, so the held
+data needs no synchronizer of its own.
+
+msu_regs sets ``core_ready`` once it is out of reset, and msu_apb synchronizes
+it. While it is low an access ends at once with pslverr. After a core reset
+msu_regs ignores ``req`` until it has seen it low once, so a request left high
+across the reset is not carried out late. After a pclk reset msu_apb waits for
+``ack`` to fall before its next request.
+
+Clock gating
+------------
+
+Four root clock gates sit near the clock entry, each with its own enable
+register that resets to 1 (open) and is ORed with the reset, so that a
+synchronous reset reaches every flop behind it. Leaf gates are inferred in
+synthesis for every register with a load enable, and their enables are ORed with
+the reset too. Every ICG has SE tied to test_mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable register loads
+   * - u_gate_feeder
+     - clk_feeder
+     - input, ring or feeder busy
+   * - u_gate_tree
+     - clk_tree
+     - ring, feeder or tree busy
+   * - u_gate_resolver
+     - clk_resolver
+     - feeder, tree or resolver busy
+   * - u_gate_output
+     - clk_output
+     - tree or output busy
+
+Each enable is computed one cycle ahead of the first edge that needs it. For
+example, a slot write at edge x+2 makes ring_busy high in cycle x+2, the tree
+enable loads at edge x+3 and the leaf FIFO push at edge x+4 is clocked. When the
+unit is drained every busy term is 0 and all four gates close.
+
+Resets
+------
+
+rst_n and presetn each pass a ``msu_reset_sync`` of two flops with asynchronous
+reset, so assertion is immediate and release takes two edges of the domain's
+clock. With test_mode = 1 the synchronizer is bypassed. These four flops are the
+only ones that are not scan flops.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_en
+     - test_mode
+     - clk
+     - pclk
+   * - func
+     - 0
+     - 0
+     - 1.111 ns
+     - 10 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
