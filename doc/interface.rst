@@ -155,18 +155,21 @@ record. Records with equal keys leave in order of run index, lower first, and
 records of one run leave in the order they arrived. The output order of a batch
 is therefore fully determined.
 
-A batch leaves only once every active run has sent the record with s_axis_tlast,
-so an active run that sends nothing stops the merge. Runs can interleave freely
-on the input, and records of the next batch of a run can arrive before the
-current batch has left.
+Records leave as soon as the merge can decide them, which needs a record or the
+batch end of every active run. An active run that sends nothing therefore stops
+the merge, and the last record of a batch leaves only after every active run's
+s_axis_tlast has arrived. Runs can interleave freely on the input, and records of
+the next batch of a run can arrive before the current batch has left. A record
+whose code is wrong but not malformed (offset 8 with a non-zero value, say) is
+merged by its code as given, and the output order is then undefined.
 
 The output code of a record is taken against the previous output record of the
 same batch. The first output record of every batch is coded against the key
 below every key: offset 0, value word 0.
 
-The unit holds a record until it knows whether the next one from the merge ends
-the batch, so the last record of a run-down merge leaves only when the
-following record or the batch end is known.
+The unit holds each output record until it knows whether the next one from the
+merge ends the batch. A record that the merge decides just before a pause
+therefore waits until the following record or the batch end is known.
 
 Credits and drops
 -----------------
@@ -182,7 +185,7 @@ back as a pulse of credit_valid with credit_run, at most one a cycle.
      - result
      - credit
      - counter
-   * - all sixteen slots of the run are in use, the record came without a credit
+   * - the run has no free slot (slots in use plus malformed credits still to return make sixteen), so the record came without a credit
      - dropped, STATUS.overflow set
      - none
      - OVERFLOWS
@@ -200,8 +203,7 @@ back as a pulse of credit_valid with credit_run, at most one a cycle.
      - RECORDS_IN
 
 A slot's credit is returned within four cycles of the record winning the merge,
-whatever m_axis_tready does, and this bound is what the writer's sixteen credits
-are sized for. A malformed record's credit waits behind these, and is returned in
+whatever m_axis_tready does. The writer's sixteen credits are sized for five. A malformed record's credit waits behind these, and is returned in
 the first cycle in which the output side returns none. When several runs have
 malformed credits waiting, the order in which they return is free. A dropped
 record's s_axis_tlast is lost with it, so the writer must end that run's batch

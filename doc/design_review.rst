@@ -1,0 +1,173 @@
+Firenze-MSU design review
+=========================
+
+This table keeps the review of the implementation plan, made before design work
+by reviewers who had only the customer's requirements and the plan and who
+worked each case through it step by step. R14 and R15 come from a second review
+of the plan, made the same way.
+
+Bench runs are named as in the testbench (workload, ties, batches, sparse,
+backpressure, core_reset, apb_reset, errors, registers, cases, random, portwait).
+Flow runs are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Runs 0 and 1 hold the lowest keys, so one path through the tree decides every
+       cycle and the rate rests on sixteen credits. Seven ties in 256 decisions, all
+       below the root at four cycles each, stretch 64 records to 92 cycles (0.70),
+       and to 0.57 once the resolvers also wait for key ports.
+     - serious
+     - A tie costs its node at most two cycles at any level, one across slot
+       groups. The tie request reaches the key macros in the tie cycle, each key is
+       read on the first free edge of its group, and the answer goes straight into
+       the node's select.
+     - bench workload (tie phases) and ties, goal bench_rate_ties
+     - not run yet
+   * - R2
+     - Runs 8 to 15 win for 100 cycles, so the output unit reads a key group on every
+       edge. A tie at n1_0 between runs 0 and 1 never gets both ports, and the root
+       later idles about seven cycles.
+     - serious
+     - Resolver reads go ahead of the output read until it has waited one cycle. The
+       slot is still released within four cycles of the root decision, and the
+       output buffer holds six records so that a delayed read costs no output cycle.
+     - bench workload (bench_rate_noties, bench_rate_ties) and portwait
+     - not run yet
+   * - R3
+     - With RUNS = 2, n1_1 keeps pushing sentinels from two idle runs until its
+       upper FIFOs are full. After RUNS is raised to 4, runs 2 and 3 queue behind
+       stale sentinels and their batch closes without them.
+     - serious
+     - A run at or above RUNS is absent: it acts as a sentinel that is never
+       popped, and a node with two absent inputs reports itself absent. CONFIG is
+       writable only while STATUS.idle is set, else the write ends with pslverr.
+     - bench batches and registers (RUNS changed between batches and written during
+       one), directed case model_absent
+     - not run yet
+   * - R4
+     - Run 3 sends a record every second cycle. A record loaded straight into the
+       leaf FIFO on an empty ring lands on the same edge as the previous record's
+       code read, so the two swap or one is lost.
+     - serious
+     - The direct load is removed. A code enters its leaf FIFO only from the code
+       macro, in ring order.
+     - bench sparse
+     - not run yet
+   * - R5
+     - At power-up a root gate's enable register resets to closed on the first
+       edge, so the flops behind it never see the synchronous reset, and
+       m_axis_tvalid and credit_valid start unknown.
+     - serious
+     - Every clock-gate enable is ORed with its domain's synchronized reset, and the
+       root-gate enable registers reset to open.
+     - gate-level simulation from random starts, the four-state simulation after
+       reset, bench core_reset
+     - not run yet
+   * - R6
+     - In revision B, the full-match enable is set while n2_0 waits for a resolver
+       on two offset-8 heads. The node takes the left head at once, then applies
+       the resolver's late answer to the next pair, and a record leaves out of order.
+     - serious
+     - The full-match shortcut applies only while no tie request is outstanding,
+       and it compares the whole 37-bit rank with zero, so a sentinel never
+       matches.
+     - revision B bench, ties run with the enable toggled while ties wait
+     - not run yet
+   * - R7
+     - Run 3 sends sixteen records with offset 9. None returns a credit, so the
+       writer can never send run 3's tlast and the merge stops. A core reset with
+       slots in use and the writer not reset ends the same way, and also cuts the
+       output batch without m_axis_tlast.
+     - serious
+     - A malformed record returns its credit, behind the output side's credits. A
+       record sent without a credit gets none back. A core reset empties every pool
+       and ends the batch, and the integration notes require the writer's pools and
+       the reader's batch framing to be reset with rst_n.
+     - bench errors (then full traffic on the same run) and core_reset, directed
+       case model_malformed
+     - not run yet
+   * - R8
+     - Each facing macro pair draws 4 mW on 24.72 x 33.6 um (4.8 W/mm2). Adding the
+       view's 1.345 pJ per rclk and wclk edge with free-running clocks, and scaling
+       from a measured 2.7% at 1.6 W/mm2, the macro band reaches about 5.5% static
+       IR drop against the 3% limit.
+     - serious
+     - The macro wrapper gates rclk and wclk per access. IR sources are the M9 strap
+       segments under each bump pad, M8 and M9 are widened over the band, and the
+       21 mV is budgeted from the band's density (5 mV mesh, 6 mV via stacks and
+       M5 to M7, 10 mV rails).
+     - sign-off ir check, with a runs/ record of the drop map
+     - not run yet
+   * - R9
+     - The macro band needs 148.3 um of core width, which the outline formula does
+       not give below about 41,000 cells.
+     - serious
+     - The code and payload pairs move to the south edge when the core is too
+       narrow. Raising FIFO_DEPTH to reach 48,000 cells is not done, because that
+       would be logic added to reach a size. The depth stays within the accepted
+       2 to 6 with throughput unchanged.
+     - first synthesis count and floorplan run, runs/ record
+     - not run yet
+   * - R10
+     - With test_mode = 1 on every ICG's SE pin, the flow's timer passes no clock
+       through the gates, so about 8,900 flops get no hold repair in shift. A chain
+       step from an ungated flop to one behind the tree's root gate then fails
+       hold by about 6 ps at FF.
+     - minor
+     - The flow's constraints leave scan_en and test_mode free. Only the sign-off
+       modes set them.
+     - sign-off hold check, shift mode at FF
+     - not run yet
+   * - R11
+     - The reset synchronizers need an asynchronous reset, and no ASAP7 scan flop
+       has one.
+     - minor
+     - The four reset-synchronizer flops are left off the scan chains.
+     - scan shift simulation through every chain, chain target check
+     - not run yet
+   * - R12
+     - The first output record of a batch has no previous output to be coded
+       against, although the plan codes every output against the previous one.
+     - minor
+     - The interface codes the first record of every batch against the base
+       (offset 0, value word 0).
+     - bench cases (the expected output of every model case starts each batch with
+       a base code), batches and random
+     - not run yet
+   * - R13
+     - rst_n falls between two edges while s_axis_tvalid is high. s_axis_tready is a
+       flop behind the synchronous reset, so it stays 1 until the next edge, and the
+       record taken there is lost in logic that is already in reset.
+     - minor
+     - s_axis_tready and m_axis_tvalid are gated by the reset synchronizer's
+       output, which falls as soon as rst_n is asserted.
+     - bench core_reset, with rst_n asserted at several clock phases
+     - not run yet
+   * - R14
+     - With the first key-port priority, a resolver's second key read waits behind
+       an output read that has waited one cycle. While the output side reads that
+       group every cycle, a tie within one group costs five cycles instead of two.
+     - serious
+     - A resolver's second read goes ahead of a waiting output read, and an output
+       read that has waited two cycles goes first of all, so its wait stays bounded
+       at two cycles (Firenze-MSU specification, msu_keyport).
+     - bench workload and portwait
+     - not run yet
+   * - R15
+     - A core reset alone returns CONFIG.RUNS to 16. A writer that restarts with
+       fewer runs leaves the other runs without tlast, and the next batch never
+       leaves.
+     - serious
+     - CONFIG is stated to be lost at a core reset, and software must write RUNS
+       again before the writer restarts (Firenze-MSU interface, Resets).
+     - bench core_reset
+     - not run yet
