@@ -326,7 +326,7 @@ outcomes are fixed as follows.
      - never in the same cycle: a slot is read only after its write has completed,
        and written again only after its credit has been returned
    * - key read port of one slot group, wanted by the output side and by the two tie resolvers
-     - a resolver that holds one key gets the port first; then an output read that
+     - a resolver that holds one key gets the port first (resolver 0 before 1); then an output read that
        has waited one cycle; then a resolver's first read (resolver 0 before 1);
        then a fresh output read. An output read that has waited two cycles goes
        before all of these, so no output read waits longer than two cycles
@@ -336,6 +336,9 @@ outcomes are fixed as follows.
      - the slot release goes first; malformed credits wait, in a free order
    * - CONFIG write against a batch in progress
      - refused with pslverr while STATUS.idle = 0; the batch is unaffected
+   * - CONFIG write against a record that arrives on s_axis within two cycles of it
+     - the record is checked against the old or the new RUNS, which one is free, so
+       software writes RUNS only while the writer is stopped
    * - APB access against a core reset
      - an access that overlaps a core reset ends at once with pslverr and has no effect
    * - STATUS write 1 to clear against a new drop in the same cycle
@@ -365,8 +368,9 @@ pclk cycles so that the APB side sees it.
      - s_axis_tready rises by the third clk edge. APB accesses that start within four
        pclk cycles may still end with pslverr; later ones are carried out.
    * - presetn low
-     - pready is low and an access in flight is abandoned. The core keeps running and
-       its registers keep their values.
+     - pready is low and an access in flight is abandoned, although a write that has
+       already reached the core may still take effect. The core keeps running and its
+       registers keep their values.
    * - presetn rises
      - the next access is carried out normally, with some extra wait states if the
        abandoned one had not finished on the core side.

@@ -164,14 +164,16 @@ follow the same cycle. ``busy`` is the input register's valid bit.
 msu_runbuf
 ~~~~~~~~~~
 
-For every run the run buffer keeps a write pointer, a feeder read pointer, a
-release pointer (5 bits each, so that a full ring differs from an empty one) and
-a count of malformed credits still to return. The pool is full when ring
-occupancy plus waiting malformed credits is sixteen. All of this is on clk.
+For every run the run buffer keeps a write pointer, a feeder read pointer and a
+pool count: slots in use plus malformed credits still to return. The pool is full
+when the count reaches sixteen, so ``run_full`` is bit 4 of the count and comes
+straight from a flop. Slots are released in ring order, because records of one run
+leave in the order they arrived, so no release pointer is needed. All of this is
+on clk.
 
 ``release_valid`` with ``release_run`` comes from the output unit in the cycle
-before the edge at which the slot is read. At that edge the release pointer
-advances and credit_valid is loaded with the run. In a cycle without a release,
+before the edge at which the slot is read. At that edge the pool count drops and
+credit_valid is loaded with the run. In a cycle without a release,
 one waiting malformed credit (lowest run first) is loaded instead. credit_valid
 is ANDed with the inverted reset.
 
@@ -235,8 +237,8 @@ and is never pipelined.
 ``tie_req`` is combinational in the cycle the tie is seen, so that the request
 reaches the key macros' address pins in that same cycle, and it stays high until
 ``tie_done``. With ``tie_done`` the node pushes the winner (left when
-``tie_left_wins``), pops the winner's side and loads ``tie_loser_rank`` into the
-loser's head. The node asks only while its output side has room, and only this
+``tie_left_wins``), pops the winner's side and loads the loser's new rank
+(``tie_rank_l`` or ``tie_rank_r``) into the loser's head. The node asks only while its output side has room, and only this
 node pushes there, so the room is still there when the answer comes. ``busy`` is
 set while either FIFO holds an entry or a tie is waiting.
 
@@ -259,7 +261,8 @@ port keeps the pair together. Each key is captured in the resolver's own registe
 at the edge after its read, so the compare takes each key from its register or,
 when it was read at the last edge, straight from the macro outputs. In the cycle
 after the last read the resolver compares the two 256-bit keys word by word and
-answers with ``done``:
+answers with ``done``, the winner side, and the new code of each side should it
+lose (the node loads the loser's one):
 
 * the first differing word decides, and the loser's new code is that word's
   index and the loser's word there;
@@ -280,12 +283,14 @@ One combinational arbiter for each group's key port. Its priority order, from
 highest:
 
 #. the output read, when it has waited two cycles;
-#. a resolver read marked ``second`` (the resolver holds one key already);
+#. a resolver read marked ``second`` (the resolver holds one key already),
+   resolver 0 before resolver 1;
 #. the output read, when it has waited one cycle;
 #. a resolver's first read, resolver 0 before resolver 1;
 #. a fresh output read.
 
-The first rule bounds the output's wait at two cycles. Under rule 2 a resolver
+The output read's age counts the edges it has been refused and stops at 2. The
+first rule bounds the output's wait at two cycles. Under rule 2 a resolver
 finishes its pair before a waiting output read, so a tie within a group still
 costs two cycles while the output side reads that group every cycle. Rules 1 and
 2 never meet: an output read waits two cycles only behind a first read and its

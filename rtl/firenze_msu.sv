@@ -331,7 +331,8 @@ module firenze_msu
   logic [NODES-1:0][SLOT_W-1:0]  tie_slot_r;
   logic [NODES-1:0]              tie_done;
   logic [NODES-1:0]              tie_left_wins;
-  logic [NODES-1:0][RANK_W-1:0]  tie_loser_rank;
+  logic [NODES-1:0][RANK_W-1:0]  tie_rank_l;
+  logic [NODES-1:0][RANK_W-1:0]  tie_rank_r;
   logic                          output_full;
 
   for (genvar i = 0; i < 8; i++) begin : n1
@@ -359,11 +360,10 @@ module firenze_msu
       .tie_slot_r     (tie_slot_r[i]),
       .tie_done       (tie_done[i]),
       .tie_left_wins  (tie_left_wins[i]),
-      .tie_loser_rank (tie_loser_rank[i]),
+      .tie_rank_l     (tie_rank_l[i]),
+      .tie_rank_r     (tie_rank_r[i]),
       .busy           (node_busy[i])
     );
-    assign node_pop_l[i] = leaf_pop[2*i];
-    assign node_pop_r[i] = leaf_pop[2*i+1];
   end
 
   // upper levels: node c feeds node p = 8 + c/2 for c < 14, left when c is even
@@ -402,7 +402,8 @@ module firenze_msu
       .tie_slot_r     (tie_slot_r[p]),
       .tie_done       (tie_done[p]),
       .tie_left_wins  (tie_left_wins[p]),
-      .tie_loser_rank (tie_loser_rank[p]),
+      .tie_rank_l     (tie_rank_l[p]),
+      .tie_rank_r     (tie_rank_r[p]),
       .busy           (node_busy[p])
     );
   end
@@ -418,7 +419,8 @@ module firenze_msu
   logic [1:0]                    resolver_done;
   logic [1:0][NODE_W-1:0]        resolver_done_node;
   logic [1:0]                    resolver_left_wins;
-  logic [1:0][RANK_W-1:0]        resolver_loser_rank;
+  logic [1:0][RANK_W-1:0]        resolver_rank_a;
+  logic [1:0][RANK_W-1:0]        resolver_rank_b;
   logic [1:0]                    resolver_busy_each;
   logic                          arbiter_busy;
   logic [1:0][1:0]               resolver_read;
@@ -438,7 +440,8 @@ module firenze_msu
     .tie_slot_r          (tie_slot_r),
     .tie_done            (tie_done),
     .tie_left_wins       (tie_left_wins),
-    .tie_loser_rank      (tie_loser_rank),
+    .tie_rank_l          (tie_rank_l),
+    .tie_rank_r          (tie_rank_r),
     .resolver_ready      (resolver_ready),
     .resolver_start      (resolver_start),
     .resolver_node       (resolver_node),
@@ -447,7 +450,8 @@ module firenze_msu
     .resolver_done       (resolver_done),
     .resolver_done_node  (resolver_done_node),
     .resolver_left_wins  (resolver_left_wins),
-    .resolver_loser_rank (resolver_loser_rank),
+    .resolver_rank_a     (resolver_rank_a),
+    .resolver_rank_b     (resolver_rank_b),
     .busy                (arbiter_busy)
   );
 
@@ -470,7 +474,8 @@ module firenze_msu
       .done        (resolver_done[k]),
       .done_node   (resolver_done_node[k]),
       .left_wins   (resolver_left_wins[k]),
-      .loser_rank  (resolver_loser_rank[k]),
+      .rank_a      (resolver_rank_a[k]),
+      .rank_b      (resolver_rank_b[k]),
       .busy        (resolver_busy_each[k])
     );
   end

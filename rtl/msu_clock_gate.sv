@@ -1,0 +1,16 @@
+// Clock gate wrapper for the ASAP7 ICG cell, with the test pin on test_mode
+module msu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .GCLK (gclk)
+  );
+
+endmodule

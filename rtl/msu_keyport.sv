@@ -1,0 +1,45 @@
+// Key read port arbitration for one slot group
+module msu_keyport
+  import msu_pkg::*;
+(
+  input  logic [1:0]             resolver_read,
+  input  logic [1:0]             resolver_second,
+  input  logic [1:0][ADDR_W-1:0] resolver_addr,
+  output logic [1:0]             resolver_grant,
+  input  logic                   output_read,
+  input  logic [1:0]             output_age,
+  input  logic [ADDR_W-1:0]      output_addr,
+  output logic                   output_grant,
+  output logic                   ren,
+  output logic [ADDR_W-1:0]      raddr
+);
+
+  // requests by class
+  logic       output_late;
+  logic       output_waited;
+  logic       output_fresh;
+  logic [1:0] resolver_pair;
+  logic [1:0] resolver_first;
+
+  assign output_late    = output_read & output_age[1];
+  assign output_waited  = output_read & ~output_age[1] & output_age[0];
+  assign output_fresh   = output_read & ~output_age[1] & ~output_age[0];
+  assign resolver_pair  = resolver_read & resolver_second;
+  assign resolver_first = resolver_read & ~resolver_second;
+
+  // fixed priority, highest first
+  assign output_grant = output_late
+                      | (output_waited & ~(|resolver_pair))
+                      | (output_fresh & ~(|resolver_read));
+
+  assign resolver_grant[0] = ~output_late & (resolver_pair[0] | (resolver_first[0] & ~resolver_pair[1] & ~output_waited));
+
+  assign resolver_grant[1] = ~output_late & ~resolver_pair[0]
+                           & (resolver_pair[1] | (resolver_first[1] & ~output_waited & ~resolver_first[0]));
+
+  assign ren   = output_grant | (|resolver_grant);
+  assign raddr = (output_grant ? output_addr : '0)
+               | (resolver_grant[0] ? resolver_addr[0] : '0)
+               | (resolver_grant[1] ? resolver_addr[1] : '0);
+
+endmodule

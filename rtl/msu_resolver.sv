@@ -1,0 +1,188 @@
+// Tie resolver. It takes a tie in the cycle the arbiter gives it and asks the key
+// ports for both slots in that same cycle, both at once across groups and slot a
+// then slot b within a group. Each key is captured at the edge after its read, and
+// in the cycle after the last read the two keys are compared word by word, taking
+// a key that was read at the last edge straight from the macro outputs.
+module msu_resolver
+  import msu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  output logic                   ready,
+  input  logic                   start,
+  input  logic [NODE_W-1:0]      node,
+  input  logic [SLOT_W-1:0]      slot_a,
+  input  logic [SLOT_W-1:0]      slot_b,
+
+  output logic [1:0]             read,
+  output logic [1:0]             second,
+  output logic [1:0][ADDR_W-1:0] read_addr,
+  input  logic [1:0]             grant,
+  input  logic [1:0][KEY_W-1:0]  key_rdata,
+
+  output logic                   done,
+  output logic [NODE_W-1:0]      done_node,
+  output logic                   left_wins,
+  output logic [RANK_W-1:0]      rank_a,
+  output logic [RANK_W-1:0]      rank_b,
+  output logic                   busy
+);
+
+  // tie held
+  logic              serving;
+  logic              held_a;
+  logic              held_b;
+  logic              fresh_a;
+  logic              fresh_b;
+  logic [NODE_W-1:0] node_held;
+  logic [SLOT_W-1:0] slot_a_held;
+  logic [SLOT_W-1:0] slot_b_held;
+
+  assign done      = serving & held_a & held_b;
+  assign ready     = ~serving | done;
+  assign busy      = serving;
+  assign done_node = node_held;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      node_held   <= node;
+      slot_a_held <= slot_a;
+      slot_b_held <= slot_b;
+    end
+  end
+
+  // Requests of a new tie come straight from the arbiter's outputs, and requests
+  // still open come from the held slots. Both never occur in one cycle because a
+  // tie is given only to a resolver that holds both keys or none.
+  logic       open_a;
+  logic       open_b;
+  logic [1:0] want_a;
+  logic [1:0] want_b;
+  logic [1:0] second_a;
+  logic [1:0] second_b;
+  logic       granted_a;
+  logic       granted_b;
+
+  assign open_a = serving & ~held_a;
+  assign open_b = serving & ~held_b & (held_a | (slot_group(slot_a_held) != slot_group(slot_b_held)));
+
+  logic [ADDR_W-1:0] address_a;
+  logic [ADDR_W-1:0] address_b;
+
+  assign address_a = start ? slot_addr(slot_a) : slot_addr(slot_a_held);
+  assign address_b = start ? slot_addr(slot_b) : slot_addr(slot_b_held);
+
+  for (genvar g = 0; g < 2; g++) begin : group
+    assign want_a[g]   = (start & (slot_group(slot_a) == 1'(g))) | (open_a & (slot_group(slot_a_held) == 1'(g)));
+    assign want_b[g]   = (start & (slot_group(slot_b) == 1'(g)) & (slot_group(slot_a) != slot_group(slot_b))) | (open_b & (slot_group(slot_b_held) == 1'(g)));
+    assign second_a[g] = open_a & held_b & (slot_group(slot_a_held) == 1'(g));
+    assign second_b[g] = open_b & held_a & (slot_group(slot_b_held) == 1'(g));
+
+    assign read[g]      = want_a[g] | want_b[g];
+    assign second[g]    = second_a[g] | second_b[g];
+    assign read_addr[g] = (want_a[g] ? address_a : '0) | (want_b[g] ? address_b : '0);
+  end
+
+  assign granted_a = |(want_a & grant);
+  assign granted_b = |(want_b & grant);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      serving <= 1'b0;
+      held_a  <= 1'b0;
+      held_b  <= 1'b0;
+      fresh_a <= 1'b0;
+      fresh_b <= 1'b0;
+    end else begin
+      serving <= start | (serving & ~done);
+      held_a  <= granted_a | (held_a & ~start & ~done);
+      held_b  <= granted_b | (held_b & ~start & ~done);
+      fresh_a <= granted_a;
+      fresh_b <= granted_b;
+    end
+  end
+
+  // key capture at the edge after each read
+  logic [KEY_W-1:0] live_a;
+  logic [KEY_W-1:0] live_b;
+  logic [KEY_W-1:0] stored_a;
+  logic [KEY_W-1:0] stored_b;
+  logic [2:0]       pick_a;
+  logic [2:0]       pick_b;
+  logic [KEY_W-1:0] key_a;
+  logic [KEY_W-1:0] key_b;
+
+  assign live_a = slot_group(slot_a_held) ? key_rdata[1] : key_rdata[0];
+  assign live_b = slot_group(slot_b_held) ? key_rdata[1] : key_rdata[0];
+
+  always_ff @(posedge clk) begin
+    if (fresh_a) begin
+      stored_a <= live_a;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fresh_b) begin
+      stored_b <= live_b;
+    end
+  end
+
+  // The compare takes each key through one AND-OR level from either macro or its
+  // register, with the selects all from flops, to keep the macro data path short.
+  assign pick_a = {fresh_a & slot_group(slot_a_held), fresh_a & ~slot_group(slot_a_held), ~fresh_a};
+  assign pick_b = {fresh_b & slot_group(slot_b_held), fresh_b & ~slot_group(slot_b_held), ~fresh_b};
+
+  assign key_a = ({KEY_W{pick_a[2]}} & key_rdata[1]) | ({KEY_W{pick_a[1]}} & key_rdata[0]) | ({KEY_W{pick_a[0]}} & stored_a);
+  assign key_b = ({KEY_W{pick_b[2]}} & key_rdata[1]) | ({KEY_W{pick_b[1]}} & key_rdata[0]) | ({KEY_W{pick_b[0]}} & stored_b);
+
+  // All eight words are compared in parallel and the first difference picks the
+  // result. Words before the tied offset are equal, so this matches a compare
+  // that starts at the tied word.
+  logic [WORDS-1:0][WORD_W-1:0] word_a;
+  logic [WORDS-1:0][WORD_W-1:0] word_b;
+  logic [WORDS-1:0]             word_same;
+  logic [WORDS-1:0]             word_less;
+  logic [WORDS-1:0]             first_differ;
+  logic                         keys_same;
+
+  for (genvar w = 0; w < WORDS; w++) begin : word
+    assign word_a[w]    = key_a[KEY_W-1-WORD_W*w -: WORD_W];
+    assign word_b[w]    = key_b[KEY_W-1-WORD_W*w -: WORD_W];
+    assign word_same[w] = word_a[w] == word_b[w];
+    assign word_less[w] = word_a[w] < word_b[w];
+
+    if (w == 0) begin : lead
+      assign first_differ[w] = ~word_same[w];
+    end else begin : follow
+      assign first_differ[w] = ~word_same[w] & (&word_same[w-1:0]);
+    end
+  end
+
+  assign keys_same = &word_same;
+
+  // Each side's new code, should it lose, is built from the equality terms alone,
+  // and the node loads the loser's one, so the slower magnitude compare only
+  // chooses the winner. Full equality goes to the left side, the lower run, and the
+  // loser's code becomes offset 8, which is rank 0.
+  logic [3:0]        loser_distance;
+  logic [WORD_W-1:0] value_a;
+  logic [WORD_W-1:0] value_b;
+
+  assign left_wins = keys_same | (|(first_differ & word_less));
+
+  always_comb begin
+    loser_distance = '0;
+    value_a        = '0;
+    value_b        = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      loser_distance = loser_distance | (first_differ[w] ? 4'(WORDS - w) : 4'd0);
+      value_a        = value_a | (first_differ[w] ? word_a[w] : '0);
+      value_b        = value_b | (first_differ[w] ? word_b[w] : '0);
+    end
+  end
+
+  assign rank_a = {1'b0, loser_distance, value_a};
+  assign rank_b = {1'b0, loser_distance, value_b};
+
+endmodule
