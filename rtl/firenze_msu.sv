@@ -4,7 +4,7 @@
 module firenze_msu
   import msu_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 4
+  parameter int FIFO_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,60 @@
+# Firenze-MSU build
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/firenze_msu/base
+REPORTS := $(WORK_HOME)/reports/asap7/firenze_msu/base
+
+# Runs repeat exactly only at a fixed thread count.
+NUM_CORES := 8
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the full list goes on
+# the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ORFS runs from the project root, because the constraints find their common files from it.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place check_floorplan place_report depths clean
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	$(MAKE) --no-print-directory place_report
+
+# summary of the placed design, with a layout picture in build/flow/place.png
+place_report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+check_floorplan:
+	PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# Restart from any ORFS step, for example "make orfs-do-3_3_place_gp".
+orfs-%:
+	$(ORFS) $*
+
+# Synthesis at each accepted FIFO depth, for sizing. Each depth is its own flow variant.
+DEPTHS := 2 3 4 5 6
+
+depths: $(addprefix depth-,$(DEPTHS))
+	@for depth in $(DEPTHS); do \
+	  printf 'FIFO_DEPTH %s: ' $$depth; \
+	  grep -m1 -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(WORK_HOME)/reports/asap7/firenze_msu/depth$$depth/synth_stat.txt; \
+	done | tee $(WORK_HOME)/depths.txt
+
+depth-%:
+	$(ORFS) FLOW_VARIANT=depth$* VERILOG_TOP_PARAMS="FIFO_DEPTH $*" synth
+
+clean:
+	rm -rf $(WORK_HOME)

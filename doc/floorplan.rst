@@ -1,0 +1,201 @@
+Firenze-MSU floorplan
+=====================
+
+The block is a plain rectangle, 1.25 times as wide as it is tall, with the twelve
+register-file macros in one band along the north edge and the logic below them. Records
+enter on the west edge and leave on the east edge, so the merge tree fills the core from
+west to east under the band. APB, scan, clocks and resets come in at the south edge. The
+floorplan is written as our own Tcl stages in ``flow/scripts`` and every position in it
+is computed from the core box and the macro master by query, so it follows the netlist
+when the RTL or FIFO_DEPTH changes.
+
+Outline
+-------
+
+The core area is the synthesized cell area plus the macros, at 52% utilization::
+
+   core area = (standard-cell area + 12 x 280.9 um2) / 0.52
+   width     = 1.25 x height
+
+We count every flop at the size of the scan flop that replaces it right after the
+floorplan (SDFHx1 is 0.3645 um2 against 0.2916 um2 for DFFHQNx1), because the netlist that
+is placed is the scan netlist. Sized on the plain flops, the core came out 8% too small
+and the floorplan sat at 57% instead of 52%. The height is rounded to 2.16 um (eight
+rows), which puts the north core edge on the M4 track grid, and the width follows from the
+aspect ratio. Rounding moves utilization by up to a point.
+
+The die adds a 2.16 um margin on every side for the pins. The script is
+``outline.tcl``, which runs before ORFS initializes the floorplan.
+
+.. list-table:: Outline at FIFO_DEPTH 4, from the current RTL
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, with scan flops
+     - 6,943 um2
+   * - macros
+     - 3,370.8 um2
+   * - core
+     - 156.600 x 125.280 um (19,619 um2)
+   * - die
+     - 160.920 x 129.600 um
+   * - utilization at the floorplan
+     - 52.8% (52.6% before the floorplan's buffer clean-up)
+
+The numbers move with every RTL change, and the script recomputes them on each run.
+
+Macro band
+----------
+
+The macros (fakeregfile_128x64, 8.36 x 33.6 um, every pin on one side edge on M4) stand
+in six facing pairs along the north core edge, flush with it. In each pair the group 0
+macro is on the left, mirrored (MY) so that its pins face east, and the group 1 macro is on
+the right, unmirrored (R0) with its pins facing west. Both macros of a pair hold the same
+lane, so one lane's write data and the multiplexer that picks a group sit in the channel
+between them. The backs of neighbouring pairs abut. From west to east the pairs are code,
+key lanes 0 to 3, and payload, which follows the data flow: the code macros feed the leaf
+feeders near the input unit, the key macros sit above the resolvers and the output unit
+reads key and payload on the east side.
+
+The band needs 12 x 8.36 + 6 x 8 = 148.3 um of core width with the minimum channel of 8 um.
+We share any width beyond that among the six channels, snapped down to the 0.054 um
+site, so no sliver of rows is left at either end of the band. At the current outline each
+channel is 9.342 um wide and the band runs from y = 93.84 um to the core top at 127.44 um.
+
+A core narrower than 148.3 um, which follows from less than about 5,780 um2 of cells with
+scan flops, cannot hold the band. ``macros.tcl`` then keeps the four key pairs on the
+north edge, centred over the resolvers with 8.046 um channels, and moves the code pair to
+the south-west corner and the payload pair to the south-east corner, either side of the
+APB and clock pins. The west and east pins then stay between the south pairs and the north
+band.
+
+Channels and keep-outs
+----------------------
+
+Rows are cut 0.54 um from every macro edge, which keeps the pin edges free for access on M4
+and leaves 8.262 um of rows in each channel. Each channel also carries a placement
+blockage with a maximum density of 50% during global placement. The channel is where the
+hold buffers on the macro inputs will go after the clock tree is built (the kit's view asks
+for 50 ps of hold at every corner, about five buffers an input), so global placement must
+not fill it with ordinary logic.
+
+The detailed placer treats every blockage as solid, partial or not, so we remove the
+channel blockages once global placement is done (``open_channels.tcl``). The first run
+kept them and failed legalization on 438 cells in the upper channels (DPL-0036), because
+no legal site lay within the displacement limit. After global placement the channels are
+8% to 22% full.
+
+Pins
+----
+
+Pins are placed by ``place_pins`` after the first global placement, each within the region
+that ``pins.tcl`` gives its side. The ports are found by name pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - side
+     - region
+     - layer
+   * - s_axis_* and credit_* (396)
+     - west
+     - from the core bottom to 1.08 um below the band
+     - M4
+   * - m_axis_* (391)
+     - east
+     - from the core bottom to 1.08 um below the band
+     - M4
+   * - clk, rst_n, pclk, presetn, scan_en, test_mode, scan_in, scan_out and APB (119)
+     - south
+     - the middle 60% of the edge, or between the south pairs
+     - M5
+
+The west edge offers 90.6 um below the band, about 4.8 M4 tracks for each of its 396
+pins.
+
+Power grid
+----------
+
+The grid is ``pdn.tcl``. M1 and M2 rails follow every row. M5 and M6 straps spread the
+current over the logic, M7 straps are sparse, and M8 and M9 form the main mesh that the
+bumps feed. Signals and clocks route on M2 to M7 only, so M8 and M9 carry nothing but the
+grid. Each macro has two VDD and VSS strap pairs of its own on M5, tied down to its M4
+supply pins and up to the M6 straps. The core's M5 straps stop at the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - VDD to VSS spacing (um)
+     - pair pitch (um)
+     - signal tracks lost
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rows
+     - 0.54
+     - rails only
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4 (4.18 over a macro)
+     - 7.1% (9.2% over a macro)
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 6.48
+     - 11.9%
+   * - M7
+     - vertical
+     - 0.544
+     - 0.224
+     - 21.6
+     - 5.9%
+   * - M8, below the band
+     - horizontal
+     - 1.6
+     - 1.0
+     - 10.8
+     - power only
+   * - M8, over the band
+     - horizontal
+     - 2.0
+     - 1.0
+     - 6.48
+     - power only
+   * - M9
+     - vertical
+     - 2.0
+     - 1.0
+     - 10.8
+     - power only
+
+A strap of width w takes every track whose centre lies within w/2 plus the layer's
+spacing plus half a wire of it. On M5 (0.048 um pitch) a 0.12 um strap therefore takes 4
+tracks and a pair takes 8 of the 112.5 tracks in a 5.4 um pitch, or 7.1%. The same count
+gives 12 of 101 M6 tracks and 20 of 337 M7 tracks. Each of M5 to M7 therefore keeps more
+than 85% of its tracks for signals, which is the share we hold the grid to.
+
+The band draws the most current for its area, at about 4.6 mW a macro with gated clocks,
+so M8 is both wider and denser over the band. M8 allows at most 2.0 um, and two wide
+straps need 1.0 um between them. M9 is the layer that the bumps feed through the straps
+under each pad, so it gets 2.0 um straps everywhere.
+
+On ASAP7 pdngen's default via arrays break the cut spacing rules between the upper layers,
+so the M6 to M7 vias use a cut pitch of 0.078 um (V6 needs 45 nm between cuts) and the M8
+to M9 vias 0.114 um. The platform gives M8 and M9 no resistance, which stops the flow's own
+drop analysis, so ``layer_rc.tcl`` sets the extraction rules' values before the final
+report. Static IR drop has not been analysed yet.
+
+Taps
+----
+
+``tapcell.tcl`` places tap cells 25 um apart in a checkerboard, with end caps at every row
+end. Each well then sees a tap at least every 25 um, well inside the kit's 30 um rule, and
+the short rows in the macro channels get an end cap at each end.
