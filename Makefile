@@ -58,3 +58,4 @@ depth-%:
 
 clean:
 	rm -rf $(WORK_HOME)
+include mk/ci.mk

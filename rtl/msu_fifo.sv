@@ -40,15 +40,13 @@ module msu_fifo
   entry_t           body [BODY];
   entry_t           body_head;
   logic             head_from_body;
-  logic             head_from_push;
 
   assign head_from_body = pop & body_valid;
-  assign head_from_push = push & (~head_valid | (pop & ~body_valid));
 
   if (BODY > 1) begin : ring
     logic write_advance;
 
-    assign write_advance = push & ~head_from_push;
+    assign write_advance = push & head_valid & (body_valid | ~pop);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -96,7 +94,7 @@ module msu_fifo
   logic   head_load;
 
   assign popped    = body_valid ? body_head : push_data;
-  assign head_load = head_from_body | head_from_push | replace;
+  assign head_load = replace | (pop ? (body_valid | push) : (push & ~head_valid));
 
   always_comb begin
     if (pop) begin

@@ -46,6 +46,8 @@ module msu_node
   entry_t head_r;
   logic   valid_l;
   logic   valid_r;
+  logic   answer_l;
+  logic   answer_r;
 
   msu_fifo #(
     .DEPTH (DEPTH)
@@ -56,7 +58,7 @@ module msu_node
     .push_data    (data_l),
     .full         (full_l),
     .pop          (pop_l),
-    .replace      (tie_done & ~tie_left_wins),
+    .replace      (answer_r),
     .replace_rank (tie_rank_l),
     .head         (head_l),
     .head_valid   (valid_l)
@@ -71,7 +73,7 @@ module msu_node
     .push_data    (data_r),
     .full         (full_r),
     .pop          (pop_r),
-    .replace      (tie_done & tie_left_wins),
+    .replace      (answer_l),
     .replace_rank (tie_rank_r),
     .head         (head_r),
     .head_valid   (valid_r)
@@ -88,31 +90,38 @@ module msu_node
   assign absent = absent_l & absent_r;
 
   // rank compare below the end bit
-  logic less;
-  logic same;
+  logic [RANK_W-2:0] rank_l;
+  logic [RANK_W-2:0] rank_r;
+  logic [1:0]        order;
+  logic              less;
+  logic              same;
 
-  assign less = {head_l.distance, head_l.value} < {head_r.distance, head_r.value};
-  assign same = {head_l.distance, head_l.value} == {head_r.distance, head_r.value};
+  assign rank_l = {head_l.distance, head_l.value};
+  assign rank_r = {head_r.distance, head_r.value};
+  assign order  = compare_tree(COMPARE_W'(rank_l), COMPARE_W'(rank_r));
+  assign less   = order[1];
+  assign same   = order[0];
 
   // decision
   logic win_l;
   logic win_r;
   logic send_end;
-  logic take_l;
-  logic take_r;
 
   assign win_l    = decide & ~end_l & (end_r | less);
   assign win_r    = decide & ~end_r & (end_l | (~less & ~same));
   assign send_end = decide & end_l & end_r & ~absent;
   assign tie_req  = decide & ~end_l & ~end_r & same;
 
-  assign take_l = win_l | (tie_done & tie_left_wins);
-  assign take_r = win_r | (tie_done & ~tie_left_wins);
+  // The resolver's winner side comes late from its key compare, so it only
+  // steers the last gate of each select. Every answer pushes, whichever side won.
+  assign answer_l = tie_done & tie_left_wins;
+  assign answer_r = tie_done & ~tie_left_wins;
 
-  assign pop_l    = take_l | (send_end & ~absent_l);
-  assign pop_r    = take_r | (send_end & ~absent_r);
-  assign out_push = take_l | take_r | send_end;
-  assign out_data = (take_l ? head_l : '0) | (take_r ? head_r : '0) | (send_end ? SENTINEL : '0);
+  assign pop_l    = win_l | (send_end & ~absent_l) | answer_l;
+  assign pop_r    = win_r | (send_end & ~absent_r) | answer_r;
+  assign out_push = win_l | win_r | send_end | tie_done;
+  assign out_data = (win_l ? head_l : '0) | (win_r ? head_r : '0) | (send_end ? SENTINEL : '0)
+                  | (tie_done ? (tie_left_wins ? head_l : head_r) : '0);
 
   assign tie_slot_l = head_l.slot;
   assign tie_slot_r = head_r.slot;

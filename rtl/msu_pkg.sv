@@ -43,6 +43,45 @@ package msu_pkg;
     rank_offset = 4'd8 - rank[35:32];
   endfunction
 
+  // Unsigned compare of two keys as a balanced tree of {less, same} pairs, so the
+  // depth grows with log2 of the width. Narrower operands are zero-extended, and
+  // synthesis folds the constant upper leaves away.
+  localparam int COMPARE_W = KEY_W;
+
+  function automatic logic [1:0] compare_tree(input logic [COMPARE_W-1:0] a, input logic [COMPARE_W-1:0] b);
+    logic [COMPARE_W-1:0] less;
+    logic [COMPARE_W-1:0] same;
+
+    // bit pairs
+    less = ~a & b;
+    same = ~(a ^ b);
+
+    // Each level merges neighbours in place. The upper half of a pair decides
+    // unless it is equal.
+    for (int width = COMPARE_W / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        less[i] = less[2*i+1] | (same[2*i+1] & less[2*i]);
+        same[i] = same[2*i+1] & same[2*i];
+      end
+    end
+
+    compare_tree = {less[0], same[0]};
+  endfunction
+
+  // OR of eight words as a balanced tree
+  function automatic logic [WORD_W-1:0] word_or_tree(input logic [WORDS-1:0][WORD_W-1:0] words);
+    logic [WORDS-1:0][WORD_W-1:0] level;
+
+    level = words;
+    for (int width = WORDS / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        level[i] = level[2*i] | level[2*i+1];
+      end
+    end
+
+    word_or_tree = level[0];
+  endfunction
+
   function automatic logic [ADDR_W-1:0] slot_addr(input logic [SLOT_W-1:0] slot);
     slot_addr = {slot[7:5], slot[3:0]};
   endfunction

@@ -1,8 +1,8 @@
 // Tie resolver. It takes a tie in the cycle the arbiter gives it and asks the key
 // ports for both slots in that same cycle, both at once across groups and slot a
 // then slot b within a group. Each key is captured at the edge after its read, and
-// in the cycle after the last read the two keys are compared word by word, taking
-// a key that was read at the last edge straight from the macro outputs.
+// in the cycle after the last read the two keys are compared, taking a key that
+// was read at the last edge straight from the macro outputs.
 module msu_resolver
   import msu_pkg::*;
 (
@@ -136,21 +136,25 @@ module msu_resolver
   assign key_a = ({KEY_W{pick_a[2]}} & key_rdata[1]) | ({KEY_W{pick_a[1]}} & key_rdata[0]) | ({KEY_W{pick_a[0]}} & stored_a);
   assign key_b = ({KEY_W{pick_b[2]}} & key_rdata[1]) | ({KEY_W{pick_b[1]}} & key_rdata[0]) | ({KEY_W{pick_b[0]}} & stored_b);
 
-  // All eight words are compared in parallel and the first difference picks the
-  // result. Words before the tied offset are equal, so this matches a compare
-  // that starts at the tied word.
+  // The winner comes from one tree compare of the whole keys, with word 0 as the
+  // most significant. Words before the tied offset are equal, so this matches a
+  // compare that starts at the tied word, and full equality goes to the left side,
+  // the lower run.
+  logic [1:0] key_order;
+
+  assign key_order = compare_tree(key_a, key_b);
+  assign left_wins = |key_order;
+
+  // word equality and the first differing word
   logic [WORDS-1:0][WORD_W-1:0] word_a;
   logic [WORDS-1:0][WORD_W-1:0] word_b;
   logic [WORDS-1:0]             word_same;
-  logic [WORDS-1:0]             word_less;
   logic [WORDS-1:0]             first_differ;
-  logic                         keys_same;
 
   for (genvar w = 0; w < WORDS; w++) begin : word
     assign word_a[w]    = key_a[KEY_W-1-WORD_W*w -: WORD_W];
     assign word_b[w]    = key_b[KEY_W-1-WORD_W*w -: WORD_W];
-    assign word_same[w] = word_a[w] == word_b[w];
-    assign word_less[w] = word_a[w] < word_b[w];
+    assign word_same[w] = &(word_a[w] ~^ word_b[w]);
 
     if (w == 0) begin : lead
       assign first_differ[w] = ~word_same[w];
@@ -159,30 +163,23 @@ module msu_resolver
     end
   end
 
-  assign keys_same = &word_same;
-
   // Each side's new code, should it lose, is built from the equality terms alone,
-  // and the node loads the loser's one, so the slower magnitude compare only
-  // chooses the winner. Full equality goes to the left side, the lower run, and the
-  // loser's code becomes offset 8, which is rank 0.
-  logic [3:0]        loser_distance;
-  logic [WORD_W-1:0] value_a;
-  logic [WORD_W-1:0] value_b;
+  // and the node loads the loser's one. Equal keys leave every term clear, which
+  // gives offset 8, rank 0.
+  logic [WORDS-1:0][WORD_W-1:0] distance_pick;
+  logic [WORDS-1:0][WORD_W-1:0] value_a_pick;
+  logic [WORDS-1:0][WORD_W-1:0] value_b_pick;
+  logic [3:0]                   loser_distance;
 
-  assign left_wins = keys_same | (|(first_differ & word_less));
-
-  always_comb begin
-    loser_distance = '0;
-    value_a        = '0;
-    value_b        = '0;
-    for (int w = 0; w < WORDS; w++) begin
-      loser_distance = loser_distance | (first_differ[w] ? 4'(WORDS - w) : 4'd0);
-      value_a        = value_a | (first_differ[w] ? word_a[w] : '0);
-      value_b        = value_b | (first_differ[w] ? word_b[w] : '0);
-    end
+  for (genvar w = 0; w < WORDS; w++) begin : pick
+    assign distance_pick[w] = first_differ[w] ? WORD_W'(WORDS - w) : '0;
+    assign value_a_pick[w]  = first_differ[w] ? word_a[w] : '0;
+    assign value_b_pick[w]  = first_differ[w] ? word_b[w] : '0;
   end
 
-  assign rank_a = {1'b0, loser_distance, value_a};
-  assign rank_b = {1'b0, loser_distance, value_b};
+  assign loser_distance = 4'(word_or_tree(distance_pick));
+
+  assign rank_a = {1'b0, loser_distance, word_or_tree(value_a_pick)};
+  assign rank_b = {1'b0, loser_distance, word_or_tree(value_b_pick)};
 
 endmodule

@@ -44,54 +44,83 @@ module msu_tie_arbiter
   end
 
   // Round-robin order is the waiting nodes above the last one given, then the
-  // rest. The two lowest requests of each part are found in parallel and merged
-  // at the end, which keeps the path from tie_req to the slot selects short.
-  logic [NODES-1:0] above;
-  logic [NODES-1:0] waiting;
-  logic [NODES-1:0] upper;
-  logic [NODES-1:0] lower;
-  logic [NODES-1:0] upper_first;
-  logic [NODES-1:0] upper_second;
-  logic [NODES-1:0] lower_first;
-  logic [NODES-1:0] lower_second;
-  logic             upper_one;
-  logic             upper_two;
-  logic             waiting_one;
-  logic             waiting_two;
+  // rest. We lay both parts out as one 30-bit vector in that order, so the first
+  // and second requests are found by parallel prefix counts that saturate at two,
+  // in five levels. The two halves of each result are then merged.
+  localparam int ORDER_W = 2 * NODES;
+  localparam int LEVELS  = $clog2(ORDER_W);
 
-  function automatic logic [NODES-1:0] below_any(input logic [NODES-1:0] request);
-    for (int n = 0; n < NODES; n++) begin
-      below_any[n] = |(request & ((NODES'(1) << n) - NODES'(1)));
-    end
-  endfunction
-
-  function automatic logic [NODES-1:0] lowest(input logic [NODES-1:0] request);
-    lowest = request & ~below_any(request);
-  endfunction
-
-  function automatic logic [NODES-1:0] next_lowest(input logic [NODES-1:0] request);
-    next_lowest = request & below_any(request) & ~below_any(request & below_any(request));
-  endfunction
+  logic [NODES-1:0]   above;
+  logic [NODES-1:0]   waiting;
+  logic [ORDER_W-1:0] order;
 
   assign waiting = tie_req & ~served[0] & ~served[1];
-  assign upper   = waiting & above;
-  assign lower   = waiting & ~above;
+  assign order   = {waiting & ~above, waiting & above};
 
-  assign upper_first  = lowest(upper);
-  assign upper_second = next_lowest(upper);
-  assign lower_first  = lowest(lower);
-  assign lower_second = next_lowest(lower);
-  assign upper_one    = |upper;
-  assign upper_two    = |(upper & below_any(upper));
-  assign waiting_one  = |waiting;
-  assign waiting_two  = |(waiting & below_any(waiting));
+  // at least one and at least two requests at or below each position
+  logic [LEVELS:0][ORDER_W-1:0] one_upto;
+  logic [LEVELS:0][ORDER_W-1:0] two_upto;
+
+  assign one_upto[0] = order;
+  assign two_upto[0] = '0;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : prefix
+    for (genvar j = 0; j < ORDER_W; j++) begin : position
+      if (j >= (1 << level)) begin : merge
+        assign one_upto[level+1][j] = one_upto[level][j] | one_upto[level][j-(1<<level)];
+        assign two_upto[level+1][j] = two_upto[level][j] | two_upto[level][j-(1<<level)]
+                                    | (one_upto[level][j] & one_upto[level][j-(1<<level)]);
+      end else begin : pass
+        assign one_upto[level+1][j] = one_upto[level][j];
+        assign two_upto[level+1][j] = two_upto[level][j];
+      end
+    end
+  end
+
+  logic [ORDER_W-1:0] one_below;
+  logic [ORDER_W-1:0] two_below;
+  logic [ORDER_W-1:0] first_order;
+  logic [ORDER_W-1:0] second_order;
+
+  assign one_below    = {one_upto[LEVELS][ORDER_W-2:0], 1'b0};
+  assign two_below    = {two_upto[LEVELS][ORDER_W-2:0], 1'b0};
+  assign first_order  = order & ~one_below;
+  assign second_order = order & one_below & ~two_below;
+
+  // At least two waiting nodes, from a tree of the same saturating counts, which
+  // is one level shallower than the prefix over both parts.
+  localparam int COUNT_LEVELS = $clog2(NODES);
+  localparam int COUNT_W      = 1 << COUNT_LEVELS;
+
+  logic [COUNT_LEVELS:0][COUNT_W-1:0] count_tree_one;
+  logic [COUNT_LEVELS:0][COUNT_W-1:0] count_tree_two;
+
+  assign count_tree_one[0] = COUNT_W'(waiting);
+  assign count_tree_two[0] = '0;
+
+  for (genvar level = 0; level < COUNT_LEVELS; level++) begin : count
+    for (genvar i = 0; i < COUNT_W; i++) begin : pair
+      if (i < (COUNT_W >> (level + 1))) begin : merge
+        assign count_tree_one[level+1][i] = count_tree_one[level][2*i] | count_tree_one[level][2*i+1];
+        assign count_tree_two[level+1][i] = count_tree_two[level][2*i] | count_tree_two[level][2*i+1]
+                                          | (count_tree_one[level][2*i] & count_tree_one[level][2*i+1]);
+      end else begin : unused
+        assign count_tree_one[level+1][i] = 1'b0;
+        assign count_tree_two[level+1][i] = 1'b0;
+      end
+    end
+  end
 
   // Resolver 0 takes the first node when it is free, and resolver 1 the next one.
   logic [NODES-1:0] first;
   logic [NODES-1:0] second;
+  logic             waiting_one;
+  logic             waiting_two;
 
-  assign first  = upper_one ? upper_first : lower_first;
-  assign second = upper_two ? upper_second : (upper_one ? lower_first : lower_second);
+  assign first       = first_order[NODES-1:0] | first_order[ORDER_W-1:NODES];
+  assign second      = second_order[NODES-1:0] | second_order[ORDER_W-1:NODES];
+  assign waiting_one = |waiting;
+  assign waiting_two = count_tree_two[COUNT_LEVELS][0];
 
   logic [1:0][NODES-1:0] give;
 
@@ -101,29 +130,67 @@ module msu_tie_arbiter
   assign resolver_start[0] = resolver_ready[0] & waiting_one;
   assign resolver_start[1] = resolver_ready[1] & (resolver_ready[0] ? waiting_two : waiting_one);
 
-  for (genvar k = 0; k < 2; k++) begin : assign_tie
-    always_comb begin
-      resolver_node[k]   = '0;
-      resolver_slot_a[k] = '0;
-      resolver_slot_b[k] = '0;
-      for (int n = 0; n < NODES; n++) begin
-        resolver_node[k]   = resolver_node[k] | (give[k][n] ? NODE_W'(n) : '0);
-        resolver_slot_a[k] = resolver_slot_a[k] | (give[k][n] ? tie_slot_l[n] : '0);
-        resolver_slot_b[k] = resolver_slot_b[k] | (give[k][n] ? tie_slot_r[n] : '0);
-      end
+  // Node number and slots of the first and second node, each bit a balanced OR
+  // over the nodes. Resolver 1 then picks between the two with a flop select.
+  logic [NODE_W-1:0] first_node;
+  logic [NODE_W-1:0] second_node;
+  logic [SLOT_W-1:0] first_slot_a;
+  logic [SLOT_W-1:0] second_slot_a;
+  logic [SLOT_W-1:0] first_slot_b;
+  logic [SLOT_W-1:0] second_slot_b;
+
+  for (genvar b = 0; b < NODE_W; b++) begin : node_bit
+    logic [NODES-1:0] has_bit;
+
+    for (genvar n = 0; n < NODES; n++) begin : node
+      assign has_bit[n] = ((n >> b) & 1) == 1;
     end
+
+    assign first_node[b]  = |(first & has_bit);
+    assign second_node[b] = |(second & has_bit);
   end
+
+  for (genvar b = 0; b < SLOT_W; b++) begin : slot_bit
+    logic [NODES-1:0] bit_l;
+    logic [NODES-1:0] bit_r;
+
+    for (genvar n = 0; n < NODES; n++) begin : node
+      assign bit_l[n] = tie_slot_l[n][b];
+      assign bit_r[n] = tie_slot_r[n][b];
+    end
+
+    assign first_slot_a[b]  = |(first & bit_l);
+    assign second_slot_a[b] = |(second & bit_l);
+    assign first_slot_b[b]  = |(first & bit_r);
+    assign second_slot_b[b] = |(second & bit_r);
+  end
+
+  assign resolver_node[0]   = first_node;
+  assign resolver_slot_a[0] = first_slot_a;
+  assign resolver_slot_b[0] = first_slot_b;
+  assign resolver_node[1]   = resolver_ready[0] ? second_node : first_node;
+  assign resolver_slot_a[1] = resolver_ready[0] ? second_slot_a : first_slot_a;
+  assign resolver_slot_b[1] = resolver_ready[0] ? second_slot_b : first_slot_b;
 
   // round-robin pointer, kept as the mask of nodes above the last one given
   logic [NODES-1:0] last;
+  logic [NODES-1:0] above_next;
 
   assign last = resolver_start[1] ? give[1] : give[0];
+
+  for (genvar n = 0; n < NODES; n++) begin : pointer
+    if (n == 0) begin : lowest
+      assign above_next[n] = 1'b0;
+    end else begin : higher
+      assign above_next[n] = |last[n-1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       above <= '0;
     end else if (|resolver_start) begin
-      above <= below_any(last);
+      above <= above_next;
     end
   end
 

@@ -57,7 +57,7 @@ reason = "response words held by msu_regs from before ack rises until req falls"
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout, and the RTL ties scan_out low"
@@ -67,3 +67,10 @@ reason = "scan flops and chains are inserted in the layout, and the RTL ties sca
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# own checks, each seen to fail on a planted fault
+[[fault]]
+name = "keyport_priority"
+patch = "tests/faults/keyport_priority.patch"
+command = "bash scripts/check_identity.sh e397ec6b91e9516bc26221b227dd46f69e216021"
+says = "IDENTITY FAIL"
