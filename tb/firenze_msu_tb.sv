@@ -152,8 +152,11 @@ module firenze_msu_tb;
       if (reset_checks_on && core_up_edges >= 4 && s_axis_tready !== 1'b1)
         fail($sformatf("cycle %0d: s_axis_tready = %b with the core out of reset for %0d edges", cycle, s_axis_tready, core_up_edges));
       if (credit_valid === 1'b1) bench.credit_returned(int'(credit_run), cycle);
+      if (credit_valid === 1'b1 && int'(credit_run) == bench.stamped_run) bench.credit_cycle.push_back(cycle);
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && int'(m_axis_tid) == bench.stamped_run) bench.output_cycle.push_back(cycle);
       if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
         if (!bench.presenting) fail("bench: s_axis transfer without a record");
+        if (bench.stamped_run >= 0) bench.accepted_cycle[bench.presented.run].push_back(cycle);
         bench.scoreboard_input(bench.presented);
         bench.presenting = 1'b0;
       end
@@ -186,6 +189,16 @@ module firenze_msu_tb;
 
   bit apb_checks_on = 1'b0;
   int apb_reset_edges = 0;
+  int presetn_falls = 0;
+
+  // pready falls with presetn, without waiting for a pclk edge
+  always @(negedge presetn) begin
+    presetn_falls++;
+    if (apb_checks_on) begin
+      #0.002;
+      if (pready !== 1'b0) fail($sformatf("%0t: presetn fell but pready is still %b", $realtime, pready));
+    end
+  end
 
   always @(posedge pclk) begin
     if (presetn !== 1'b1) begin
@@ -210,6 +223,7 @@ module firenze_msu_tb;
 
   initial forever begin
     int waits;
+    int falls;
     bit chained;
     wait (apb_go);
     apb_response_data = '0;
@@ -225,6 +239,7 @@ module firenze_msu_tb;
       penable <= 1'b0;
       apb_go = 1'b0;
     end else begin
+      falls = presetn_falls;
       psel    <= 1'b1;
       penable <= 1'b0;
       pwrite  <= apb_request_write;
@@ -233,9 +248,10 @@ module firenze_msu_tb;
       @(posedge pclk);
       penable <= 1'b1;
       waits = 0;
+      // a presetn pulse between two edges abandons the access too
       forever begin
         @(posedge pclk);
-        if (presetn !== 1'b1) begin
+        if (presetn !== 1'b1 || presetn_falls != falls) begin
           apb_response_aborted = 1'b1;
           break;
         end
@@ -881,6 +897,27 @@ module firenze_msu_tb;
       if (k == 0) reg_expect(ADDR_CONFIG, 32'h10, "CONFIG in the first pclk cycle after presetn");
       else check_live_counter(ADDR_RECORDS_IN, "RECORDS_IN after presetn");
     end
+
+    // Pulses of presetn shorter than a pclk cycle, one while pready is high and one
+    // while the core side still works on a read. Either must reset the APB side.
+    for (int k = 0; k < 2; k++) begin
+      fork
+        begin
+          apb_access(1'b0, ADDR_RECORDS_OUT, '0, value, error, aborted);
+          if (!aborted) fail($sformatf("APB read was completed across a short presetn pulse (pslverr %b, prdata 0x%08h)", error, value));
+        end
+        begin
+          if (k == 0) @(posedge pready);
+          else @(posedge penable);
+          #2.0;
+          presetn = 1'b0;
+          #3.0;
+          presetn = 1'b1;
+        end
+      join
+      reg_expect(ADDR_ID, ID_VALUE, "ID in the first pclk cycle after a short presetn pulse");
+      check_live_counter(ADDR_RECORDS_OUT, "RECORDS_OUT after a short presetn pulse");
+    end
     drain("traffic across APB resets");
     check_counters("APB reset");
 
@@ -1185,6 +1222,81 @@ module firenze_msu_tb;
     bench.writer_junk = 1'b0;
   endtask
 
+  // A batch on runs 0 to 3 whose port timing follows from the cycle table and the
+  // key port order. The winner's records are smaller than every other key, so they
+  // win at each node one a cycle. Runs 2 and 3 tie across groups at their first-level
+  // node just as a fresh output read of the winner's group asks for the port, which
+  // the resolver's first reads win. The output read then goes at age one, and the
+  // records behind it keep that one cycle of lag until the gap in the stream.
+  task automatic contested_read_batch(input int winner, input string label);
+    localparam int COUNT = 9;
+    localparam int CONTESTED = 2;
+    localparam bit [31:0] TIED_WORD = 32'h8000_0100;
+    longint start;
+    longint tie_cycle;
+    longint ask;
+    longint grant;
+    longint last_grant;
+    longint send;
+    longint last_send;
+    longint accepted [$];
+
+    bench.ready_mode = READY_ALWAYS;
+    bench.stamped_run = winner;
+    for (int r = 0; r < 16; r++) bench.accepted_cycle[r].delete();
+    bench.credit_cycle.delete();
+    bench.output_cycle.delete();
+
+    // heads above the stream at the first and second level
+    start = cycle + 2;
+    bench.add_timed(1 - winner, bench.key_with(32'hF000_0000, bench.random32()), 1'b1, start);
+    bench.add_timed(2, bench.key_with(32'h8000_0000, bench.random32()), 1'b0, start + 1);
+    bench.add_timed(3, bench.key_with(TIED_WORD, 32'h101), 1'b1, start + 2);
+
+    // the stream, and the record that completes the tie four cycles after stream record CONTESTED
+    for (int i = 0; i < COUNT; i++) begin
+      bench.add_timed(winner, bench.key_with(32'h1000 + 32'(i), bench.random32()), i == COUNT - 1,
+                      start + 6 + i + (i > CONTESTED + 3 ? 1 : 0));
+      if (i == CONTESTED + 3) bench.add_timed(2, bench.key_with(TIED_WORD, 32'h100), 1'b1, start + 10 + CONTESTED);
+    end
+    bench.batches_queued++;
+    drain(label);
+    bench.stamped_run = -1;
+
+    accepted = bench.accepted_cycle[winner];
+    if (accepted.size() != COUNT || bench.accepted_cycle[2].size() != 2 || bench.credit_cycle.size() != COUNT || bench.output_cycle.size() != COUNT) begin
+      fail($sformatf("%s: %0d records accepted, %0d credits and %0d outputs for run %0d, expected %0d each",
+                     label, accepted.size(), bench.credit_cycle.size(), bench.output_cycle.size(), winner, COUNT));
+      return;
+    end
+    tie_cycle = bench.accepted_cycle[2][1] + 3;
+    if (tie_cycle != accepted[CONTESTED] + 7) fail($sformatf("bench: %s: the tie does not meet the read of record %0d", label, CONTESTED));
+
+    // Stamps are clk edges. A record accepted at edge a asks for the key port in
+    // cycle a + 7, its credit is seen at edge g + 2 after a grant in cycle g, and it
+    // leaves once captured and once the next record has reached the output.
+    last_grant = 0;
+    last_send = 0;
+    for (int i = 0; i < COUNT; i++) begin
+      ask = accepted[i] + 7;
+      grant = ask > last_grant + 1 ? ask : last_grant + 1;
+      if (grant == ask && grant == tie_cycle) grant++;
+      if (bench.credit_cycle[i] != grant + 2)
+        fail($sformatf("%s: credit of run %0d record %0d at edge %0d, expected %0d (accepted at %0d, tie in cycle %0d)",
+                       label, winner, i, bench.credit_cycle[i], grant + 2, accepted[i], tie_cycle));
+      if (i < COUNT - 1) begin
+        send = grant + 2;
+        if (accepted[i + 1] + 7 > send) send = accepted[i + 1] + 7;
+        if (last_send + 1 > send) send = last_send + 1;
+        if (bench.output_cycle[i] != send + 1)
+          fail($sformatf("%s: run %0d record %0d left m_axis at edge %0d, expected %0d (accepted at %0d, tie in cycle %0d)",
+                         label, winner, i, bench.output_cycle[i], send + 1, accepted[i], tie_cycle));
+        last_send = send;
+      end
+      last_grant = grant;
+    end
+  endtask
+
   task automatic test_portwait();
     real rate;
     real lowest = 1.0e9;
@@ -1222,6 +1334,14 @@ module firenze_msu_tb;
       if (rate < lowest) lowest = rate;
     end
     $display("FIGURE portwait_rate %0.4f", lowest);
+
+    // Thirteen records a batch move the contested record on by one output entry, so
+    // six batches contest the read of every entry, on each group's key port.
+    set_runs(4);
+    for (int group = 0; group < 2; group++) begin
+      for (int b = 0; b < 6; b++) contested_read_batch(group, $sformatf("contested read, group %0d, batch %0d", group, b));
+    end
+    check_counters("contested reads");
   endtask
 
   // ------------------------------------------------------------------

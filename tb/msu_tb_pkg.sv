@@ -165,6 +165,14 @@ package msu_tb_pkg;
     int      writer_idle_percent = 0;
     bit      writer_junk = 1'b0;
     longint  last_send_cycle = -100;
+    send_t   timed [$];
+    longint  timed_at [$];
+
+    // cycle stamps for the port timing checks
+    int      stamped_run = -1;
+    longint  accepted_cycle [16][$];
+    longint  credit_cycle [$];
+    longint  output_cycle [$];
 
     // reader
     int     ready_mode = READY_ALWAYS;
@@ -239,6 +247,22 @@ package msu_tb_pkg;
 
     function bit writer_pick(longint cycle);
       int run;
+      if (timed.size() != 0) begin
+        if (timed_at[0] > cycle) return 1'b0;
+        if (timed_at[0] < cycle) fail($sformatf("bench: timed record of run %0d is late in cycle %0d", timed[0].run, cycle));
+        run = int'(timed[0].run);
+        for (int i = 0; i < tickets.size(); i++) begin
+          if (int'(tickets[i].run) == run && longint'(tickets[i].ready) <= cycle) begin
+            presented = timed.pop_front();
+            void'(timed_at.pop_front());
+            tickets.delete(i);
+            pool[run]--;
+            return 1'b1;
+          end
+        end
+        fail($sformatf("bench: timed record of run %0d has no credit in cycle %0d", run, cycle));
+        return 1'b0;
+      end
       for (int r = 0; r < 16; r++) begin
         if (pending[r].size() != 0 && pending[r][0].no_credit) begin
           presented = pending[r].pop_front();
@@ -485,7 +509,7 @@ package msu_tb_pkg;
     // drained state
 
     function bit settled();
-      if (presenting) return 1'b0;
+      if (presenting || timed.size() != 0) return 1'b0;
       for (int r = 0; r < 16; r++) begin
         if (pending[r].size() != 0 || written[r].size() != 0 || pool[r] != 16) return 1'b0;
       end
@@ -514,15 +538,25 @@ package msu_tb_pkg;
     // ------------------------------------------------------------------
     // record generation
 
-    function void add_record(int run, key_t key, bit last);
+    function send_t next_record(int run, key_t key, bit last);
       send_t record;
       record.data = pack_record(key, random64(), code_of(key, gen_prev[run], gen_has_prev[run]), 28'(random32()));
       record.run = 4'(run);
       record.last = last;
       record.no_credit = 1'b0;
-      pending[run].push_back(record);
       gen_prev[run] = key;
       gen_has_prev[run] = !last;
+      return record;
+    endfunction
+
+    function void add_record(int run, key_t key, bit last);
+      pending[run].push_back(next_record(run, key, last));
+    endfunction
+
+    // a record offered in exactly the given cycle, ahead of all other traffic
+    function void add_timed(int run, key_t key, bit last, longint at);
+      timed.push_back(next_record(run, key, last));
+      timed_at.push_back(at);
     endfunction
 
     // dropped records leave the run's code chain as it was
