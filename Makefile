@@ -20,7 +20,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place check_floorplan place_report depths clean
+.PHONY: all synth floorplan place cts route final check_floorplan place_report clock_report depths clean
+
+all: final
 
 synth:
 	$(ORFS) synth
@@ -35,6 +37,24 @@ place:
 # summary of the placed design, with a layout picture in build/flow/place.png
 place_report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+cts:
+	$(ORFS) cts
+	$(MAKE) --no-print-directory clock_report
+
+# insertion delay and skew of the tree, from the CTS database or the final one once routed
+CLOCK_STAGE ?= 4_cts
+
+clock_report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clocks \
+	  CLOCK_REPORT_ODB=$(CLOCK_STAGE).odb CLOCK_REPORT_SDC=$(CLOCK_STAGE).sdc
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+	$(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final
 
 check_floorplan:
 	PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \

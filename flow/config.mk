@@ -9,6 +9,8 @@ export DESIGN_NAME = firenze_msu
 # design
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+# ORFS drops SDC_FILE after floorplan, so our own hooks find the constraints under this name.
+export PROJECT_SDC := $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -57,7 +59,16 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/open_channels.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export PLACE_SETUP_MARGIN = 0
+export PLACE_REPAIR_TNS = 100
+
+# clock tree: our own preparation before it and repair after it, with the tree's own repair off
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 15

@@ -1,4 +1,4 @@
-# Layout picture from a DEF (klayout -zz, with layout, lefs and png given by -rd)
+# Layout picture from a DEF (klayout -zz, with layout, lefs, png and optionally width given by -rd)
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -45,5 +45,8 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
+# The picture keeps the die's aspect ratio. Its width is given as -rd width=..., else 1600 pixels.
 view.zoom_fit()
-view.save_image(png, 1600, 1300)
+box = top.dbbox()
+pixels_wide = int(globals().get("width", 1600))
+view.save_image(png, pixels_wide, int(pixels_wide * box.height() / box.width()))
