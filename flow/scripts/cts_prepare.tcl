@@ -1,0 +1,56 @@
+# Clock wire model and root clock gates, before the tree is built
+
+# The platform estimates clock wires at 51 ohm/um. The trunks route on M4 and M5, so the tree
+# is sized with M5's 19 ohm/um instead.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# clock entry on the south edge
+set clk_bterm [$block findBTerm clk]
+lassign [$clk_bterm getFirstPinLocation] found clk_x clk_y
+if {!$found} {
+  utl::error FLW 740 "Port clk has no placed pin"
+}
+
+# The four root gates stand side by side in the bottom row, centred on the clk pin, and each
+# enable register sits in the row above its gate, so the gate's enable stays local.
+set units {feeder tree resolver output}
+set gates {}
+set enables {}
+foreach unit $units {
+  set gate [$block findInst "u_gate_$unit.u_icg"]
+  if {$gate eq "NULL"} {
+    utl::error FLW 741 "Root clock gate u_gate_$unit.u_icg not found"
+  }
+  set enable [$block findInst "u_gate_control.${unit}_open_reg"]
+  if {$enable eq "NULL"} {
+    utl::error FLW 742 "Enable register u_gate_control.${unit}_open_reg not found"
+  }
+  lappend gates $gate
+  lappend enables $enable
+}
+
+set column_width 0
+foreach inst [concat $gates $enables] {
+  set column_width [expr {max($column_width, [[$inst getMaster] getWidth])}]
+}
+set x [expr {$clk_x - [llength $units] * $column_width / 2}]
+set y [$core yMin]
+foreach gate $gates enable $enables {
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $enable setLocation $x [expr {$y + $row_height}]
+  $enable setPlacementStatus PLACED
+  set x [expr {$x + $column_width}]
+}
+
+detailed_placement
+foreach inst [concat $gates $enables] {
+  set location [$inst getLocation]
+  puts [format "Root gates: %s at (%.3f, %.3f)" [$inst getName] \
+    [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+}
