@@ -1,0 +1,87 @@
+# Firenze-MSU
+
+Firenze-MSU is a 16-way merge-sort unit for a database sort offload chip. It merges up
+to sixteen sorted runs of records (256-bit key, 64-bit payload, offset-value code) from
+one 384-bit AXI4-Stream into one sorted stream, one record a cycle at 900 MHz. Records are
+parked in twelve 128x64 register-file macros, and only slot numbers and codes travel
+through a tree of fifteen two-input nodes; two tie resolvers read the keys when two codes
+are equal. The block is one flat level, `firenze_msu`, in ASAP7, implemented with
+OpenROAD-flow-scripts and our own Tcl stages.
+
+![placement](doc/images/placement.png)
+
+## Status
+
+The RTL, testbench, reference model, constraints and the flow through placement are in
+place, and the design is **not signed off**: no clock tree, routing or full sign-off run
+has been completed yet. Figures below come from commit 979f903 and the runs named beside
+them; the placement figures are from run 004 (`runs/004-place-shallow-compare.rst`) on
+commit 2478ca5 with the flow files of commit 979f903.
+
+- Function: every testbench run passes on the RTL; coverage and mutants meet their bars.
+- The first passing RTL revision is tagged `rtl-first-pass` (commit e397ec6). Later RTL
+  has stayed cycle-for-cycle identical to it at the ports (`make identity`). The RTL is
+  not frozen yet.
+- Placement at 900 MHz: WNS -6.2 ps at the slow corner with ideal clocks, within 5% of
+  the period.
+- Open: clock tree, routing, GDS, the full sign-off run in both modes with power and IR,
+  the scan shift simulation and idle-power check on a final netlist, and RTL freeze.
+  `make signoff` is not written yet.
+
+## Targets and results
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | WNS -6.2 ps, TNS -169.7 ps after placement, ideal clocks | run 004 |
+| hold, FF and SS | 8 ps uncertainty | not run (needs the clock tree) | |
+| APB, scan shift | 100 MHz, asynchronous | constraints written, early check passes | CI early check |
+| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | constraints pass the early check; slack not run | CI early check |
+| cells | about 48,000 (estimate) | 48,499 at synthesis with FIFO_DEPTH 6; 54,862 placed | runs 002, 004 |
+| outline | rectangle 1.25:1, 52% starting utilization | 167.4 x 133.92 um core (1.250), 52% sized, 55.5% placed | run 004 |
+| pins | records and credits west, output east, APB, scan, clocks south | as specified | `make check_floorplan` |
+| routing layers | signals M1 to M7, M8 and M9 for power | settings M2 to M7 for signals | `make check_floorplan` |
+| SLVT | at most 35% of cells | 3.5% | run 004 |
+| clock gating | at least 90% of flops behind gates | 99.8% (12,476 of 12,503) | run 004 |
+| idle power | at most 15% of full load | not run yet | |
+| static IR drop | within 3% per rail | not run yet | |
+| throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) | CI function check, 2478ca5 |
+| throughput, ties | at least 0.8 below one tie in 32 decisions | 0.8258 at a tie share of 0.0297 | CI function check, 2478ca5 |
+| slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run | bench |
+| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,499 scan flops | run 004 |
+| sign-off | SIGNOFF PASS at every level | not run | |
+
+## Using the repository
+
+The test command, which CI runs on every landing (about 20 minutes on 8 threads):
+
+    make ci
+
+It runs the reference model's self-test, `signoff run` on the lock, design, bench,
+coverage and mutant checks, the port-level cycle-identity check against the first passing
+RTL revision, synthesis through placement, `signoff run --early` on the placed database,
+and our placement and floorplan checks.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make final`, and `make depths` (synthesis at each accepted FIFO depth). Everything is
+built under `build/`.
+
+Tools the project needs, as installed on the build machine: the `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`, default
+`/opt/orfs/flow`), OpenROAD, Yosys with read_slang, OpenSTA, Verilator 5, KLayout for the
+pictures, and Python 3 with its standard library.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; `firenze_msu.sv` is the top |
+| macros/ | simulation model of the register-file macro |
+| tb/ | self-checking top-level testbench |
+| model/ | Python reference model and the generator of the directed cases |
+| tests/ | directed cases, the port-trace harness of the identity check, planted faults |
+| constraints/ | SDC by mode (func, shift) and for the flow |
+| flow/ | OpenROAD-flow-scripts configuration and our own stages |
+| scripts/ | our own checks |
+| signoff/ | sign-off configuration, the locked limits, open items |
+| doc/ | specification, interface, floorplan, integration notes, design review |
+| runs/ | table of runs and a record of each run that decided something |
