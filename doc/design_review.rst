@@ -31,7 +31,7 @@ Flow runs are recorded in runs/.
        read on the first free edge of its group, and the answer goes straight into
        the node's select.
      - bench workload (tie phases) and ties, goal bench_rate_ties
-     - not run yet
+     - passes: rate_ties 0.8258 at a tie share of 0.0297 (CI function check, 2478ca5)
    * - R2
      - Runs 8 to 15 win for 100 cycles, so the output unit reads a key group on every
        edge. A tie at n1_0 between runs 0 and 1 never gets both ports, and the root
@@ -41,7 +41,7 @@ Flow runs are recorded in runs/.
        slot is still released within four cycles of the root decision, and the
        output buffer holds six records so that a delayed read costs no output cycle.
      - bench workload (bench_rate_noties, bench_rate_ties) and portwait
-     - not run yet
+     - passes: rate_noties 1.0, rate_ties 0.8258, portwait with exact credit and output edges (2478ca5)
    * - R3
      - With RUNS = 2, n1_1 keeps pushing sentinels from two idle runs until its
        upper FIFOs are full. After RUNS is raised to 4, runs 2 and 3 queue behind
@@ -52,7 +52,7 @@ Flow runs are recorded in runs/.
        writable only while STATUS.idle is set, else the write ends with pslverr.
      - bench batches and registers (RUNS changed between batches and written during
        one), directed case model_absent
-     - not run yet
+     - passes (2478ca5)
    * - R4
      - Run 3 sends a record every second cycle. A record loaded straight into the
        leaf FIFO on an empty ring lands on the same edge as the previous record's
@@ -61,7 +61,7 @@ Flow runs are recorded in runs/.
      - The direct load is removed. A code enters its leaf FIFO only from the code
        macro, in ring order.
      - bench sparse
-     - not run yet
+     - passes (2478ca5)
    * - R5
      - At power-up a root gate's enable register resets to closed on the first
        edge, so the flops behind it never see the synchronous reset, and
@@ -71,7 +71,7 @@ Flow runs are recorded in runs/.
        root-gate enable registers reset to open.
      - gate-level simulation from random starts, the four-state simulation after
        reset, bench core_reset
-     - not run yet
+     - bench core_reset passes; four-state check passes on the synthesized netlist; gate-level runs not yet
    * - R6
      - In revision B, the full-match enable is set while n2_0 waits for a resolver
        on two offset-8 heads. The node takes the left head at once, then applies
@@ -81,7 +81,7 @@ Flow runs are recorded in runs/.
        and it compares the whole 37-bit rank with zero, so a sentinel never
        matches.
      - revision B bench, ties run with the enable toggled while ties wait
-     - not run yet
+     - not run yet (revision B is not built)
    * - R7
      - Run 3 sends sixteen records with offset 9. None returns a credit, so the
        writer can never send run 3's tlast and the merge stops. A core reset with
@@ -94,7 +94,7 @@ Flow runs are recorded in runs/.
        the reader's batch framing to be reset with rst_n.
      - bench errors (then full traffic on the same run) and core_reset, directed
        case model_malformed
-     - not run yet
+     - passes (2478ca5)
    * - R8
      - Each facing macro pair draws 4 mW on 24.72 x 33.6 um (4.8 W/mm2). Adding the
        view's 1.345 pJ per rclk and wclk edge with free-running clocks, and scaling
@@ -112,11 +112,12 @@ Flow runs are recorded in runs/.
        not give below about 41,000 cells.
      - serious
      - The code and payload pairs move to the south edge when the core is too
-       narrow. Raising FIFO_DEPTH to reach 48,000 cells is not done, because that
-       would be logic added to reach a size. The depth stays within the accepted
-       2 to 6 with throughput unchanged.
+       narrow. Not adopted: the view that raising FIFO_DEPTH toward 48,000 cells is
+       logic added to reach a size. The customer accepts any depth from 2 to 6 with
+       throughput unchanged, so the depth within that range is the sizing parameter
+       (6, the nearest to 48,000 cells at synthesis).
      - first synthesis count and floorplan run, runs/ record
-     - not run yet
+     - the band fits at FIFO_DEPTH 6 (167.4 um core width, runs 002 and 004)
    * - R10
      - With test_mode = 1 on every ICG's SE pin, the flow's timer passes no clock
        through the gates, so about 8,900 flops get no hold repair in shift. A chain
@@ -133,7 +134,7 @@ Flow runs are recorded in runs/.
      - minor
      - The four reset-synchronizer flops are left off the scan chains.
      - scan shift simulation through every chain, chain target check
-     - not run yet
+     - scan shift simulation passes on the stitched placed netlist (16 chains, 12,499 flops); chain target check passes in run 004
    * - R12
      - The first output record of a batch has no previous output to be coded
        against, although the plan codes every output against the previous one.
@@ -142,7 +143,7 @@ Flow runs are recorded in runs/.
        (offset 0, value word 0).
      - bench cases (the expected output of every model case starts each batch with
        a base code), batches and random
-     - not run yet
+     - passes (2478ca5)
    * - R13
      - rst_n falls between two edges while s_axis_tvalid is high. s_axis_tready is a
        flop behind the synchronous reset, so it stays 1 until the next edge, and the
@@ -151,7 +152,7 @@ Flow runs are recorded in runs/.
      - s_axis_tready and m_axis_tvalid are gated by the reset synchronizer's
        output, which falls as soon as rst_n is asserted.
      - bench core_reset, with rst_n asserted at several clock phases
-     - not run yet
+     - passes (2478ca5)
    * - R14
      - With the first key-port priority, a resolver's second key read waits behind
        an output read that has waited one cycle. While the output side reads that
@@ -161,7 +162,7 @@ Flow runs are recorded in runs/.
        read that has waited two cycles goes first of all, so its wait stays bounded
        at two cycles (Firenze-MSU specification, msu_keyport).
      - bench workload and portwait
-     - not run yet
+     - passes (2478ca5)
    * - R15
      - A core reset alone returns CONFIG.RUNS to 16. A writer that restarts with
        fewer runs leaves the other runs without tlast, and the next batch never
@@ -170,4 +171,4 @@ Flow runs are recorded in runs/.
      - CONFIG is stated to be lost at a core reset, and software must write RUNS
        again before the writer restarts (Firenze-MSU interface, Resets).
      - bench core_reset
-     - not run yet
+     - passes (2478ca5)
