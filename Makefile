@@ -79,3 +79,4 @@ depth-%:
 clean:
 	rm -rf $(WORK_HOME)
 include mk/ci.mk
+include mk/signoff.mk

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Our own sign-off checks on the final design; a miss passes only while signoff/pending lists it
+set -u
+
+results=${RESULTS:-build/flow/results/asap7/firenze_msu/base}
+reference=${IDENTITY_REFERENCE:?reference revision of the identity check}
+pending=signoff/pending
+log=build/own_checks
+mkdir -p "$log"
+
+listed() {
+  [ -r "$pending" ] && grep -Eq "^$1([[:space:]]|$)" "$pending"
+}
+
+failures=0
+run_check() {
+  local key=$1
+  shift
+  if "$@" > "$log/$key.log" 2>&1; then
+    echo "PASS  $key"
+  elif listed "$key"; then
+    echo "OPEN  $key (pending): $(tail -1 "$log/$key.log")"
+  else
+    echo "FAIL  $key: $(tail -1 "$log/$key.log")"
+    failures=$((failures + 1))
+  fi
+}
+
+# final netlist for the simulations
+openroad -exit -no_init -threads 1 <(printf 'read_db %s\nwrite_verilog %s\n' "$results/6_final.odb" "$log/final.v") \
+  > "$log/write_netlist.log" 2>&1 || echo "no final netlist written, see $log/write_netlist.log"
+
+run_check scan_shift bash scripts/scan_shift_sim.sh "$log/final.v"
+run_check reset_xcheck bash scripts/reset_xcheck.sh "$log/final.v"
+run_check idle_power bash scripts/idle_power.sh "$results"
+run_check identity bash scripts/check_identity.sh "$reference"
+run_check floorplan env PLACED_ODB="$results/6_final.odb" FLOORPLAN_ODB="$results/2_floorplan.odb" FLOW_CONFIG=flow/config.mk \
+  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+run_check placed env PLACED_ODB="$results/6_final.odb" openroad -exit -no_init -threads 1 scripts/check_placed.tcl
+
+if [ "$failures" -gt 0 ]; then
+  echo "OWN CHECKS FAIL: $failures"
+  exit 1
+fi
+echo "OWN CHECKS DONE"
