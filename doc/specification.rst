@@ -335,6 +335,49 @@ msu_regs ignores ``req`` until it has seen it low once, so a request left high
 across the reset is not carried out late. After a pclk reset msu_apb waits for
 ``ack`` to fall before its next request.
 
+Budgets
+-------
+
+Throughput with ties. When one run wins for a long stretch, every node on its path
+decides once a cycle and nothing downstream of a tied node covers its stall, so every
+lost cycle is lost at the output. A record passes four decisions, so with a tie share p
+on that path and a cost of L cycles a tie the rate is 1 / (1 + 4pL). At p just under
+1/32 this gives 0.89 for ties across groups (L = 1) and 0.80 for ties within a group
+(L = 2), which is why a tie may cost no more than two cycles. With runs that win in
+turn the upper nodes have idle cycles and FIFO entries to absorb a stall, and only ties
+at the root cost output cycles.
+
+Credits. The loop of a run that wins alone is 13 cycles with a writer that answers a
+credit in four, and 15 with the longest wait at the key port, against the sixteen
+slots of the run.
+
+Output buffer. An entry is held from its reservation to its transfer: one edge to the
+read, one to the capture and one to the transfer, plus up to two edges of wait at the
+key port. That is five entries at one record a cycle, and the sixth covers a cycle of
+backpressure on m_axis.
+
+Cycle time. At the slow corner (SS, 0.63 V, 100 C) the period of 1111 ps loses 33 ps to
+setup uncertainty and about 30 ps to flop setup, and every cell and wire delay counts
+5% more for on-chip variation. The macro's read takes 240 ps (218 ps in its typical view,
+plus 10% because it has no slow view). Three paths set the cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - contents
+   * - node loop
+     - head registers, 36-bit rank compare, select, pop, next head of the node and, through
+       a push into an empty FIFO, the head of its parent
+   * - tie request
+     - head registers, rank equality, round robin over fifteen nodes, resolver, key-port
+       priority, address pins of four key macros across the band
+   * - tie answer
+     - key macro read, 256-bit compare, winner side through the arbiter into the node's
+       select and next head
+
+The tie answer is the longest. Run 004 in runs/ gives its figures after placement.
+
 Clock gating
 ------------
 
