@@ -71,4 +71,9 @@ export PLACE_REPAIR_TNS = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CTS_REPAIR_TNS = 2
 export HOLD_SLACK_MARGIN = 15
+
+# global route: ORFS repairs setup and hold on the routed estimate, over the worst 2% of the
+# failing setup endpoints, because after the tree repair makes under one move a second
+export TNS_END_PERCENT = 2

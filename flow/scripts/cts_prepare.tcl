@@ -6,6 +6,38 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Macro clock gates
+# Each macro clock pin hangs alone on the gate of its wrapper, and an ICGx1 took 190 ps to
+# drive the 25 fF rclk or wclk pin. An ICGx4 does it in about 40 ps.
+set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set ::macro_clock_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      $inst swapMaster $macro_gate_master
+      lappend ::macro_clock_gates [$inst getName]
+      break
+    }
+  }
+}
+puts "Macro clock gates: [llength $::macro_clock_gates] set to [$macro_gate_master getName]"
+
+# The other gates sit in paths that the node decisions end on. The LVT gate has 15 ps less
+# enable setup than the RVT one that synthesis maps, and a faster clock arc.
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "Clock gates: $swapped set to [$gate_master getName]"
+
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 

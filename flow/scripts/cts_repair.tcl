@@ -2,6 +2,7 @@
 # Port budgets count from the mean clock arrival at the registers, which only exists once
 # the tree is built, so the project's constraints are read again with propagated clocks.
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] macro_clocks.tcl]
 read_sdc $::env(PROJECT_SDC)
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -16,8 +17,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-repair_timing_helper -setup
-repair_timing_helper -hold
+# Setup repair takes only the worst of the failing endpoints (CTS_REPAIR_TNS percent), with
+# at most ten passes each. On the built tree it makes under one move a second, against ten
+# after placement, and without the pass limit it spent 600 moves on one clock-gate enable
+# that it could not improve. The rest is left to the repair after global routing.
+repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 10 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement
 optimize_mirroring

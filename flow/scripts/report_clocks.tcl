@@ -80,8 +80,7 @@ foreach clock {clk pclk} {
 }
 
 # the timer's own figures, one corner at a time
-foreach scene [sta::scenes] {
-  set name [$scene name]
+foreach name [sta::scenes] {
   puts "\nCorner $name"
   report_clock_latency -clocks {clk pclk} -scenes $name -digits 1
   report_clock_skew -setup -clocks {clk pclk} -scenes $name -digits 1

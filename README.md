@@ -42,7 +42,7 @@ commit 2478ca5 with the flow files of commit 979f903.
 | routing layers | signals M1 to M7, M8 and M9 for power | settings M2 to M7 for signals | `make check_floorplan` |
 | SLVT | at most 35% of cells | 3.5% | run 004 |
 | clock gating | at least 90% of flops behind gates | 99.8% (12,476 of 12,503) | run 004 |
-| idle power | at most 15% of full load | not run yet | |
+| idle power | at most 15% of full load | 2.3% (0.180 of 7.900 mW, standard cells), on the placed design with ideal clocks and estimated parasitics, so an estimate | `scripts/idle_power.sh` on run 004's database |
 | static IR drop | within 3% per rail | not run yet | |
 | throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) | CI function check, 2478ca5 |
 | throughput, ties | at least 0.8 below one tie in 32 decisions | 0.8258 at a tie share of 0.0297 | CI function check, 2478ca5 |
