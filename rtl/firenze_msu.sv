@@ -416,6 +416,8 @@ module firenze_msu
   logic [1:0][NODE_W-1:0]        resolver_node;
   logic [1:0][SLOT_W-1:0]        resolver_slot_a;
   logic [1:0][SLOT_W-1:0]        resolver_slot_b;
+  logic [1:0][1:0]               resolver_start_read;
+  logic [1:0][1:0][ADDR_W-1:0]   resolver_start_addr;
   logic [1:0]                    resolver_done;
   logic [1:0][NODE_W-1:0]        resolver_done_node;
   logic [1:0]                    resolver_left_wins;
@@ -447,6 +449,8 @@ module firenze_msu
     .resolver_node       (resolver_node),
     .resolver_slot_a     (resolver_slot_a),
     .resolver_slot_b     (resolver_slot_b),
+    .resolver_start_read (resolver_start_read),
+    .resolver_start_addr (resolver_start_addr),
     .resolver_done       (resolver_done),
     .resolver_done_node  (resolver_done_node),
     .resolver_left_wins  (resolver_left_wins),
@@ -466,6 +470,8 @@ module firenze_msu
       .node        (resolver_node[k]),
       .slot_a      (resolver_slot_a[k]),
       .slot_b      (resolver_slot_b[k]),
+      .start_read  (resolver_start_read[k]),
+      .start_addr  (resolver_start_addr[k]),
       .read        (resolver_read[k]),
       .second      (resolver_second[k]),
       .read_addr   (resolver_addr[k]),

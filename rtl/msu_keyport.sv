@@ -37,9 +37,23 @@ module msu_keyport
   assign resolver_grant[1] = ~output_late & ~resolver_pair[0]
                            & (resolver_pair[1] | (resolver_first[1] & ~output_waited & ~resolver_first[0]));
 
-  assign ren   = output_grant | (|resolver_grant);
-  assign raddr = (output_grant ? output_addr : '0)
-               | (resolver_grant[0] ? resolver_addr[0] : '0)
-               | (resolver_grant[1] ? resolver_addr[1] : '0);
+  // Every request is granted to someone, so ren needs no grant. In the address
+  // select the classes known from flops (late output reads, pairs, waited output
+  // reads) decide first, and a resolver's first read, which follows the round robin
+  // late in the cycle, only steers the last two selects.
+  logic              settled;
+  logic [ADDR_W-1:0] settled_addr;
+  logic [ADDR_W-1:0] first_addr;
+
+  assign settled      = output_late | (|resolver_pair) | output_waited;
+  assign settled_addr = (output_late | ~(|resolver_pair)) ? output_addr
+                      : resolver_pair[0] ? resolver_addr[0]
+                      : resolver_addr[1];
+  assign first_addr   = resolver_read[0] ? resolver_addr[0]
+                      : resolver_read[1] ? resolver_addr[1]
+                      : output_addr;
+
+  assign ren   = output_read | (|resolver_read);
+  assign raddr = settled ? settled_addr : first_addr;
 
 endmodule

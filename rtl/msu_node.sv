@@ -46,8 +46,9 @@ module msu_node
   entry_t head_r;
   logic   valid_l;
   logic   valid_r;
-  logic   answer_l;
-  logic   answer_r;
+  logic   take_l;
+  logic   take_r;
+  logic   decide;
 
   msu_fifo #(
     .DEPTH (DEPTH)
@@ -57,8 +58,10 @@ module msu_node
     .push         (push_l),
     .push_data    (data_l),
     .full         (full_l),
-    .pop          (pop_l),
-    .replace      (answer_r),
+    .decide       (decide),
+    .pop          (take_l),
+    .answer       (tie_done),
+    .answer_won   (tie_left_wins),
     .replace_rank (tie_rank_l),
     .head         (head_l),
     .head_valid   (valid_l)
@@ -72,8 +75,10 @@ module msu_node
     .push         (push_r),
     .push_data    (data_r),
     .full         (full_r),
-    .pop          (pop_r),
-    .replace      (answer_l),
+    .decide       (decide),
+    .pop          (take_r),
+    .answer       (tie_done),
+    .answer_won   (~tie_left_wins),
     .replace_rank (tie_rank_r),
     .head         (head_r),
     .head_valid   (valid_r)
@@ -82,7 +87,6 @@ module msu_node
   // An absent side acts as a sentinel that is never popped.
   logic end_l;
   logic end_r;
-  logic decide;
 
   assign end_l  = absent_l | head_l.end_mark;
   assign end_r  = absent_r | head_r.end_mark;
@@ -112,16 +116,32 @@ module msu_node
   assign send_end = decide & end_l & end_r & ~absent;
   assign tie_req  = decide & ~end_l & ~end_r & same;
 
-  // The resolver's winner side comes late from its key compare, so it only
-  // steers the last gate of each select. Every answer pushes, whichever side won.
+  // Pops without a tie come from the rank compare. The resolver's winner side comes
+  // late from its key compare, so it steers only the last select of each next
+  // value, here and in both FIFOs. Every answer pushes, whichever side won.
+  logic   answer_l;
+  logic   answer_r;
+  logic   pick_left;
+  entry_t right_or_sentinel;
+  entry_t picked;
+
+  assign take_l = win_l | (send_end & ~absent_l);
+  assign take_r = win_r | (send_end & ~absent_r);
+
   assign answer_l = tie_done & tie_left_wins;
   assign answer_r = tie_done & ~tie_left_wins;
 
-  assign pop_l    = win_l | (send_end & ~absent_l) | answer_l;
-  assign pop_r    = win_r | (send_end & ~absent_r) | answer_r;
+  assign pop_l    = take_l | answer_l;
+  assign pop_r    = take_r | answer_r;
   assign out_push = win_l | win_r | send_end | tie_done;
-  assign out_data = (win_l ? head_l : '0) | (win_r ? head_r : '0) | (send_end ? SENTINEL : '0)
-                  | (tie_done ? (tie_left_wins ? head_l : head_r) : '0);
+
+  // The parent uses out_data only with out_push, so it is not cleared. A pushed
+  // record never carries the end bit, so the end bit is send_end itself and stays
+  // clear of the late winner side, which the parent's push decode needs.
+  assign pick_left         = win_l | answer_l;
+  assign right_or_sentinel = send_end ? SENTINEL : head_r;
+  assign picked            = pick_left ? head_l : right_or_sentinel;
+  assign out_data          = '{slot: picked.slot, end_mark: send_end, distance: picked.distance, value: picked.value};
 
   assign tie_slot_l = head_l.slot;
   assign tie_slot_r = head_r.slot;

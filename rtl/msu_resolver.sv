@@ -14,6 +14,8 @@ module msu_resolver
   input  logic [NODE_W-1:0]      node,
   input  logic [SLOT_W-1:0]      slot_a,
   input  logic [SLOT_W-1:0]      slot_b,
+  input  logic [1:0]             start_read,
+  input  logic [1:0][ADDR_W-1:0] start_addr,
 
   output logic [1:0]             read,
   output logic [1:0]             second,
@@ -52,13 +54,16 @@ module msu_resolver
     end
   end
 
-  // Requests of a new tie come straight from the arbiter's outputs, and requests
-  // still open come from the held slots. Both never occur in one cycle because a
-  // tie is given only to a resolver that holds both keys or none.
+  // Requests of a new tie come from the arbiter, per group, and requests still open
+  // come from the held slots. Both never occur in one cycle because a tie is given
+  // only to a resolver that holds both keys or none, so the open request, known
+  // from flops, selects the address and the arbiter's late one passes last.
   logic       open_a;
   logic       open_b;
   logic [1:0] want_a;
   logic [1:0] want_b;
+  logic [1:0] open_read_a;
+  logic [1:0] open_read_b;
   logic [1:0] second_a;
   logic [1:0] second_b;
   logic       granted_a;
@@ -67,21 +72,19 @@ module msu_resolver
   assign open_a = serving & ~held_a;
   assign open_b = serving & ~held_b & (held_a | (slot_group(slot_a_held) != slot_group(slot_b_held)));
 
-  logic [ADDR_W-1:0] address_a;
-  logic [ADDR_W-1:0] address_b;
-
-  assign address_a = start ? slot_addr(slot_a) : slot_addr(slot_a_held);
-  assign address_b = start ? slot_addr(slot_b) : slot_addr(slot_b_held);
-
   for (genvar g = 0; g < 2; g++) begin : group
-    assign want_a[g]   = (start & (slot_group(slot_a) == 1'(g))) | (open_a & (slot_group(slot_a_held) == 1'(g)));
-    assign want_b[g]   = (start & (slot_group(slot_b) == 1'(g)) & (slot_group(slot_a) != slot_group(slot_b))) | (open_b & (slot_group(slot_b_held) == 1'(g)));
-    assign second_a[g] = open_a & held_b & (slot_group(slot_a_held) == 1'(g));
-    assign second_b[g] = open_b & held_a & (slot_group(slot_b_held) == 1'(g));
+    assign open_read_a[g] = open_a & (slot_group(slot_a_held) == 1'(g));
+    assign open_read_b[g] = open_b & (slot_group(slot_b_held) == 1'(g));
+    assign want_a[g]      = (start & (slot_group(slot_a) == 1'(g))) | open_read_a[g];
+    assign want_b[g]      = (start & (slot_group(slot_b) == 1'(g)) & (slot_group(slot_a) != slot_group(slot_b))) | open_read_b[g];
+    assign second_a[g]    = open_read_a[g] & held_b;
+    assign second_b[g]    = open_read_b[g] & held_a;
 
-    assign read[g]      = want_a[g] | want_b[g];
+    assign read[g]      = start_read[g] | open_read_a[g] | open_read_b[g];
     assign second[g]    = second_a[g] | second_b[g];
-    assign read_addr[g] = (want_a[g] ? address_a : '0) | (want_b[g] ? address_b : '0);
+    assign read_addr[g] = open_read_a[g] ? slot_addr(slot_a_held)
+                        : open_read_b[g] ? slot_addr(slot_b_held)
+                        : start_addr[g];
   end
 
   assign granted_a = |(want_a & grant);

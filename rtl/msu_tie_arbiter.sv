@@ -22,6 +22,8 @@ module msu_tie_arbiter
   output logic [1:0][NODE_W-1:0]       resolver_node,
   output logic [1:0][SLOT_W-1:0]       resolver_slot_a,
   output logic [1:0][SLOT_W-1:0]       resolver_slot_b,
+  output logic [1:0][1:0]              resolver_start_read,
+  output logic [1:0][1:0][ADDR_W-1:0]  resolver_start_addr,
   input  logic [1:0]                   resolver_done,
   input  logic [1:0][NODE_W-1:0]       resolver_done_node,
   input  logic [1:0]                   resolver_left_wins,
@@ -163,6 +165,91 @@ module msu_tie_arbiter
     assign second_slot_a[b] = |(second & bit_l);
     assign first_slot_b[b]  = |(first & bit_r);
     assign second_slot_b[b] = |(second & bit_r);
+  end
+
+  // Key reads of a new tie for each group, prepared per node from its head slots.
+  // A tie across groups reads both slots, one within a group reads slot a first.
+  localparam int READ_W = 2 + 2 * ADDR_W;
+
+  logic [NODES-1:0][READ_W-1:0] node_read;
+
+  for (genvar n = 0; n < NODES; n++) begin : node_reads
+    logic left_low;
+    logic left_high;
+
+    assign left_low     = slot_group(tie_slot_l[n]) == 1'b0;
+    assign left_high    = slot_group(tie_slot_l[n]) == 1'b1;
+    assign node_read[n] = {left_high | slot_group(tie_slot_r[n]),
+                           left_low | ~slot_group(tie_slot_r[n]),
+                           left_high ? slot_addr(tie_slot_l[n]) : slot_addr(tie_slot_r[n]),
+                           left_low ? slot_addr(tie_slot_l[n]) : slot_addr(tie_slot_r[n])};
+  end
+
+  // The reads of the first and second waiting node come from a find-first tree over
+  // the same 30-bit order, which carries the reads along with the counts. This is
+  // shorter than the one-hot selects above followed by an AND-OR over the nodes,
+  // and it feeds the key-port addresses. A subtree's first and second are only
+  // valid with its counts, so the counts at the top mask the result.
+  localparam int TREE_LEVELS = $clog2(ORDER_W);
+  localparam int LEAVES      = 1 << TREE_LEVELS;
+
+  logic [TREE_LEVELS:0][LEAVES-1:0]             tree_one;
+  logic [TREE_LEVELS:0][LEAVES-1:0]             tree_two;
+  logic [TREE_LEVELS:0][LEAVES-1:0][READ_W-1:0] tree_first;
+  logic [TREE_LEVELS:0][LEAVES-1:0][READ_W-1:0] tree_second;
+
+  for (genvar j = 0; j < LEAVES; j++) begin : leaf
+    if (j < ORDER_W) begin : used
+      assign tree_one[0][j]   = order[j];
+      assign tree_first[0][j] = node_read[j % NODES];
+    end else begin : padding
+      assign tree_one[0][j]   = 1'b0;
+      assign tree_first[0][j] = '0;
+    end
+
+    assign tree_two[0][j]    = 1'b0;
+    assign tree_second[0][j] = '0;
+  end
+
+  for (genvar level = 0; level < TREE_LEVELS; level++) begin : find
+    for (genvar i = 0; i < LEAVES; i++) begin : pair
+      if (i < (LEAVES >> (level + 1))) begin : merge
+        logic low_one;
+        logic low_two;
+
+        assign low_one = tree_one[level][2*i];
+        assign low_two = tree_two[level][2*i];
+
+        assign tree_one[level+1][i]    = low_one | tree_one[level][2*i+1];
+        assign tree_two[level+1][i]    = low_two | tree_two[level][2*i+1] | (low_one & tree_one[level][2*i+1]);
+        assign tree_first[level+1][i]  = low_one ? tree_first[level][2*i] : tree_first[level][2*i+1];
+        assign tree_second[level+1][i] = low_two ? tree_second[level][2*i]
+                                       : low_one ? tree_first[level][2*i+1]
+                                       : tree_second[level][2*i+1];
+      end else begin : unused
+        assign tree_one[level+1][i]    = 1'b0;
+        assign tree_two[level+1][i]    = 1'b0;
+        assign tree_first[level+1][i]  = '0;
+        assign tree_second[level+1][i] = '0;
+      end
+    end
+  end
+
+  logic [READ_W-1:0] first_read;
+  logic [READ_W-1:0] second_read;
+  logic [READ_W-1:0] give_read;
+  logic              give_valid;
+
+  assign first_read  = tree_first[TREE_LEVELS][0];
+  assign second_read = tree_second[TREE_LEVELS][0];
+  assign give_read   = resolver_ready[0] ? second_read : first_read;
+  assign give_valid  = resolver_ready[0] ? tree_two[TREE_LEVELS][0] : tree_one[TREE_LEVELS][0];
+
+  for (genvar g = 0; g < 2; g++) begin : group
+    assign resolver_start_read[0][g] = resolver_ready[0] & tree_one[TREE_LEVELS][0] & first_read[2*ADDR_W+g];
+    assign resolver_start_read[1][g] = resolver_ready[1] & give_valid & give_read[2*ADDR_W+g];
+    assign resolver_start_addr[0][g] = first_read[ADDR_W*g +: ADDR_W];
+    assign resolver_start_addr[1][g] = give_read[ADDR_W*g +: ADDR_W];
   end
 
   assign resolver_node[0]   = first_node;
