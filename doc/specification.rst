@@ -205,6 +205,15 @@ node can also replace the head's rank (the loser's new code after a tie). Becaus
 ``full`` does not see a pop in the same cycle, a FIFO of two entries is the least
 that passes one entry a cycle.
 
+Every register of the FIFO loads under an enable that is known early in the cycle
+from flops, because the flow turns load enables into clock-gate enables and a gate's
+enable must settle well before the clock edge. The late decision of the node (pop,
+and which side won a tie) acts only in the data path, as the last select in front of
+each register. The head loads whenever the node can decide or the head is empty, with
+its next value prepared for both outcomes of a tie. A body entry is written in every
+cycle in which it is the free entry, which is harmless because the write pointer moves
+only on a real push.
+
 The leaf FIFOs have at least three entries, because a pop is refilled from the
 macro three edges later; the other FIFOs have FIFO_DEPTH entries.
 
@@ -251,7 +260,9 @@ msu_tie_arbiter and msu_resolver
 
 The arbiter gives waiting nodes to free resolvers in round-robin order, starting
 after the node served last, and never gives a node that a resolver already
-serves. A resolver takes a new tie in the cycle it is given (``start``), so in the
+serves. For every node it prepares, from the head slots, which key groups a new tie
+would read and at which addresses, so that the round robin only carries these along
+to the resolver and the key port. A resolver takes a new tie in the cycle it is given (``start``), so in the
 tie cycle the resolver already asks its key ports for the next edge. Slot a is the
 left head, slot b the right.
 
