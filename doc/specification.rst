@@ -190,7 +190,16 @@ run at one record a cycle, because the last flag blocks only the read right afte
 it.
 
 A run at or above RUNS is absent: ``leaf_absent`` is set for it, and nothing is
-ever read for it. ``ring_busy`` is set while any run holds a slot or a malformed
+ever read for it. The absent flags are registers on clk_feeder, loaded from
+CONFIG.RUNS, so that the tree sees flops rather than the register file. The lag never
+shows, because RUNS changes only while the unit is idle, and the feeder edge that
+first moves a record toward a leaf also loads the new flags, one edge before the
+record enters its leaf FIFO.
+
+Like the FIFOs, the run buffer's registers load under early enables. The slot release
+from the output unit depends on the key-port grant, and the node's pop on its
+decision, so both act only as the last select of the pool counts, the credit
+register and the leaf counts. ``ring_busy`` is set while any run holds a slot or a malformed
 credit; ``feeder_busy`` while a read is in flight, a sentinel waits, or a leaf FIFO
 is not empty in the feeder's count.
 
@@ -317,7 +326,9 @@ the oldest unread entry asks the port of its group for the next edge, with its
 age (0, 1 or 2 cycles past the edge after its push). When the port is granted,
 the payload macro of the group is read at the same edge, and ``release_valid``
 with the run goes to the run buffer in that cycle. The key and payload are
-captured at the following edge.
+captured at the following edge. The read pointer and the capture pointer load in
+every cycle in which an entry waits to be read, with the grant only choosing their
+next value, so their clock gates see an early enable.
 
 A sentinel from the root takes no entry and sets the last flag of the newest
 record. An entry is sent once it is captured and the next push after it (record

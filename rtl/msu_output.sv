@@ -65,6 +65,11 @@ module msu_output
   logic                  record_push;
   logic                  sentinel_push;
   logic                  granted;
+  logic                  reading;
+  logic [2:0]            unread_if_granted;
+  logic [2:0]            unread_if_kept;
+  logic [2:0]            unread_next;
+  logic [2:0]            read_pointer_next;
   logic                  capture;
   logic [2:0]            capture_pointer;
   logic                  capture_group;
@@ -167,16 +172,25 @@ module msu_output
   end
 
   // key and payload read, oldest unread entry first
+  assign reading = unread != '0;
+
+  // The grant depends on the resolvers' requests in this cycle, so it only selects
+  // the next value of registers that load whenever an entry is waiting to be read.
+  assign unread_if_granted = record_push ? unread : unread - 3'd1;
+  assign unread_if_kept    = record_push ? unread + 3'd1 : unread;
+  assign unread_next       = ({3{granted}} & unread_if_granted)
+                           | ({3{~granted}} & unread_if_kept);
+
   always_ff @(posedge clk) begin
     if (rst)
       unread <= '0;
-    else if (record_push != granted)
-      unread <= record_push ? unread + 3'd1 : unread - 3'd1;
+    else if (record_push | reading)
+      unread <= unread_next;
   end
 
   assign read_slot = entry_slot[read_pointer];
-  assign read[0]   = (unread != '0) & ~slot_group(read_slot);
-  assign read[1]   = (unread != '0) & slot_group(read_slot);
+  assign read[0]   = reading & ~slot_group(read_slot);
+  assign read[1]   = reading & slot_group(read_slot);
   assign read_age  = entry_age[read_pointer];
   assign read_addr = slot_addr(read_slot);
 
@@ -186,11 +200,14 @@ module msu_output
   assign release_valid = granted;
   assign release_run   = read_slot[SLOT_W-1 -: RUN_W];
 
+  assign read_pointer_next = ({3{granted}} & next_entry(read_pointer))
+                           | ({3{~granted}} & read_pointer);
+
   always_ff @(posedge clk) begin
     if (rst)
       read_pointer <= '0;
-    else if (granted)
-      read_pointer <= next_entry(read_pointer);
+    else if (reading)
+      read_pointer <= read_pointer_next;
   end
 
   always_ff @(posedge clk) begin
@@ -200,8 +217,10 @@ module msu_output
       capture <= granted;
   end
 
+  // Loaded for every waiting read, granted or not. Only a grant raises capture at
+  // the next edge, so a value from a refused read is never used.
   always_ff @(posedge clk) begin
-    if (granted) begin
+    if (reading) begin
       capture_pointer <= read_pointer;
       capture_group   <= slot_group(read_slot);
     end

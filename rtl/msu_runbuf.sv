@@ -3,6 +3,8 @@
 // use plus malformed credits still to return. Slot releases take the credit port
 // ahead of malformed credits. Each group's feeder reads one code a cycle, round-robin
 // over its eight runs, and closes a run's batch in its leaf FIFO with a sentinel.
+// The release and the leaf pops come late in the cycle, so the registers they touch
+// load under enables taken from flops and the late signals only pick the next value.
 module msu_runbuf
   import msu_pkg::*;
 #(
@@ -56,6 +58,7 @@ module msu_runbuf
   logic [RUNS-1:0][INDEX_W:0]    pool_used;
   logic [RUNS-1:0][INDEX_W:0]    malformed_count;
   logic [RUNS-1:0]               malformed_waiting;
+  logic                          malformed_pending;
   logic                          malformed_return;
   logic [RUN_W-1:0]              malformed_next;
   logic                          credit_valid_q;
@@ -74,6 +77,7 @@ module msu_runbuf
   logic [RUNS-1:0]               sentinel_waiting;
   logic [RUNS-1:0]               leaf_used;
   logic [RUNS-1:0]               pool_taken;
+  logic [RUNS-1:0]               absent_next;
 
   // malformed credits, lowest run first
   always_comb begin
@@ -84,7 +88,8 @@ module msu_runbuf
     end
   end
 
-  assign malformed_return = ~release_valid & (|malformed_waiting);
+  assign malformed_pending = |malformed_waiting;
+  assign malformed_return  = ~release_valid & malformed_pending;
 
   // credit port
   always_ff @(posedge clk) begin
@@ -94,28 +99,46 @@ module msu_runbuf
       credit_valid_q <= release_valid | malformed_return;
   end
 
+  // A release or a malformed credit needs a run with a nonzero pool, so ring_busy
+  // is the enable, and release_valid, which comes late from the key port grant,
+  // is the last select of every next value below.
+  logic [RUN_W-1:0] credit_if_held;
+  logic [RUN_W-1:0] credit_run_next;
+
+  assign credit_if_held  = malformed_pending ? malformed_next : credit_run;
+  assign credit_run_next = ({RUN_W{release_valid}} & release_run)
+                         | ({RUN_W{~release_valid}} & credit_if_held);
+
   always_ff @(posedge clk) begin
     if (rst)
       credit_run <= '0;
-    else if (release_valid)
-      credit_run <= release_run;
-    else if (malformed_return)
-      credit_run <= malformed_next;
+    else if (ring_busy)
+      credit_run <= credit_run_next;
   end
 
   assign credit_valid = credit_valid_q & ~rst;
 
   // ring pointers and pools
   for (genvar r = 0; r < RUNS; r++) begin : run
-    logic taken;
-    logic returned;
-    logic malformed_in;
-    logic malformed_out;
+    logic             taken;
+    logic             malformed_in;
+    logic             release_match;
+    logic             release_here;
+    logic             malformed_here;
+    logic [INDEX_W:0] pool_if_release;
+    logic [INDEX_W:0] pool_if_malformed;
+    logic [INDEX_W:0] pool_next;
+    logic [INDEX_W:0] malformed_if_release;
+    logic [INDEX_W:0] malformed_if_malformed;
+    logic [INDEX_W:0] malformed_count_next;
 
     assign taken         = (accept && accept_run == r) || (malformed && malformed_run == r);
-    assign returned      = (release_valid && release_run == r) || (malformed_return && malformed_next == r);
     assign malformed_in  = malformed && malformed_run == r;
-    assign malformed_out = malformed_return && malformed_next == r;
+    assign release_match = release_run == r;
+
+    // early stand-ins for a return, from flops
+    assign release_here   = pool_taken[r] & release_match;
+    assign malformed_here = malformed_waiting[r] && malformed_next == r;
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -131,18 +154,56 @@ module msu_runbuf
         read_pointer[r] <= read_pointer[r] + 1'b1;
     end
 
+    // pool count, for a release and for a malformed credit in its place
+    always_comb begin
+      pool_if_release = pool_used[r];
+      if (taken & ~release_match)
+        pool_if_release = pool_used[r] + 1'b1;
+      else if (~taken & release_match)
+        pool_if_release = pool_used[r] - 1'b1;
+    end
+
+    always_comb begin
+      pool_if_malformed = pool_used[r];
+      if (taken & ~malformed_here)
+        pool_if_malformed = pool_used[r] + 1'b1;
+      else if (~taken & malformed_here)
+        pool_if_malformed = pool_used[r] - 1'b1;
+    end
+
+    assign pool_next = ({(INDEX_W + 1){release_valid}} & pool_if_release)
+                     | ({(INDEX_W + 1){~release_valid}} & pool_if_malformed);
+
     always_ff @(posedge clk) begin
       if (rst)
         pool_used[r] <= '0;
-      else if (taken != returned)
-        pool_used[r] <= taken ? pool_used[r] + 1'b1 : pool_used[r] - 1'b1;
+      else if (taken | release_here | malformed_here)
+        pool_used[r] <= pool_next;
     end
+
+    // malformed credits still to return
+    always_comb begin
+      malformed_if_release = malformed_count[r];
+      if (malformed_in)
+        malformed_if_release = malformed_count[r] + 1'b1;
+    end
+
+    always_comb begin
+      malformed_if_malformed = malformed_count[r];
+      if (malformed_in & ~malformed_here)
+        malformed_if_malformed = malformed_count[r] + 1'b1;
+      else if (~malformed_in & malformed_here)
+        malformed_if_malformed = malformed_count[r] - 1'b1;
+    end
+
+    assign malformed_count_next = ({(INDEX_W + 1){release_valid}} & malformed_if_release)
+                                | ({(INDEX_W + 1){~release_valid}} & malformed_if_malformed);
 
     always_ff @(posedge clk) begin
       if (rst)
         malformed_count[r] <= '0;
-      else if (malformed_in != malformed_out)
-        malformed_count[r] <= malformed_in ? malformed_count[r] + 1'b1 : malformed_count[r] - 1'b1;
+      else if (malformed_in | malformed_here)
+        malformed_count[r] <= malformed_count_next;
     end
 
     // a pool never holds more than sixteen, so bit 4 alone marks it full
@@ -150,7 +211,19 @@ module msu_runbuf
     assign pool_taken[r]                    = pool_used[r] != '0;
     assign malformed_waiting[r]             = malformed_count[r] != '0;
     assign write_index[r*INDEX_W +: INDEX_W] = write_pointer[r][INDEX_W-1:0];
-    assign leaf_absent[r]                   = 5'(r) >= runs_active;
+    assign absent_next[r]                   = 5'(r) >= runs_active;
+  end
+
+  // Absent leaves come from a register, so that the tree's absent chain starts at
+  // flops. CONFIG is only written while the unit is idle. The first record after a
+  // write is read from its ring in the next cycle at the earliest, and the clk_feeder
+  // edge that ends that read loads the new flags one edge before the record enters
+  // its leaf FIFO, so no node ever decides on stale flags.
+  always_ff @(posedge clk_feeder) begin
+    if (rst)
+      leaf_absent <= '0;
+    else
+      leaf_absent <= absent_next;
   end
 
   assign ring_busy = |pool_taken;
@@ -159,8 +232,13 @@ module msu_runbuf
   for (genvar r = 0; r < RUNS; r++) begin : leaf
     localparam int G = r % 2;
     localparam int P = r / 2;
-    entry_t record_entry;
-    entry_t sentinel_entry;
+    entry_t             record_entry;
+    entry_t             sentinel_entry;
+    logic               filled;
+    logic               count_active;
+    logic [COUNT_W-1:0] count_if_popped;
+    logic [COUNT_W-1:0] count_if_kept;
+    logic [COUNT_W-1:0] count_next;
 
     assign leaf_room[r]     = leaf_count[r] < COUNT_W'(LEAF_DEPTH);
     assign readable[r]      = (write_pointer[r] != read_pointer[r]) && leaf_room[r] && !sentinel_waiting[r];
@@ -170,11 +248,20 @@ module msu_runbuf
     assign leaf_push[r]     = record_push[r] | sentinel_push[r];
     assign leaf_used[r]     = leaf_count[r] != '0;
 
+    // Only a run that can be read, has a sentinel waiting or holds entries can
+    // change its count, and the node's late pop just selects the value.
+    assign filled          = code_read[r] | sentinel_push[r];
+    assign count_if_popped = filled ? leaf_count[r] : leaf_count[r] - 1'b1;
+    assign count_if_kept   = filled ? leaf_count[r] + 1'b1 : leaf_count[r];
+    assign count_next      = ({COUNT_W{leaf_pop[r]}} & count_if_popped)
+                           | ({COUNT_W{~leaf_pop[r]}} & count_if_kept);
+    assign count_active    = readable[r] | sentinel_waiting[r] | leaf_used[r];
+
     always_ff @(posedge clk_feeder) begin
       if (rst)
         leaf_count[r] <= '0;
-      else if ((code_read[r] | sentinel_push[r]) != leaf_pop[r])
-        leaf_count[r] <= leaf_pop[r] ? leaf_count[r] - 1'b1 : leaf_count[r] + 1'b1;
+      else if (count_active)
+        leaf_count[r] <= count_next;
     end
 
     // the record with the last flag is followed by its run's sentinel
