@@ -14,7 +14,7 @@ their expected outputs; the bench replays them in the run ``cases``.
 Testbench runs
 --------------
 
-Each run ends with ``BENCH PASS`` or fails. The whole set takes about 1.6 s of
+Each run ends with ``BENCH PASS`` or fails. The whole set takes about 1.7 s of
 simulation on RTL.
 
 .. list-table::
@@ -60,7 +60,7 @@ Results
 -------
 
 From the CI function check (``signoff run --only lock,design,bench,coverage,mutants``)
-at commit 2478ca5:
+at commit 2ef1baf, on a clean clone:
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +81,10 @@ at commit 2478ca5:
      - 0.8085
      -
    * - line coverage
-     - 99.52% (415 of 417)
+     - 99.57% (460 of 462)
      - at least 90%
    * - branch coverage
-     - 98.81% (250 of 253)
+     - 98.98% (291 of 294)
      - at least 90%
    * - mutants caught, all
      - 28 of 30 (one more proved equivalent)

@@ -13,41 +13,45 @@ OpenROAD-flow-scripts and our own Tcl stages.
 ## Status
 
 The RTL, testbench, reference model, constraints and the flow through placement are in
-place, and the design is **not signed off**: no clock tree, routing or full sign-off run
-has been completed yet. Figures below come from commit 979f903 and the runs named beside
-them; the placement figures are from run 004 (`runs/004-place-shallow-compare.rst`) on
-commit 2478ca5 with the flow files of commit 979f903.
+place, and the design is **not signed off**: the clock tree does not close timing yet,
+and routing, GDS and the full sign-off run have not been done. Figures below name their
+source. The current placement figures come from the CI run of commit 2ef1baf (the log of
+`make ci` on a clean clone); run 004 in `runs/` is the placement before the last two
+RTL restructures.
 
 - Function: every testbench run passes on the RTL; coverage and mutants meet their bars.
 - The first passing RTL revision is tagged `rtl-first-pass` (commit e397ec6). Later RTL
-  has stayed cycle-for-cycle identical to it at the ports (`make identity`). The RTL is
-  not frozen yet.
-- Placement at 900 MHz: WNS -6.2 ps at the slow corner with ideal clocks, within 5% of
+  has been restructured for timing three times and stays cycle-for-cycle identical to it
+  at the ports (`make identity`). The RTL is not frozen yet.
+- Placement at 900 MHz: WNS -31.3 ps at the slow corner with ideal clocks, within 5% of
   the period.
-- Open: clock tree, routing, GDS, the full sign-off run in both modes with power and IR,
-  the scan shift simulation and idle-power check on a final netlist, and RTL freeze.
-  `make signoff` is not written yet.
+- Clock tree: runs 005 to 008 in `runs/`. After the tree the tie loop and the enables of
+  leaf clock gates miss by about 100 ps before repair, and setup and hold repair have not
+  converged.
+- Open: closing the clock tree, routing, GDS, the full sign-off run in both modes with
+  power and IR, the scan shift simulation and idle-power check on a final netlist, RTL
+  freeze, and revision B.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | WNS -6.2 ps, TNS -169.7 ps after placement, ideal clocks | run 004 |
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | WNS -31.3 ps, TNS -45.1 ns after placement, ideal clocks; not closed after the clock tree | CI placement of 2ef1baf; runs 005 to 008 |
 | hold, FF and SS | 8 ps uncertainty | not run (needs the clock tree) | |
 | APB, scan shift | 100 MHz, asynchronous | constraints written, early check passes | CI early check |
 | port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | constraints pass the early check; slack not run | CI early check |
-| cells | about 48,000 (estimate) | 48,499 at synthesis with FIFO_DEPTH 6; 54,862 placed | runs 002, 004 |
-| outline | rectangle 1.25:1, 52% starting utilization | 167.4 x 133.92 um core (1.250), 52% sized, 55.5% placed | run 004 |
+| cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 53,074 at synthesis and 58,615 placed after the timing restructures | run 002; CI placement of 2ef1baf |
+| outline | rectangle 1.25:1, 52% starting utilization | 170.1 x 136.08 um core (1.250), 52% sized, 55.9% placed | CI placement of 2ef1baf |
 | pins | records and credits west, output east, APB, scan, clocks south | as specified | `make check_floorplan` |
 | routing layers | signals M1 to M7, M8 and M9 for power | settings M2 to M7 for signals | `make check_floorplan` |
-| SLVT | at most 35% of cells | 3.5% | run 004 |
-| clock gating | at least 90% of flops behind gates | 99.8% (12,476 of 12,503) | run 004 |
+| SLVT | at most 35% of cells | 3.0% after placement | CI placement of 2ef1baf |
+| clock gating | at least 90% of flops behind gates | 99.8% (12,679 of 12,706) | CI placement of 2ef1baf |
 | idle power | at most 15% of full load | 2.3% (0.180 of 7.900 mW, standard cells), on the placed design with ideal clocks and estimated parasitics, so an estimate | `scripts/idle_power.sh` on run 004's database |
 | static IR drop | within 3% per rail | not run yet | |
-| throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) | CI function check, 2478ca5 |
-| throughput, ties | at least 0.8 below one tie in 32 decisions | 0.8258 at a tie share of 0.0297 | CI function check, 2478ca5 |
+| throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) | CI function check, 2ef1baf |
+| throughput, ties | at least 0.8 below one tie in 32 decisions | 0.8258 at a tie share of 0.0297 | CI function check, 2ef1baf |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run | bench |
-| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,499 scan flops | run 004 |
+| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,702 scan flops | CI placement of 2ef1baf, `make check_floorplan` |
 | sign-off | SIGNOFF PASS at every level | not run | |
 
 ## Using the repository
