@@ -199,3 +199,53 @@ Taps
 ``tapcell.tcl`` places tap cells 25 um apart in a checkerboard, with end caps at every row
 end. Each well then sees a tap at least every 25 um, well inside the kit's 30 um rule, and
 the short rows in the macro channels get an end cap at each end.
+
+Placement repair
+----------------
+
+ORFS runs only ``repair_design`` in placement, so setup repair is a stage of our own
+(``place_repair.tcl``, the hook after detailed placement). It reads the project's
+constraints again, because the stage itself runs with the copy that synthesis wrote, and
+lets repair size the scan flops and use their SLVT versions. The platform bars every SDF
+cell so that synthesis maps none, but after scan replacement they are the only flops. The
+cells are legalized again after repair. At the slow corner with ideal clocks, repair took
+the placed design from -223 ps to -6 ps in run 004 and from -220 ps to -48 ps in run 009,
+where it stopped early. No run has left more than 4.1% of the standard cells SLVT, against
+the 35% allowed.
+
+Clock tree
+----------
+
+The tree is built by the ORFS clock tree stage between two hooks of our own.
+``cts_prepare.tcl`` estimates clock wires as M5 (19 ohm/um against the platform's average
+of 51), moves the four root gates into the bottom row next to the clk pin with each enable
+register in the row above its gate, and sizes the clock gates. The macro gates drive a
+25 fF clock pin each and become ICGx4, and the other gates become LVT, which has 15 ps less
+enable setup than the RVT gate that synthesis maps.
+
+The tree builder treats the clock gates on each clock net as sinks of a tree of their own,
+separate from the flops on that net, and clusters them like macros. By default it takes up
+to four gates within 67 um, which left 113 ps of flop skew and the key macros 180 ps behind
+the flops. Clusters of eight within 25 um, with flop clusters of 20 within 30 um
+(CTS_ARGS), leave about 82 ps of flop skew at the slow corner and put the macros at the
+mean flop latency. A macro pin is the only load of its wrapper's gate, and the builder
+skips a net with one sink, so it balances the gate's input as if the gate were a flop.
+``macro_clocks.tcl`` can then move a macro gate up its own branch, to a buffer within 25 um
+whose latency plus the gate's delay comes nearer the mean flop latency. With the present
+clusters it finds nothing to move.
+
+``cts_repair.tcl`` sets ``::clock_tree_built`` and reads the constraints again, so that the
+port budgets count from the built tree's mean arrival. It repairs hold with a 15 ps margin
+(HB delay cells are allowed for it) and may add buffers up to 6% of the instances, because
+beyond about 3,000 buffers hold repair stalled on a few scan inputs. Setup repair after the
+tree is off (CTS_REPAIR_TNS 0), because on the built tree it makes under one move a
+second, and the stage's own repair is off (SKIP_CTS_REPAIR_TIMING). ``make cts`` ends with
+``report_clocks.tcl``, which gives the latency of flops, macros and clock gates at the slow
+and fast corners and the timer's own latency and skew figures.
+
+Global routing runs without the stage's own repair (SKIP_INCREMENTAL_REPAIR), whose setup
+repair has no pass limit. ``grt_repair.tcl`` repairs slew, capacitance and hold on the
+global routes instead, with hold buffers capped at 2% of the instances, and reroutes the
+nets it touched. The first global route of the full design (run 010) had no overflow, with
+M2 the busiest layer at 42% of its capacity, so the platform's layer adjustment of 0.25 is
+kept.

@@ -69,11 +69,21 @@ export PLACE_REPAIR_TNS = 100
 
 # clock tree: our own preparation before it and repair after it, with the tree's own repair off
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+# The builder clocks the gates of each net as a tree of their own, by default in clusters of
+# four within 67 um. Clusters of eight within 25 um took 85 ps off the worst slack and left
+# 82 ps of flop skew at the slow corner. The flops of a gate form clusters of 20 within 30 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
-export CTS_REPAIR_TNS = 2
+# Setup repair after the tree is off: in 8 minutes it took the worst slack only from -111
+# to -96 ps.
+export CTS_REPAIR_TNS = 0
 export HOLD_SLACK_MARGIN = 15
 
-# global route: ORFS repairs setup and hold on the routed estimate, over the worst 2% of the
-# failing setup endpoints, because after the tree repair makes under one move a second
-export TNS_END_PERCENT = 2
+# global route: our own repair in place of the stage's, setup repair off because after the
+# tree it gained little at under one move a second
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+export GRT_REPAIR_TNS = 0

@@ -55,3 +55,80 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - 8,782.0 um2
      - 54.6%
+   * - :doc:`004-place-shallow-compare`
+     - 2026-12-22
+     - 2478ca5, with uncommitted changes to Makefile, flow/config.mk and flow/scripts
+     - placement
+     - -6.2 ps
+     - -169.7 ps
+     - \-
+     - \-
+     - \-
+     - 8,964.1 um2
+     - 55.5%
+   * - :doc:`005-cts-first`
+     - 2026-12-22
+     - 61a8926, with uncommitted changes to flow/config.mk and flow/scripts
+     - clock tree, stopped in setup repair
+     - -254.3 ps before repair
+     - -534.7 ns
+     - -145.4 ps before repair
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`006-cts-macro-gates`
+     - 2026-12-22
+     - b869b5e, with uncommitted changes to flow/config.mk and flow/scripts
+     - clock tree, stopped in setup repair
+     - -143.9 ps
+     - -428.3 ns
+     - -134.1 ps before repair
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`007-cts-pass-limit`
+     - 2026-12-22
+     - ae4a6fc, with uncommitted changes to flow/config.mk and flow/scripts
+     - clock tree, stopped in hold repair
+     - -185.9 ps
+     - -545.0 ns
+     - -70.9 ps during repair
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`008-newrtl-cts`
+     - 2026-12-22
+     - 5a7a00d, with the RTL of 0f8acc0 uncommitted (committed 35 s after the start) and uncommitted changes to flow/config.mk and flow/scripts
+     - clock tree, stopped in setup repair
+     - -111.0 ps before repair
+     - -221.8 ns
+     - -95.7 ps before repair
+     - \-
+     - \-
+     - 9,539.3 um2 placed
+     - 56.2% placed
+   * - :doc:`009-cts-hold-stall`
+     - 2026-12-22
+     - 2ef1baf, with uncommitted changes to flow/config.mk and flow/scripts
+     - clock tree, stopped in hold repair
+     - -151.0 ps before repair
+     - -600.7 ns
+     - -13.7 ps during repair
+     - \-
+     - \-
+     - 9,460.3 um2 placed
+     - 55.9% placed
+   * - :doc:`010-cts-grt`
+     - 2026-12-22
+     - 2ef1baf, with uncommitted changes to flow/config.mk and flow/scripts
+     - global route, stopped in hold repair
+     - -204.9 ps (-151.7 ps after the tree)
+     - -856.9 ns
+     - -17.5 ps after the tree
+     - 0
+     - \-
+     - 9,460.3 um2 placed
+     - 55.9% placed

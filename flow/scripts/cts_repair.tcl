@@ -17,12 +17,21 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Setup repair takes only the worst of the failing endpoints (CTS_REPAIR_TNS percent), with
-# at most ten passes each. On the built tree it makes under one move a second, against ten
-# after placement, and without the pass limit it spent 600 moves on one clock-gate enable
-# that it could not improve. The rest is left to the repair after global routing.
-repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 10 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Setup repair takes only the worst of the failing endpoints (CTS_REPAIR_TNS percent, none
+# at 0), with at most ten passes each. On the built tree it makes under one move a second,
+# against ten after placement, and without the pass limit it spent 600 moves on one clock-gate
+# enable that it could not improve.
+if {$::env(CTS_REPAIR_TNS) > 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 10 -verbose
+}
+
+# Hold repair stalls on a few scan inputs: it had placed 2,500 buffers by then and went
+# on to 7,400 with no change to the total, so it may add buffers up to 4% of the instances.
+# Reaching that limit is an error (RSZ-0060) after the buffers are in, so it is caught and
+# the stage goes on with the repair as far as it got.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 4 -verbose} message]} {
+  utl::warn FLW 751 "Hold repair stopped: $message"
+}
 
 detailed_placement
 optimize_mirroring

@@ -83,6 +83,17 @@ foreach clock {clk pclk} {
 foreach name [sta::scenes] {
   puts "\nCorner $name"
   report_clock_latency -clocks {clk pclk} -scenes $name -digits 1
-  report_clock_skew -setup -clocks {clk pclk} -scenes $name -digits 1
-  report_clock_skew -hold -clocks {clk pclk} -scenes $name -digits 1
+  report_clock_skew -setup -scenes $name -digits 1
+  report_clock_skew -hold -scenes $name -digits 1
+}
+
+# slack at each corner with this tree
+puts "\nTiming at each corner"
+foreach name [sta::scenes] {
+  set scene [sta::find_scene $name]
+  puts [format "  %-5s setup WNS %7.1f ps, TNS %10.1f ps; hold WNS %7.1f ps, TNS %9.1f ps" $name \
+    [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
