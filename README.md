@@ -13,8 +13,8 @@ OpenROAD-flow-scripts and our own Tcl stages.
 ## Status
 
 The RTL, testbench, reference model, constraints and the flow through placement are in
-place, and the design is **not signed off**: the clock tree does not close timing yet,
-and routing, GDS and the full sign-off run have not been done. Figures below name their
+place, and the design is **not signed off**: timing does not close after the clock tree,
+and detailed routing, GDS and the full sign-off run have not been done. Figures below name their
 source. The current placement figures come from the CI run of commit 2ef1baf (the log of
 `make ci` on a clean clone); run 004 in `runs/` is the placement before the last two
 RTL restructures.
@@ -25,9 +25,11 @@ RTL restructures.
   at the ports (`make identity`). The RTL is not frozen yet.
 - Placement at 900 MHz: WNS -31.3 ps at the slow corner with ideal clocks, within 5% of
   the period.
-- Clock tree: runs 005 to 008 in `runs/`. After the tree the tie loop and the enables of
-  leaf clock gates miss by about 100 ps before repair, and setup and hold repair have not
-  converged.
+- Clock tree and global route: runs 005 to 010 in `runs/`. With the tree built (flop
+  skew 85 ps at the slow corner) setup misses by 151.7 ps, and by 204.9 ps with global-route
+  parasitics (TNS -856.9 ns, hold -11.4 ps, no overflow). The worst path runs from a key
+  macro through the resolver compare into a node head register whose clock arrives about
+  120 ps before the macro's. Detailed routing was not started.
 - Open: closing the clock tree, routing, GDS, the full sign-off run in both modes with
   power and IR, the scan shift simulation and idle-power check on a final netlist, RTL
   freeze, and revision B.
@@ -37,7 +39,7 @@ RTL restructures.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | WNS -31.3 ps, TNS -45.1 ns after placement, ideal clocks; not closed after the clock tree | CI placement of 2ef1baf; runs 005 to 008 |
-| hold, FF and SS | 8 ps uncertainty | not run (needs the clock tree) | |
+| hold, FF and SS | 8 ps uncertainty | -11.4 ps at global route, hold repair stalled on scan inputs | run 010 |
 | APB, scan shift | 100 MHz, asynchronous | constraints written, early check passes | CI early check |
 | port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | constraints pass the early check; slack not run | CI early check |
 | cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 53,074 at synthesis and 58,615 placed after the timing restructures | run 002; CI placement of 2ef1baf |
