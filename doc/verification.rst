@@ -1,7 +1,7 @@
 Firenze-MSU verification
 ========================
 
-The unit is verified at its ports against the interface page. The top-level
+The unit is tested at its ports against the interface page. The top-level
 testbench in ``tb/`` was written from the interface and specification pages alone,
 by an engineer who did not write the RTL, and it checks every output record against
 a scoreboard built from the merge rules: key order, lower run first on equal keys,
