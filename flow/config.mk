@@ -72,14 +72,21 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 # The builder clocks the gates of each net as a tree of their own, by default in clusters of
 # four within 67 um. Clusters of eight within 25 um took 85 ps off the worst slack and left
 # 82 ps of flop skew at the slow corner. The flops of a gate form clusters of 20 within 30 um.
+# Every clock buffer is SLVT, to shorten insertion and with it the on-chip variation.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 30
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 # Setup repair after the tree is off: in 8 minutes it took the worst slack only from -111
 # to -96 ps.
 export CTS_REPAIR_TNS = 0
+# Cells on paths within 30 ps of failing move to SLVT, up to 30% of the cells. The margin
+# covers what setup loses from placement estimates to global routes.
+export SLVT_SWAP_MARGIN = 30
+export SLVT_SWAP_SHARE = 0.30
 export HOLD_SLACK_MARGIN = 15
 
 # global route: our own repair in place of the stage's, setup repair off because after the

@@ -9,8 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Macro clock gates
 # Each macro clock pin hangs alone on the gate of its wrapper, and an ICGx1 took 190 ps to
-# drive the 25 fF rclk or wclk pin. An ICGx4 does it in about 40 ps.
-set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# drive the 25 fF rclk or wclk pin. An ICGx4 does it in about 40 ps. Every clock cell is SLVT,
+# because each picosecond of insertion costs a tenth of itself again in on-chip variation.
+set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set ::macro_clock_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -26,9 +27,9 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock gates: [llength $::macro_clock_gates] set to [$macro_gate_master getName]"
 
-# The other gates sit in paths that the node decisions end on. The LVT gate has 15 ps less
-# enable setup than the RVT one that synthesis maps, and a faster clock arc.
-set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+# The other gates sit in paths that the node decisions end on. The SLVT gate has less enable
+# setup than the RVT one that synthesis maps, and a faster clock arc.
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
 set swapped 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -64,6 +65,12 @@ foreach unit $units {
   }
   lappend gates $gate
   lappend enables $enable
+}
+
+# An ICGx1 took 96 ps to drive the first buffer of a unit's tree.
+set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach gate $gates {
+  $gate swapMaster $root_gate_master
 }
 
 set column_width 0

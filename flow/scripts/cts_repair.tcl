@@ -3,6 +3,8 @@
 # the tree is built, so the project's constraints are read again with propagated clocks.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] macro_clocks.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
+macro_clocks_to_mean
 read_sdc $::env(PROJECT_SDC)
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -15,6 +17,15 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# SLVT first, then the read clocks placed between their address and data paths, then SLVT
+# again for the paths that the move made critical
+swap_to_slvt $::env(SLVT_SWAP_MARGIN) $::env(SLVT_SWAP_SHARE)
+macro_read_clocks_to_slack
+swap_to_slvt $::env(SLVT_SWAP_MARGIN) $::env(SLVT_SWAP_SHARE)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # Setup repair takes only the worst of the failing endpoints (CTS_REPAIR_TNS percent, none

@@ -1,0 +1,54 @@
+# SLVT on the failing paths
+# Every cell on a path with less than the margin of slack moves to its SLVT twin, which has
+# the same footprint, so placement and routes stay as they are. The swap stops at the share
+# of SLVT cells given, below the specification's 35%, to leave room for later repair.
+proc swap_to_slvt {margin share} {
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set limit [expr {int($share * $cells)}]
+
+  for {set pass 1} {$pass <= 4 && $slvt < $limit} {incr pass} {
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port]} {
+          dict set names [get_full_name [get_cells -of_objects $pin]] 1
+        }
+      }
+    }
+
+    set swapped 0
+    foreach name [dict keys $names] {
+      if {$slvt >= $limit} {
+        break
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL twin]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $twin]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr swapped
+        incr slvt
+      }
+    }
+    puts [format "SLVT swap pass %d: %d cells on failing paths, %d swapped, SLVT %d of %d cells (%.1f%%)" \
+      $pass [dict size $names] $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
