@@ -12,10 +12,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# SLVT on what the global routes made critical, with no change to placement or routes
-source [file join [file dirname [info script]] vt_swap.tcl]
-swap_to_slvt $::env(SLVT_SWAP_MARGIN) $::env(SLVT_SWAP_SHARE)
-
 global_route -start_incremental
 repair_design -verbose
 if {$::env(GRT_REPAIR_TNS) > 0} {
