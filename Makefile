@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route final check_floorplan place_report clock_report depths clean
+.PHONY: all synth floorplan place cts route eco final check_floorplan place_report clock_report depths clean
 
 all: final
 
@@ -52,7 +52,20 @@ clock_report:
 route:
 	$(ORFS) route
 
-final:
+# Timing ECO on the routed database, from its own extraction, ahead of fill and GDS
+ECO_ODB := $(RESULTS)/5_4_eco.odb
+
+eco: $(ECO_ODB)
+
+$(RESULTS)/5_3_fillcell.odb:
+	$(ORFS) route
+
+$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ECO_ODB) $(RESULTS)/5_route.odb
+
+final: eco
 	$(ORFS) finish
 	$(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final
 

@@ -72,4 +72,12 @@ short by about 40 ps in total, so moving the macro clock alone can't close it. A
 this database delayed the leaf gates whose registers fail as capture and have more slack as
 launch, one BUFx2 at a time (29 buffers in three passes). Setup became worse, -59.6 ps and
 -151.2 ns, so the trial was not kept. A shorter address path is the remaining fix. The run
-went on to global and detailed routing as it is (run 012).
+went on to global routing as it is (run 012).
+
+Not checked
+-----------
+
+The swap looked cells up in the database by the timer's names, which drop the escapes that
+the database keeps on hierarchy brackets. The 13,492 cells with such names, every flop among
+them, were therefore never swapped. This was found after the run (run 012) and fixed in
+``vt_swap.tcl``.

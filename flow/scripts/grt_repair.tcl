@@ -18,7 +18,7 @@ if {$::env(GRT_REPAIR_TNS) > 0} {
   repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -max_passes 10 -verbose
 }
 # capped as after the tree, because here too it stalled on one macro address pin
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 4 -verbose} message]} {
   utl::warn FLW 771 "Hold repair stopped: $message"
 }
 detailed_placement

@@ -1,8 +1,20 @@
 # SLVT on the failing paths
 # Every cell on a path with less than the margin of slack moves to its SLVT twin, which has
 # the same footprint, so placement and routes stay as they are. The swap stops at the share
-# of SLVT cells given, below the specification's 35%, to leave room for later repair.
-proc swap_to_slvt {margin share} {
+# of SLVT cells given, below the specification's 35%, to leave room for later repair. With a
+# hold floor, a cell whose output has less hold slack than the floor stays as it is.
+proc hold_slack {name} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set value [get_property $pin slack_min]
+    if {$value ne "" && $value ne "INF"} {
+      set slack [expr {min($slack, $value)}]
+    }
+  }
+  return $slack
+}
+
+proc swap_to_slvt {margin share {hold_floor ""}} {
   set block [ord::get_db_block]
   set cells 0
   set slvt 0
@@ -34,8 +46,15 @@ proc swap_to_slvt {margin share} {
       if {$slvt >= $limit} {
         break
       }
+      # the timer's names drop the escapes that the database keeps on hierarchy brackets
       set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+      }
       if {$inst eq "NULL" || ![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL twin]} {
+        continue
+      }
+      if {$hold_floor ne "" && [hold_slack $name] < $hold_floor} {
         continue
       }
       set master [[ord::get_db] findMaster $twin]
