@@ -83,18 +83,24 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 # Setup repair after the tree is off: in 8 minutes it took the worst slack only from -111
 # to -96 ps.
 export CTS_REPAIR_TNS = 0
-# Cells on paths within 50 ps of failing move to SLVT, up to 30% of the cells. The margin
-# covers what setup loses from placement estimates to global routes.
-export SLVT_SWAP_MARGIN = 50
-export SLVT_SWAP_SHARE = 0.30
-# The timing ECO on the routed database swaps within 20 ps of failing, and leaves cells
-# whose output has under 5 ps of hold slack.
-export ECO_SWAP_MARGIN = 20
-export ECO_HOLD_FLOOR = 5
+# Cells on paths within 30 ps of failing move to SLVT, worst paths first, up to 28% of the
+# cells. The rest of the specification's 35% is left to the timing ECO after routing.
+export SLVT_SWAP_MARGIN = 30
+export SLVT_SWAP_SHARE = 0.28
 export HOLD_SLACK_MARGIN = 15
 
 # global route: our own repair in place of the stage's, setup repair off because after the
 # tree it gained little at under one move a second
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export GRT_REPAIR_TNS = 0
+
+# timing ECO on the routed database: SLVT within 20 ps of failing, up to 33% of the cells,
+# except where a cell's output has under 5 ps of hold slack
+export ECO_SWAP_MARGIN = 20
+export ECO_SWAP_SHARE = 0.33
+export ECO_HOLD_FLOOR = 5
+
+# finish: slack from the extracted parasitics at each corner
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -132,3 +132,25 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - 9,460.3 um2 placed
      - 55.9% placed
+   * - :doc:`011-cts-slvt`
+     - 2026-12-22
+     - 22d06cf
+     - clock tree
+     - -54.7 ps
+     - -132.4 ns
+     - -10.3 ps
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`012-grt-slvt`
+     - 2026-12-22
+     - a088931
+     - global route, detailed routing stopped
+     - -139.4 ps
+     - -531.6 ns
+     - -5.5 ps
+     - 0
+     - \-
+     - \-
+     - \-

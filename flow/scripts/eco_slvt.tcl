@@ -11,7 +11,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-swap_to_slvt $::env(ECO_SWAP_MARGIN) $::env(SLVT_SWAP_SHARE) $::env(ECO_HOLD_FLOOR)
+swap_to_slvt $::env(ECO_SWAP_MARGIN) $::env(ECO_SWAP_SHARE) $::env(ECO_HOLD_FLOOR)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -89,9 +89,20 @@ proc move_macro_gates {targets} {
         set best_error $error
       }
     }
+    # The tap's own arrival leaves out the new wire and load, so a move that ends further
+    # from the target is taken back.
     if {$best ne $current} {
+      set before [expr {abs([rise_arrival "$gate_name/GCLK"] - $target)}]
       [$gate findITerm CLK] connect $best
-      incr moved
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      if {abs([rise_arrival "$gate_name/GCLK"] - $target) < $before} {
+        incr moved
+      } else {
+        [$gate findITerm CLK] connect $current
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+      }
     }
   }
 

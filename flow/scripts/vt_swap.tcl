@@ -31,8 +31,14 @@ proc swap_to_slvt {margin share {hold_floor ""}} {
   set limit [expr {int($share * $cells)}]
 
   for {set pass 1} {$pass <= 4 && $slvt < $limit} {incr pass} {
+    # worst paths first, so that the limit leaves out the least critical cells
     set names [dict create]
+    set ranked {}
     foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      lappend ranked [list [get_property $path slack] $path]
+    }
+    foreach entry [lsort -real -index 0 $ranked] {
+      set path [lindex $entry 1]
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {![get_property $pin is_port]} {
