@@ -121,6 +121,13 @@ that it changes, so no test can catch it. The design and the draw stay as they a
 Own checks
 ----------
 
+``make own_checks`` runs the checks below on the final design in RESULTS and writes
+their logs to ``build/own_checks`` (or to OWN_CHECKS_LOG). A check that misses fails
+the run unless ``signoff/pending`` lists it under its key: scan_shift, reset_xcheck,
+idle_power, slvt_share, utilization, identity, floorplan or placed. The design has
+one level, so the signoff command's timing is already the flat timing, and no own
+timing check runs.
+
 .. list-table::
    :header-rows: 1
 
@@ -137,6 +144,22 @@ Own checks
    * - no control output unknown after reset, four-state, in Icarus
      - ``scripts/reset_xcheck.sh [NETLIST]``
      - a netlist with the APB state register's reset removed
+   * - idle standard-cell power at most 15% of full load, and at least 90% of flops
+       behind clock gates, from the workload's two windows, on the final netlist with
+       its extracted parasitics (6_final.spef) and the typical (TT) libraries
+     - ``scripts/idle_power.sh NETLIST SPEF``
+     - a missing SPEF
+   * - SLVT at most 35% of the cells of LEF class CORE (logic, flops, clock gates and
+       buffers), with tie cells, well taps, fill, decap and macros left out
+     - ``scripts/check_slvt.tcl``
+     - a copy of a database with 40% of its cells moved to SLVT
+       (``tests/cases/slvt_overuse.tcl``); a missing database
+   * - core as the 52% starting utilization at 1.25:1 gives it from the synthesized
+       area, within the rounding of its height to eight rows and its width to a site,
+       with the final utilization of standard cells, macros and well taps reported
+     - ``scripts/check_utilization.tcl``
+     - a copy of a database whose core lost its top eight rows
+       (``tests/cases/outline_cut.tcl``); a missing synthesized database
    * - placement legality, macros apart and inside the core, every supply pin on a net
      - ``make check_placed``
      - the placed database before the flow connected the supply pins of repair buffers

@@ -211,7 +211,8 @@ foreach column $columns {
   set filled 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isEndCap] || [string match TAPCELL* [$master getName]] || ![$inst isPlaced]} {
+    if {[$master isEndCap] || [string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_SPACER" \
+        || ![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
@@ -282,7 +283,7 @@ proc chain_step {net} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       set scan_input $inst
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
       lassign [chain_step [[$inst findITerm Y] getNet]] inner_input inner_port
       if {$inner_input ne ""} {
         set scan_input $inner_input
