@@ -219,33 +219,53 @@ Clock tree
 The tree is built by the ORFS clock tree stage between two hooks of our own.
 ``cts_prepare.tcl`` estimates clock wires as M5 (19 ohm/um against the platform's average
 of 51), moves the four root gates into the bottom row next to the clk pin with each enable
-register in the row above its gate, and sizes the clock gates. The macro gates drive a
-25 fF clock pin each and become ICGx4, and the other gates become LVT, which has 15 ps less
-enable setup than the RVT gate that synthesis maps.
+register in the row above its gate, and sizes the clock gates. Every clock cell is SLVT,
+because each picosecond of insertion delay costs about a tenth of itself again in on-chip
+variation on the branches that two registers don't share. The root gates become ICGx4 (an
+ICGx1 took 96 ps to drive the first buffer of a unit's tree), the macro gates drive a 25 fF
+clock pin each and become ICGx4 too, and the leaf gates stay ICGx1. The tree's buffers are
+SLVT through CTS_ARGS. With this the mean flop latency fell from 449 to 378 ps at the slow
+corner, and the flop skew from 85 to 67 ps (run 011).
 
 The tree builder treats the clock gates on each clock net as sinks of a tree of their own,
 separate from the flops on that net, and clusters them like macros. By default it takes up
 to four gates within 67 um, which left 113 ps of flop skew and the key macros 180 ps behind
-the flops. Clusters of eight within 25 um, with flop clusters of 20 within 30 um
-(CTS_ARGS), leave about 82 ps of flop skew at the slow corner and put the macros at the
-mean flop latency. A macro pin is the only load of its wrapper's gate, and the builder
-skips a net with one sink, so it balances the gate's input as if the gate were a flop.
-``macro_clocks.tcl`` can then move a macro gate up its own branch, to a buffer within 25 um
-whose latency plus the gate's delay comes nearer the mean flop latency. With the present
-clusters it finds nothing to move.
+the flops. Clusters of eight within 25 um, with flop clusters of 20 within 30 um, leave
+the flop skew above. A macro pin is the only load of its wrapper's gate, and the builder
+skips a net with one sink, so it balances the gate's input as if the gate were a flop and
+puts a chain of delay buffers ahead of it. ``macro_clocks.tcl`` therefore moves each macro
+gate to the buffer output of the ungated trunk, within 50 um, whose latency plus the gate's
+delay comes nearest a target, and takes the move back when the new wire leaves it further
+away. The first target is the mean flop latency. After the SLVT swap below, each read
+clock gets a second target that splits the difference between the slack of the address
+into its macro and that of the data out of it.
 
 ``cts_repair.tcl`` sets ``::clock_tree_built`` and reads the constraints again, so that the
-port budgets count from the built tree's mean arrival. It repairs hold with a 15 ps margin
-(HB delay cells are allowed for it) and may add buffers up to 6% of the instances, because
-beyond about 3,000 buffers hold repair stalled on a few scan inputs. Setup repair after the
-tree is off (CTS_REPAIR_TNS 0), because on the built tree it makes under one move a
-second, and the stage's own repair is off (SKIP_CTS_REPAIR_TIMING). ``make cts`` ends with
-``report_clocks.tcl``, which gives the latency of flops, macros and clock gates at the slow
-and fast corners and the timer's own latency and skew figures.
+port budgets count from the built tree's mean arrival. It then moves the cells of every
+path within 30 ps of failing to their SLVT twins, worst paths first, up to 28% of the
+standard cells (``vt_swap.tcl``). A twin has the same footprint and pins, so nothing moves.
+Hold is repaired with a 15 ps margin (HB delay cells are allowed for it), with buffers up
+to 4% of the instances, because beyond that hold repair stalled on a few scan inputs.
+Setup repair after the tree is off (CTS_REPAIR_TNS 0), because on the built tree it makes
+under one move a second, and the stage's own repair is off (SKIP_CTS_REPAIR_TIMING).
+``make cts`` ends with ``report_clocks.tcl``, which gives the latency of flops, macros and
+clock gates at the slow and fast corners and the timer's own latency and skew figures.
 
 Global routing runs without the stage's own repair (SKIP_INCREMENTAL_REPAIR), whose setup
 repair has no pass limit. ``grt_repair.tcl`` repairs slew, capacitance and hold on the
-global routes instead, with hold buffers capped at 2% of the instances, and reroutes the
+global routes instead, with hold buffers capped at 4% of the instances, and reroutes the
 nets it touched. The first global route of the full design (run 010) had no overflow, with
-M2 the busiest layer at 42% of its capacity, so the platform's layer adjustment of 0.25 is
-kept.
+M2 the busiest layer at 42% of its capacity. Detailed routing of that route spent most of
+its time on M2 end-of-line and spacing markers, so ``grt_layers.tcl`` keeps half of M2's
+tracks back (0.30 on M3, the platform's 0.25 above) and the global routes move up to M3
+and M4.
+
+Timing ECO
+----------
+
+A master swap between threshold flavours needs no new routes, so the last timing repair is
+made on the routed database. ``make eco`` extracts the routed design in a session of its
+own (extraction drops the router's patches from the database in memory), then moves the
+cells of every path within 20 ps of failing to SLVT with the extracted parasitics, up to
+33% of the standard cells, except cells whose output has under 5 ps of hold slack. The
+result replaces 5_route.odb, and ``make final`` fills, reports and streams it.

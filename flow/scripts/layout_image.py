@@ -1,4 +1,4 @@
-# Layout picture from a DEF (klayout -zz, with layout, lefs, png and optionally width given by -rd)
+# Layout picture from a DEF (klayout -zz, with layout, lefs, png and optionally width and style given by -rd)
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -31,6 +31,19 @@ colours = {
     "M9": "#20a0a0",
 }
 hollow = {"M9"}
+
+# A routed layout is drawn by its signal layers instead (-rd style=routed).
+if globals().get("style") == "routed":
+    colours = {
+        "M2": "#4060d0",
+        "M3": "#30a050",
+        "M4": "#e09020",
+        "M5": "#9040c0",
+        "M6": "#c0b020",
+        "M7": "#d03030",
+        "M4.OBS": "#3060c0",
+    }
+    hollow = set()
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
