@@ -82,6 +82,7 @@ rtl_files=$(cd "$project" && python3 -c 'import json; print(" ".join(json.load(o
 # windows from the RTL run
 # The netlist run must print the same figures, so the windows fall on the same cycles.
 rtl_dir=$project/build/power/rtl
+mkdir -p "$rtl_dir"
 rtl_sources=($rtl_files $bench_files macros/fakeregfile_128x64.sv tests/power/asap7_icg.v)
 rtl_binary=$rtl_dir/obj/V$bench_top
 if [ ! -x "$rtl_binary" ] || [ -n "$(cd "$project" && find "${rtl_sources[@]}" -newer "$rtl_binary")" ]; then

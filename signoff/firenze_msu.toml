@@ -1,6 +1,9 @@
 include = "signoff/firenze_msu.limits.toml"
 design = "design.json"
 
+# 65,000 placed cells, flat: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/firenze_msu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/firenze_msu/base/6_final.odb"
@@ -32,28 +35,72 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode routes each reset around its synchronizer, and the tester drives both resets as inputs timed against their own shift clock"
 
-# APB request and acknowledge handshake
+# APB request and acknowledge handshake, by register names in the netlist
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_req"]
+from = ["apb_req_reg"]
 reason = "request from msu_apb, two-flop msu_sync in the clk domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_ack", "core_ready"]
+from = ["apb_ack_reg", "core_ready_reg"]
 reason = "acknowledge and core-ready flag from msu_regs, two-flop msu_sync in the pclk domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb_addr", "apb_write", "apb_wdata"]
-gated_by = ["apb_req"]
+from = ["apb_addr[*]_reg", "apb_write_reg", "apb_wdata[*]_reg"]
+gated_by = ["apb_req_reg"]
 reason = "request words held by msu_apb from before req rises until ack is seen"
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb_rdata", "apb_err"]
-gated_by = ["apb_ack"]
+from = ["apb_rdata[*]_reg", "apb_err_reg"]
+gated_by = ["apb_ack_reg"]
 reason = "response words held by msu_regs from before ack rises until req falls"
+
+# ports that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = [
+  "m_axis_tdata[356]", "m_axis_tdata[357]", "m_axis_tdata[358]", "m_axis_tdata[359]",
+  "m_axis_tdata[360]", "m_axis_tdata[361]", "m_axis_tdata[362]", "m_axis_tdata[363]",
+  "m_axis_tdata[364]", "m_axis_tdata[365]", "m_axis_tdata[366]", "m_axis_tdata[367]",
+  "m_axis_tdata[368]", "m_axis_tdata[369]", "m_axis_tdata[370]", "m_axis_tdata[371]",
+  "m_axis_tdata[372]", "m_axis_tdata[373]", "m_axis_tdata[374]", "m_axis_tdata[375]",
+  "m_axis_tdata[376]", "m_axis_tdata[377]", "m_axis_tdata[378]", "m_axis_tdata[379]",
+  "m_axis_tdata[380]", "m_axis_tdata[381]", "m_axis_tdata[382]", "m_axis_tdata[383]"
+]
+reason = "m_axis_tdata[383:356] is reserved and driven 0 (Firenze-MSU interface, record layout)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axis_tdata[356]", "s_axis_tdata[357]", "s_axis_tdata[358]", "s_axis_tdata[359]",
+  "s_axis_tdata[360]", "s_axis_tdata[361]", "s_axis_tdata[362]", "s_axis_tdata[363]",
+  "s_axis_tdata[364]", "s_axis_tdata[365]", "s_axis_tdata[366]", "s_axis_tdata[367]",
+  "s_axis_tdata[368]", "s_axis_tdata[369]", "s_axis_tdata[370]", "s_axis_tdata[371]",
+  "s_axis_tdata[372]", "s_axis_tdata[373]", "s_axis_tdata[374]", "s_axis_tdata[375]",
+  "s_axis_tdata[376]", "s_axis_tdata[377]", "s_axis_tdata[378]", "s_axis_tdata[379]",
+  "s_axis_tdata[380]", "s_axis_tdata[381]", "s_axis_tdata[382]", "s_axis_tdata[383]"
+]
+reason = "s_axis_tdata[383:356] is reserved and ignored on input (Firenze-MSU interface, record layout)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "paddr[0]", "paddr[1]",
+  "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]",
+  "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]",
+  "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]",
+  "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]",
+  "pwdata[29]", "pwdata[30]", "pwdata[31]"
+]
+reason = "registers sit at word addresses and every field lies in pwdata[4:0], so paddr[1:0] and the upper write bits are ignored (Firenze-MSU interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "msu_apb starts an access on psel in the setup phase and holds pready low until the core acknowledges, so the access phase needs no penable"
 
 # scan
 [[inserted]]
