@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route eco final check_floorplan place_report clock_report depths clean
+.PHONY: all synth floorplan place cts route eco final routed_picture check_floorplan place_report clock_report depths clean
 
 all: final
 
@@ -68,6 +68,16 @@ $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb
 final: eco
 	$(ORFS) finish
 	$(MAKE) --no-print-directory clock_report CLOCK_STAGE=6_final
+
+# routed layout picture for the documents, from the final DEF
+LAYOUT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef,$\
+$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef,$\
+$(LAYOUT_LEF_DIR)/fakeregfile_128x64.lef
+
+routed_picture:
+	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(RESULTS)/6_final.def \
+	  -rd lefs=$(LAYOUT_LEFS) -rd png=doc/images/routed.png -rd style=routed
 
 check_floorplan:
 	PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \

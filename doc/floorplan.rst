@@ -27,21 +27,23 @@ aspect ratio. Rounding moves utilization by up to a point.
 The die adds a 2.16 um margin on every side for the pins. The script is
 ``outline.tcl``, which runs before ORFS initializes the floorplan.
 
-.. list-table:: Outline at FIFO_DEPTH 4, from the current RTL
+.. list-table:: Outline at FIFO_DEPTH 6, from the frozen RTL (run 013)
    :header-rows: 1
 
    * - item
      - value
+   * - standard cells at synthesis (53,074 cells)
+     - 7,760.4 um2
    * - standard cells, with scan flops
-     - 6,943 um2
+     - 8,754.9 um2
    * - macros
      - 3,370.8 um2
    * - core
-     - 156.600 x 125.280 um (19,619 um2)
+     - 170.100 x 136.080 um (23,147.2 um2), from (2.160, 2.160) to (172.260, 138.240)
    * - die
-     - 160.920 x 129.600 um
+     - 174.420 x 140.400 um
    * - utilization at the floorplan
-     - 52.8% (52.6% before the floorplan's buffer clean-up)
+     - 52.4%
 
 The numbers move with every RTL change, and the script recomputes them on each run.
 

@@ -170,6 +170,32 @@ timing check runs.
      - ``make model_check``
      - a miscoded record; a changed case file
 
+On the final database of run 013 (revision A), ``make own_checks`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan_shift
+     - passes, a pattern flushed through all 16 chains of the final netlist
+   * - reset_xcheck
+     - passes, no control output unknown after reset on the final netlist
+   * - idle_power
+     - passes, idle 8.1% of full load (1.81 of 22.4 mW of standard cells, TT, extracted),
+       12,679 of 12,706 flops (99.8%) behind clock gates
+   * - slvt_share
+     - passes, 18,205 of 65,671 cells (27.7%)
+   * - utilization
+     - passes, core 170.100 x 136.080 um as the formula gives, 62.0% final utilization
+   * - identity
+     - passes, 20,000 cycles equal to rtl-first-pass
+   * - floorplan, placed
+     - pass
+
+The sign-off command's gate-level runs (gatesim) pass on the synthesized and final
+netlists from three random starts and from all ones (24 of 24 items, run 013).
+
 Not covered
 -----------
 

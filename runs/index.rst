@@ -154,3 +154,25 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
      - \-
+   * - :doc:`013-full-route-signoff`
+     - 2026-12-22
+     - a3950de
+     - GDS and full sign-off (SIGNOFF OPEN)
+     - -116.0 ps
+     - -337.9 ns
+     - -13.8 ps
+     - 0
+     - 0
+     - 10,881.5 um2
+     - 62.0%
+   * - :doc:`014-delay-mapping`
+     - 2026-12-22
+     - a3950de with ABC_AREA = 1, adopted in the commit of its record
+     - global route
+     - -28.4 ps
+     - -1.9 ns
+     - -0.6 ps
+     - 0
+     - \-
+     - \-
+     - \-
