@@ -29,6 +29,10 @@ export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
+# Despite its name, ABC_AREA = 1 picks the ABC script that maps against the delay target.
+# The other one ignores it, and the key-macro loop then misses by 105 ps more at global
+# route (run 014).
+export ABC_AREA = 1
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4
 export SKIP_REPORT_METRICS = 1

@@ -115,7 +115,7 @@ against the slow corner's limit. The IR hot spots sit on the north and east edge
 Fix
 ---
 
-Synthesis now maps for delay (run 014, commit after this record). The next full run is
+Synthesis now maps for delay (run 014). The next full run is
 to take the other fixes as well: the flow's constraints give rst_n and presetn the shift
 mode's minimum input delay so that hold repair covers them, hold repair gets room for the
 scan inputs, repair_design takes the fast corner's slew limit, and M9 gets a denser strap

@@ -79,7 +79,7 @@ stays at 52%. The synthesized count, 63,295 cells, stays under the 1.5 times the
 48,000 that the size check allows. Flop skew after the tree rose from 67 to 112 ps, which
 the next run has to watch, and hold repair still stops on its buffer cap.
 
-ABC_AREA = 1 goes into flow/config.mk, so the next full run, the sign-off of revision A
+ABC_AREA = 1 goes into flow/config.mk in the commit after this record, so the next full run, the sign-off of revision A
 at the customer's targets, starts from this synthesis.
 
 Not checked

@@ -167,7 +167,7 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - 62.0%
    * - :doc:`014-delay-mapping`
      - 2026-12-22
-     - a3950de with ABC_AREA = 1, adopted in the commit of its record
+     - a3950de with ABC_AREA = 1 on the command line
      - global route
      - -28.4 ps
      - -1.9 ns

@@ -33,7 +33,7 @@ gate-level runs from random starts, crossings, clocks and constraints pass. Our 
 all pass on that database (scan shift through all 16 chains, four-state reset check,
 idle power 8.1% with 99.8% of flops gated, 27.7% SLVT, utilization, identity, floorplan).
 
-Since run 013, synthesis maps for delay (commit of run 014's record). With that, setup
+Since run 013, synthesis maps for delay (ABC_AREA = 1 in flow/config.mk, after run 014). With that, setup
 meets after the clock tree (+1.2 ps) and misses by 28.4 ps at global route (run 014), so
 `make` now builds a different netlist, with a larger core, than the one signed off as
 revision A. The full run with this setting, the other fixes that run 013 calls for, and
