@@ -85,6 +85,9 @@ at the customer's targets, starts from this synthesis.
 Not checked
 -----------
 
-This run was not taken to detailed routing before the record was written, and no
-sign-off check ran on it apart from the placement checks of CI (early check, placement
-and supply check), which pass.
+The first detailed routing of this run was killed by the kernel at 27 GB, while run 013's
+sign-off used the rest of the machine, and it was started again, so no routed figure is
+recorded here. No sign-off check ran on this run apart from CI's placement checks (early
+check, placement and supply check, floorplan and scan targets), which pass. CI on a clean
+clone of commit 50a3d0a, at 8 threads, placed this synthesis with the same +0.5 ps and
+TNS 0.

@@ -17,7 +17,8 @@ M7 in colour and the macro band along the north edge.
 
 The design is **not signed off**. Revision A, the RTL of commit 2ef1baf, was built by
 `make` from a clean checkout to a routed database and GDS (run 013, flow of commit
-a3950de) and run through the whole sign-off in func and shift at SS, TT and FF. The
+a3950de) and run through the whole sign-off in func and shift at SS, TT and FF, with the
+sign-off configuration of commit 29f138d. The
 verdict is SIGNOFF OPEN: 26 checks pass, and slack, ir and electrical are open with five
 rows in `signoff/pending`:
 
@@ -33,11 +34,11 @@ gate-level runs from random starts, crossings, clocks and constraints pass. Our 
 all pass on that database (scan shift through all 16 chains, four-state reset check,
 idle power 8.1% with 99.8% of flops gated, 27.7% SLVT, utilization, identity, floorplan).
 
-Since run 013, synthesis maps for delay (ABC_AREA = 1 in flow/config.mk, after run 014). With that, setup
-meets after the clock tree (+1.2 ps) and misses by 28.4 ps at global route (run 014), so
-`make` now builds a different netlist, with a larger core, than the one signed off as
-revision A. The full run with this setting, the other fixes that run 013 calls for, and
-revision B are the open work.
+Since run 013, synthesis maps for delay (ABC_AREA = 1 in flow/config.mk, after run 014).
+With that, setup meets after the clock tree (+1.2 ps) and misses by 28.4 ps at global route
+(run 014), so `make` now builds a different netlist, with a larger core, than the one that
+went through sign-off as revision A. The full run with this setting, the other fixes that
+run 013 calls for, and revision B are the open work.
 
 ## RTL freeze
 
@@ -63,7 +64,7 @@ Figures are from run 013 (commit a3950de) and its sign-off run unless named othe
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | -116.0 ps (5,206 of 26,712 endpoints); -28.4 ps at global route with delay mapping | sign-off slack, run 013; run 014 |
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | -116.0 ps (5,206 of 26,712 endpoints); with delay mapping +0.5 ps after placement and -28.4 ps at global route | sign-off slack, run 013; CI placement of 50a3d0a; run 014 |
 | hold, every corner | 8 ps uncertainty | -13.8 ps at FF (103 endpoints, scan inputs) | sign-off slack, run 013 |
 | removal, shift | not negative | -82.9 ps at SS on rst_n | sign-off slack, run 013 |
 | APB, scan shift | 100 MHz | setup and hold met apart from the rows above | sign-off slack, run 013 |
@@ -88,7 +89,8 @@ flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (about 20 minutes on 8 threads):
+The test command, which CI runs on every landing (16 minutes on 8 threads for a clean
+clone of 50a3d0a):
 
     make ci
 
