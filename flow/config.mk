@@ -70,6 +70,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 0
 export PLACE_REPAIR_TNS = 100
+# Slew is repaired to 90% of the 320 ps limit, because the flow's estimates read lower than
+# extraction, and one placement-repair net missed the limit at FF (run 013).
+export SLEW_MARGIN = 10
 
 # clock tree: our own preparation before it and repair after it, with the tree's own repair off
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
@@ -92,13 +95,17 @@ export CTS_REPAIR_TNS = 0
 export SLVT_SWAP_MARGIN = 30
 export SLVT_SWAP_SHARE = 0.28
 export HOLD_SLACK_MARGIN = 15
+# At 4% both hold repairs stopped on the limit with the fast corner still short, and sign-off
+# read hold 10 ps worse than the global-route estimate (runs 013 and 014).
+export HOLD_BUFFER_PERCENT = 8
 
-# global route: our own repair in place of the stage's, setup repair off because after the
-# tree it gained little at under one move a second
+# global route: our own repair in place of the stage's. With delay mapping only a few hundred
+# endpoints fail here, so setup repair takes all of them, bounded to 400 endpoint rounds.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
-export GRT_REPAIR_TNS = 0
+export GRT_REPAIR_TNS = 100
+export GRT_REPAIR_ITERATIONS = 400
 
 # timing ECO on the routed database: SLVT within 20 ps of failing, up to 33% of the cells,
 # except where a cell's output has under 5 ps of hold slack

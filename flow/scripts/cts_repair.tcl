@@ -36,11 +36,11 @@ if {$::env(CTS_REPAIR_TNS) > 0} {
   repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 10 -verbose
 }
 
-# Hold repair stalls on a few scan inputs: it had placed 2,500 buffers by then and went
-# on to 7,400 with no change to the total, so it may add buffers up to 4% of the instances.
+# Hold repair may add buffers up to HOLD_BUFFER_PERCENT of the instances, because on an
+# earlier netlist it went on adding them on a few scan inputs with no change to the total.
 # Reaching that limit is an error (RSZ-0060) after the buffers are in, so it is caught and
 # the stage goes on with the repair as far as it got.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 4 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
   utl::warn FLW 751 "Hold repair stopped: $message"
 }
 

@@ -13,12 +13,13 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 if {$::env(GRT_REPAIR_TNS) > 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -max_passes 10 -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -max_passes 10 \
+    -max_iterations $::env(GRT_REPAIR_ITERATIONS) -verbose
 }
-# capped as after the tree, because here too it stalled on one macro address pin
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 4 -verbose} message]} {
+# capped as after the tree
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
   utl::warn FLW 771 "Hold repair stopped: $message"
 }
 detailed_placement
