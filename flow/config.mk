@@ -95,8 +95,9 @@ export CTS_REPAIR_TNS = 0
 export SLVT_SWAP_MARGIN = 30
 export SLVT_SWAP_SHARE = 0.28
 export HOLD_SLACK_MARGIN = 15
-# At 4% both hold repairs stopped on the limit with the fast corner still short, and sign-off
-# read hold 10 ps worse than the global-route estimate (runs 013 and 014).
+# Hold repair runs in rounds of 1% of the instances, up to 8%. At a single 4% limit both
+# repairs stopped with the fast corner still short, and sign-off read hold 10 ps worse than
+# the global-route estimate (runs 013 and 014).
 export HOLD_BUFFER_PERCENT = 8
 
 # global route: our own repair in place of the stage's. With delay mapping only a few hundred

@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] macro_clocks.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 macro_clocks_to_mean
 read_sdc $::env(PROJECT_SDC)
 
@@ -36,13 +37,8 @@ if {$::env(CTS_REPAIR_TNS) > 0} {
   repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS) -max_passes 10 -verbose
 }
 
-# Hold repair may add buffers up to HOLD_BUFFER_PERCENT of the instances, because on an
-# earlier netlist it went on adding them on a few scan inputs with no change to the total.
-# Reaching that limit is an error (RSZ-0060) after the buffers are in, so it is caught and
-# the stage goes on with the repair as far as it got.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
-  utl::warn FLW 751 "Hold repair stopped: $message"
-}
+# hold, in rounds that stop when one gains nothing
+repair_hold_in_rounds $::env(HOLD_SLACK_MARGIN) $::env(HOLD_BUFFER_PERCENT)
 
 detailed_placement
 optimize_mirroring
