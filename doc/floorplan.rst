@@ -121,7 +121,7 @@ Power grid
 ----------
 
 The grid is ``pdn.tcl``. M1 and M2 rails follow every row. M5 and M6 straps spread the
-current over the logic, M7 straps are sparse, and M8 and M9 form the main mesh that the
+current over the logic, M7 straps join them to M8, and M8 and M9 form the main mesh that the
 bumps feed. Signals and clocks route on M2 to M7 only, so M8 and M9 carry nothing but the
 grid. Each macro has two VDD and VSS strap pairs of its own on M5, tied down to its M4
 supply pins and up to the M6 straps. The core's M5 straps stop at the macros.
@@ -157,8 +157,8 @@ supply pins and up to the M6 straps. The core's M5 straps stop at the macros.
      - vertical
      - 0.544
      - 0.224
-     - 21.6
-     - 5.9%
+     - 10.8
+     - 11.8%
    * - M8, below the band
      - horizontal
      - 1.6
@@ -181,7 +181,7 @@ supply pins and up to the M6 straps. The core's M5 straps stop at the macros.
 A strap of width w takes every track whose centre lies within w/2 plus the layer's
 spacing plus half a wire of it. On M5 (0.048 um pitch) a 0.12 um strap therefore takes 4
 tracks and a pair takes 8 of the 112.5 tracks in a 5.4 um pitch, or 7.1%. The same count
-gives 12 of 101 M6 tracks and 20 of 337 M7 tracks. Each of M5 to M7 therefore keeps more
+gives 12 of 101 M6 tracks and 20 of 169 M7 tracks. Each of M5 to M7 therefore keeps more
 than 85% of its tracks for signals, which is the share we hold the grid to.
 
 The band draws the most current for its area, at about 4.6 mW a macro with gated clocks,
@@ -193,7 +193,14 @@ On ASAP7 pdngen's default via arrays break the cut spacing rules between the upp
 so the M6 to M7 vias use a cut pitch of 0.078 um (V6 needs 45 nm between cuts) and the M8
 to M9 vias 0.114 um. The platform gives M8 and M9 no resistance, which stops the flow's own
 drop analysis, so ``layer_rc.tcl`` sets the extraction rules' values before the final
-report. Static IR drop has not been analysed yet.
+report.
+
+With M7 straps every 21.6 um, sign-off's static IR analysis of run 013 read 3.1% on VDD and
+3.3% on VSS, both in the band. The currents it reports were highest in the few M7 straps
+over the band (up to 3 mA in one strap) and in the M6 spans from them to the macro straps
+(2.7 mV/um at the worst), while M8 and M9 carried their current at under 0.6 mV/um. The M7
+straps therefore stand every 10.8 um, which halves both the current of a strap and the
+length of the M6 spans.
 
 Taps
 ----
@@ -246,17 +253,21 @@ into its macro and that of the data out of it.
 port budgets count from the built tree's mean arrival. It then moves the cells of every
 path within 30 ps of failing to their SLVT twins, worst paths first, up to 28% of the
 standard cells (``vt_swap.tcl``). A twin has the same footprint and pins, so nothing moves.
-Hold is repaired with a 15 ps margin (HB delay cells are allowed for it), with buffers up
-to 4% of the instances, because beyond that hold repair stalled on a few scan inputs.
+Hold is repaired with a 15 ps margin (HB delay cells are allowed for it), in rounds that
+may each add buffers up to 1% of the instances, up to 8% in all (``hold_repair.tcl``). The
+rounds stop when one leaves the worst hold slack and the total unchanged. In a single call
+the repair stalled on a macro read address whose short path shares its last gates with a
+setup-critical one, and went on adding about 4,000 buffers elsewhere with no change to the
+total (run 015).
 Setup repair after the tree is off (CTS_REPAIR_TNS 0), because on the built tree it makes
 under one move a second, and the stage's own repair is off (SKIP_CTS_REPAIR_TIMING).
 ``make cts`` ends with ``report_clocks.tcl``, which gives the latency of flops, macros and
 clock gates at the slow and fast corners and the timer's own latency and skew figures.
 
 Global routing runs without the stage's own repair (SKIP_INCREMENTAL_REPAIR), whose setup
-repair has no pass limit. ``grt_repair.tcl`` repairs slew, capacitance and hold on the
-global routes instead, with hold buffers capped at 4% of the instances, and reroutes the
-nets it touched. The first global route of the full design (run 010) had no overflow, with
+repair has no pass limit. ``grt_repair.tcl`` repairs slew and capacitance (slew to 90% of its limit), setup on every
+failing endpoint for at most 400 endpoint rounds, and hold in the same rounds as after the
+tree, and reroutes the nets it touched. The first global route of the full design (run 010) had no overflow, with
 M2 the busiest layer at 42% of its capacity. Detailed routing of that route spent most of
 its time on M2 end-of-line and spacing markers, so ``grt_layers.tcl`` keeps half of M2's
 tracks back (0.30 on M3, the platform's 0.25 above) and the global routes move up to M3

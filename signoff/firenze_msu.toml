@@ -119,81 +119,66 @@ to_ns = "full_end_ns"
 # array is centred on the die. Rerun the script whenever the grid changes.
 # bump sources, written by scripts/bump_sources.py from the M9 straps of files.odb
 sources.VDD = [
-  ["M9", 29.46, 12.2], ["M9", 29.46, 14.2], ["M9", 29.46, 16.2], ["M9", 29.46, 18.2],
-  ["M9", 29.46, 20.2], ["M9", 29.46, 22.2], ["M9", 29.46, 24.2], ["M9", 29.46, 26.2],
-  ["M9", 29.46, 28.2], ["M9", 29.46, 62.2], ["M9", 29.46, 64.2], ["M9", 29.46, 66.2],
-  ["M9", 29.46, 68.2], ["M9", 29.46, 70.2], ["M9", 29.46, 72.2], ["M9", 29.46, 74.2],
-  ["M9", 29.46, 76.2], ["M9", 29.46, 78.2], ["M9", 29.46, 112.2], ["M9", 29.46, 114.2],
-  ["M9", 29.46, 116.2], ["M9", 29.46, 118.2], ["M9", 29.46, 120.2], ["M9", 29.46, 122.2],
-  ["M9", 29.46, 124.2], ["M9", 29.46, 126.2], ["M9", 29.46, 128.2], ["M9", 40.26, 12.2],
-  ["M9", 40.26, 14.2], ["M9", 40.26, 16.2], ["M9", 40.26, 18.2], ["M9", 40.26, 20.2],
-  ["M9", 40.26, 22.2], ["M9", 40.26, 24.2], ["M9", 40.26, 26.2], ["M9", 40.26, 28.2],
-  ["M9", 40.26, 62.2], ["M9", 40.26, 64.2], ["M9", 40.26, 66.2], ["M9", 40.26, 68.2],
-  ["M9", 40.26, 70.2], ["M9", 40.26, 72.2], ["M9", 40.26, 74.2], ["M9", 40.26, 76.2],
-  ["M9", 40.26, 78.2], ["M9", 40.26, 112.2], ["M9", 40.26, 114.2], ["M9", 40.26, 116.2],
-  ["M9", 40.26, 118.2], ["M9", 40.26, 120.2], ["M9", 40.26, 122.2], ["M9", 40.26, 124.2],
-  ["M9", 40.26, 126.2], ["M9", 40.26, 128.2], ["M9", 83.46, 12.2], ["M9", 83.46, 14.2],
-  ["M9", 83.46, 16.2], ["M9", 83.46, 18.2], ["M9", 83.46, 20.2], ["M9", 83.46, 22.2],
-  ["M9", 83.46, 24.2], ["M9", 83.46, 26.2], ["M9", 83.46, 28.2], ["M9", 83.46, 62.2],
-  ["M9", 83.46, 64.2], ["M9", 83.46, 66.2], ["M9", 83.46, 68.2], ["M9", 83.46, 70.2],
-  ["M9", 83.46, 72.2], ["M9", 83.46, 74.2], ["M9", 83.46, 76.2], ["M9", 83.46, 78.2],
-  ["M9", 83.46, 112.2], ["M9", 83.46, 114.2], ["M9", 83.46, 116.2], ["M9", 83.46, 118.2],
-  ["M9", 83.46, 120.2], ["M9", 83.46, 122.2], ["M9", 83.46, 124.2], ["M9", 83.46, 126.2],
-  ["M9", 83.46, 128.2], ["M9", 94.26, 12.2], ["M9", 94.26, 14.2], ["M9", 94.26, 16.2],
-  ["M9", 94.26, 18.2], ["M9", 94.26, 20.2], ["M9", 94.26, 22.2], ["M9", 94.26, 24.2],
-  ["M9", 94.26, 26.2], ["M9", 94.26, 28.2], ["M9", 94.26, 62.2], ["M9", 94.26, 64.2],
-  ["M9", 94.26, 66.2], ["M9", 94.26, 68.2], ["M9", 94.26, 70.2], ["M9", 94.26, 72.2],
-  ["M9", 94.26, 74.2], ["M9", 94.26, 76.2], ["M9", 94.26, 78.2], ["M9", 94.26, 112.2],
-  ["M9", 94.26, 114.2], ["M9", 94.26, 116.2], ["M9", 94.26, 118.2], ["M9", 94.26, 120.2],
-  ["M9", 94.26, 122.2], ["M9", 94.26, 124.2], ["M9", 94.26, 126.2], ["M9", 94.26, 128.2],
-  ["M9", 137.46, 12.2], ["M9", 137.46, 14.2], ["M9", 137.46, 16.2], ["M9", 137.46, 18.2],
-  ["M9", 137.46, 20.2], ["M9", 137.46, 22.2], ["M9", 137.46, 24.2], ["M9", 137.46, 26.2],
-  ["M9", 137.46, 28.2], ["M9", 137.46, 62.2], ["M9", 137.46, 64.2], ["M9", 137.46, 66.2],
-  ["M9", 137.46, 68.2], ["M9", 137.46, 70.2], ["M9", 137.46, 72.2], ["M9", 137.46, 74.2],
-  ["M9", 137.46, 76.2], ["M9", 137.46, 78.2], ["M9", 137.46, 112.2], ["M9", 137.46, 114.2],
-  ["M9", 137.46, 116.2], ["M9", 137.46, 118.2], ["M9", 137.46, 120.2], ["M9", 137.46, 122.2],
-  ["M9", 137.46, 124.2], ["M9", 137.46, 126.2], ["M9", 137.46, 128.2],
+  ["M9", 40.26, 14.36], ["M9", 40.26, 16.36], ["M9", 40.26, 18.36], ["M9", 40.26, 20.36],
+  ["M9", 40.26, 22.36], ["M9", 40.26, 24.36], ["M9", 40.26, 26.36], ["M9", 40.26, 28.36],
+  ["M9", 40.26, 30.36], ["M9", 40.26, 64.36], ["M9", 40.26, 66.36], ["M9", 40.26, 68.36],
+  ["M9", 40.26, 70.36], ["M9", 40.26, 72.36], ["M9", 40.26, 74.36], ["M9", 40.26, 76.36],
+  ["M9", 40.26, 78.36], ["M9", 40.26, 80.36], ["M9", 40.26, 114.36], ["M9", 40.26, 116.138],
+  ["M9", 40.26, 117.916], ["M9", 40.26, 119.693], ["M9", 40.26, 121.471], ["M9", 40.26, 123.249],
+  ["M9", 40.26, 125.027], ["M9", 40.26, 126.804], ["M9", 40.26, 128.582], ["M9", 40.26, 130.36],
+  ["M9", 83.46, 14.36], ["M9", 83.46, 16.36], ["M9", 83.46, 18.36], ["M9", 83.46, 20.36],
+  ["M9", 83.46, 22.36], ["M9", 83.46, 24.36], ["M9", 83.46, 26.36], ["M9", 83.46, 28.36],
+  ["M9", 83.46, 30.36], ["M9", 83.46, 64.36], ["M9", 83.46, 66.36], ["M9", 83.46, 68.36],
+  ["M9", 83.46, 70.36], ["M9", 83.46, 72.36], ["M9", 83.46, 74.36], ["M9", 83.46, 76.36],
+  ["M9", 83.46, 78.36], ["M9", 83.46, 80.36], ["M9", 83.46, 114.36], ["M9", 83.46, 116.138],
+  ["M9", 83.46, 117.916], ["M9", 83.46, 119.693], ["M9", 83.46, 121.471], ["M9", 83.46, 123.249],
+  ["M9", 83.46, 125.027], ["M9", 83.46, 126.804], ["M9", 83.46, 128.582], ["M9", 83.46, 130.36],
+  ["M9", 94.26, 14.36], ["M9", 94.26, 16.36], ["M9", 94.26, 18.36], ["M9", 94.26, 20.36],
+  ["M9", 94.26, 22.36], ["M9", 94.26, 24.36], ["M9", 94.26, 26.36], ["M9", 94.26, 28.36],
+  ["M9", 94.26, 30.36], ["M9", 94.26, 64.36], ["M9", 94.26, 66.36], ["M9", 94.26, 68.36],
+  ["M9", 94.26, 70.36], ["M9", 94.26, 72.36], ["M9", 94.26, 74.36], ["M9", 94.26, 76.36],
+  ["M9", 94.26, 78.36], ["M9", 94.26, 80.36], ["M9", 94.26, 114.36], ["M9", 94.26, 116.138],
+  ["M9", 94.26, 117.916], ["M9", 94.26, 119.693], ["M9", 94.26, 121.471], ["M9", 94.26, 123.249],
+  ["M9", 94.26, 125.027], ["M9", 94.26, 126.804], ["M9", 94.26, 128.582], ["M9", 94.26, 130.36],
+  ["M9", 137.46, 14.36], ["M9", 137.46, 16.36], ["M9", 137.46, 18.36], ["M9", 137.46, 20.36],
+  ["M9", 137.46, 22.36], ["M9", 137.46, 24.36], ["M9", 137.46, 26.36], ["M9", 137.46, 28.36],
+  ["M9", 137.46, 30.36], ["M9", 137.46, 64.36], ["M9", 137.46, 66.36], ["M9", 137.46, 68.36],
+  ["M9", 137.46, 70.36], ["M9", 137.46, 72.36], ["M9", 137.46, 74.36], ["M9", 137.46, 76.36],
+  ["M9", 137.46, 78.36], ["M9", 137.46, 80.36], ["M9", 137.46, 114.36], ["M9", 137.46, 116.138],
+  ["M9", 137.46, 117.916], ["M9", 137.46, 119.693], ["M9", 137.46, 121.471], ["M9", 137.46, 123.249],
+  ["M9", 137.46, 125.027], ["M9", 137.46, 126.804], ["M9", 137.46, 128.582], ["M9", 137.46, 130.36],
 ]
 sources.VSS = [
-  ["M9", 4.86, 2.151], ["M9", 4.86, 3.2], ["M9", 4.86, 37.2], ["M9", 4.86, 39.2],
-  ["M9", 4.86, 41.2], ["M9", 4.86, 43.2], ["M9", 4.86, 45.2], ["M9", 4.86, 47.2],
-  ["M9", 4.86, 49.2], ["M9", 4.86, 51.2], ["M9", 4.86, 53.2], ["M9", 4.86, 87.2],
-  ["M9", 4.86, 89.2], ["M9", 4.86, 91.2], ["M9", 4.86, 93.2], ["M9", 4.86, 95.2],
-  ["M9", 4.86, 97.2], ["M9", 4.86, 99.2], ["M9", 4.86, 101.2], ["M9", 4.86, 103.2],
-  ["M9", 4.86, 137.2], ["M9", 4.86, 138.249], ["M9", 15.66, 2.151], ["M9", 15.66, 3.2],
-  ["M9", 15.66, 37.2], ["M9", 15.66, 39.2], ["M9", 15.66, 41.2], ["M9", 15.66, 43.2],
-  ["M9", 15.66, 45.2], ["M9", 15.66, 47.2], ["M9", 15.66, 49.2], ["M9", 15.66, 51.2],
-  ["M9", 15.66, 53.2], ["M9", 15.66, 87.2], ["M9", 15.66, 89.2], ["M9", 15.66, 91.2],
-  ["M9", 15.66, 93.2], ["M9", 15.66, 95.2], ["M9", 15.66, 97.2], ["M9", 15.66, 99.2],
-  ["M9", 15.66, 101.2], ["M9", 15.66, 103.2], ["M9", 15.66, 137.2], ["M9", 15.66, 138.249],
-  ["M9", 58.86, 2.151], ["M9", 58.86, 3.2], ["M9", 58.86, 37.2], ["M9", 58.86, 39.2],
-  ["M9", 58.86, 41.2], ["M9", 58.86, 43.2], ["M9", 58.86, 45.2], ["M9", 58.86, 47.2],
-  ["M9", 58.86, 49.2], ["M9", 58.86, 51.2], ["M9", 58.86, 53.2], ["M9", 58.86, 87.2],
-  ["M9", 58.86, 89.2], ["M9", 58.86, 91.2], ["M9", 58.86, 93.2], ["M9", 58.86, 95.2],
-  ["M9", 58.86, 97.2], ["M9", 58.86, 99.2], ["M9", 58.86, 101.2], ["M9", 58.86, 103.2],
-  ["M9", 58.86, 137.2], ["M9", 58.86, 138.249], ["M9", 69.66, 2.151], ["M9", 69.66, 3.2],
-  ["M9", 69.66, 37.2], ["M9", 69.66, 39.2], ["M9", 69.66, 41.2], ["M9", 69.66, 43.2],
-  ["M9", 69.66, 45.2], ["M9", 69.66, 47.2], ["M9", 69.66, 49.2], ["M9", 69.66, 51.2],
-  ["M9", 69.66, 53.2], ["M9", 69.66, 87.2], ["M9", 69.66, 89.2], ["M9", 69.66, 91.2],
-  ["M9", 69.66, 93.2], ["M9", 69.66, 95.2], ["M9", 69.66, 97.2], ["M9", 69.66, 99.2],
-  ["M9", 69.66, 101.2], ["M9", 69.66, 103.2], ["M9", 69.66, 137.2], ["M9", 69.66, 138.249],
-  ["M9", 112.86, 2.151], ["M9", 112.86, 3.2], ["M9", 112.86, 37.2], ["M9", 112.86, 39.2],
-  ["M9", 112.86, 41.2], ["M9", 112.86, 43.2], ["M9", 112.86, 45.2], ["M9", 112.86, 47.2],
-  ["M9", 112.86, 49.2], ["M9", 112.86, 51.2], ["M9", 112.86, 53.2], ["M9", 112.86, 87.2],
-  ["M9", 112.86, 89.2], ["M9", 112.86, 91.2], ["M9", 112.86, 93.2], ["M9", 112.86, 95.2],
-  ["M9", 112.86, 97.2], ["M9", 112.86, 99.2], ["M9", 112.86, 101.2], ["M9", 112.86, 103.2],
-  ["M9", 112.86, 137.2], ["M9", 112.86, 138.249], ["M9", 156.06, 2.151], ["M9", 156.06, 3.2],
-  ["M9", 156.06, 37.2], ["M9", 156.06, 39.2], ["M9", 156.06, 41.2], ["M9", 156.06, 43.2],
-  ["M9", 156.06, 45.2], ["M9", 156.06, 47.2], ["M9", 156.06, 49.2], ["M9", 156.06, 51.2],
-  ["M9", 156.06, 53.2], ["M9", 156.06, 87.2], ["M9", 156.06, 89.2], ["M9", 156.06, 91.2],
-  ["M9", 156.06, 93.2], ["M9", 156.06, 95.2], ["M9", 156.06, 97.2], ["M9", 156.06, 99.2],
-  ["M9", 156.06, 101.2], ["M9", 156.06, 103.2], ["M9", 156.06, 137.2], ["M9", 156.06, 138.249],
-  ["M9", 166.86, 2.151], ["M9", 166.86, 3.2], ["M9", 166.86, 37.2], ["M9", 166.86, 39.2],
-  ["M9", 166.86, 41.2], ["M9", 166.86, 43.2], ["M9", 166.86, 45.2], ["M9", 166.86, 47.2],
-  ["M9", 166.86, 49.2], ["M9", 166.86, 51.2], ["M9", 166.86, 53.2], ["M9", 166.86, 87.2],
-  ["M9", 166.86, 89.2], ["M9", 166.86, 91.2], ["M9", 166.86, 93.2], ["M9", 166.86, 95.2],
-  ["M9", 166.86, 97.2], ["M9", 166.86, 99.2], ["M9", 166.86, 101.2], ["M9", 166.86, 103.2],
-  ["M9", 166.86, 137.2], ["M9", 166.86, 138.249],
+  ["M9", 15.66, 2.151], ["M9", 15.66, 3.755], ["M9", 15.66, 5.36], ["M9", 15.66, 39.36],
+  ["M9", 15.66, 41.36], ["M9", 15.66, 43.36], ["M9", 15.66, 45.36], ["M9", 15.66, 47.36],
+  ["M9", 15.66, 49.36], ["M9", 15.66, 51.36], ["M9", 15.66, 53.36], ["M9", 15.66, 55.36],
+  ["M9", 15.66, 89.36], ["M9", 15.66, 91.36], ["M9", 15.66, 93.36], ["M9", 15.66, 95.36],
+  ["M9", 15.66, 97.36], ["M9", 15.66, 99.36], ["M9", 15.66, 101.36], ["M9", 15.66, 103.36],
+  ["M9", 15.66, 105.36], ["M9", 15.66, 139.36], ["M9", 15.66, 140.964], ["M9", 15.66, 142.569],
+  ["M9", 58.86, 2.151], ["M9", 58.86, 3.755], ["M9", 58.86, 5.36], ["M9", 58.86, 39.36],
+  ["M9", 58.86, 41.36], ["M9", 58.86, 43.36], ["M9", 58.86, 45.36], ["M9", 58.86, 47.36],
+  ["M9", 58.86, 49.36], ["M9", 58.86, 51.36], ["M9", 58.86, 53.36], ["M9", 58.86, 55.36],
+  ["M9", 58.86, 89.36], ["M9", 58.86, 91.36], ["M9", 58.86, 93.36], ["M9", 58.86, 95.36],
+  ["M9", 58.86, 97.36], ["M9", 58.86, 99.36], ["M9", 58.86, 101.36], ["M9", 58.86, 103.36],
+  ["M9", 58.86, 105.36], ["M9", 58.86, 139.36], ["M9", 58.86, 140.964], ["M9", 58.86, 142.569],
+  ["M9", 69.66, 2.151], ["M9", 69.66, 3.755], ["M9", 69.66, 5.36], ["M9", 69.66, 39.36],
+  ["M9", 69.66, 41.36], ["M9", 69.66, 43.36], ["M9", 69.66, 45.36], ["M9", 69.66, 47.36],
+  ["M9", 69.66, 49.36], ["M9", 69.66, 51.36], ["M9", 69.66, 53.36], ["M9", 69.66, 55.36],
+  ["M9", 69.66, 89.36], ["M9", 69.66, 91.36], ["M9", 69.66, 93.36], ["M9", 69.66, 95.36],
+  ["M9", 69.66, 97.36], ["M9", 69.66, 99.36], ["M9", 69.66, 101.36], ["M9", 69.66, 103.36],
+  ["M9", 69.66, 105.36], ["M9", 69.66, 139.36], ["M9", 69.66, 140.964], ["M9", 69.66, 142.569],
+  ["M9", 112.86, 2.151], ["M9", 112.86, 3.755], ["M9", 112.86, 5.36], ["M9", 112.86, 39.36],
+  ["M9", 112.86, 41.36], ["M9", 112.86, 43.36], ["M9", 112.86, 45.36], ["M9", 112.86, 47.36],
+  ["M9", 112.86, 49.36], ["M9", 112.86, 51.36], ["M9", 112.86, 53.36], ["M9", 112.86, 55.36],
+  ["M9", 112.86, 89.36], ["M9", 112.86, 91.36], ["M9", 112.86, 93.36], ["M9", 112.86, 95.36],
+  ["M9", 112.86, 97.36], ["M9", 112.86, 99.36], ["M9", 112.86, 101.36], ["M9", 112.86, 103.36],
+  ["M9", 112.86, 105.36], ["M9", 112.86, 139.36], ["M9", 112.86, 140.964], ["M9", 112.86, 142.569],
+  ["M9", 166.86, 2.151], ["M9", 166.86, 3.755], ["M9", 166.86, 5.36], ["M9", 166.86, 39.36],
+  ["M9", 166.86, 41.36], ["M9", 166.86, 43.36], ["M9", 166.86, 45.36], ["M9", 166.86, 47.36],
+  ["M9", 166.86, 49.36], ["M9", 166.86, 51.36], ["M9", 166.86, 53.36], ["M9", 166.86, 55.36],
+  ["M9", 166.86, 89.36], ["M9", 166.86, 91.36], ["M9", 166.86, 93.36], ["M9", 166.86, 95.36],
+  ["M9", 166.86, 97.36], ["M9", 166.86, 99.36], ["M9", 166.86, 101.36], ["M9", 166.86, 103.36],
+  ["M9", 166.86, 105.36], ["M9", 166.86, 139.36], ["M9", 166.86, 140.964], ["M9", 166.86, 142.569],
 ]
 # end of bump sources
 
