@@ -100,12 +100,13 @@ export HOLD_SLACK_MARGIN = 15
 # the global-route estimate (runs 013 and 014).
 export HOLD_BUFFER_PERCENT = 8
 
-# global route: our own repair in place of the stage's. With delay mapping only a few hundred
-# endpoints fail here, so setup repair takes all of them, bounded to 400 endpoint rounds.
+# global route: our own repair in place of the stage's. Setup repair is off: bounded to 400
+# endpoint rounds it took the worst slack from -54.4 to -50.8 ps and then stopped on an
+# assertion in the resizer's journal (run 015).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
-export GRT_REPAIR_TNS = 100
+export GRT_REPAIR_TNS = 0
 export GRT_REPAIR_ITERATIONS = 400
 
 # timing ECO on the routed database: SLVT within 20 ps of failing, up to 33% of the cells,
