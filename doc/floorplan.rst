@@ -265,9 +265,10 @@ under one move a second, and the stage's own repair is off (SKIP_CTS_REPAIR_TIMI
 clock gates at the slow and fast corners and the timer's own latency and skew figures.
 
 Global routing runs without the stage's own repair (SKIP_INCREMENTAL_REPAIR), whose setup
-repair has no pass limit. ``grt_repair.tcl`` repairs slew and capacitance (slew to 90% of its limit), setup on every
-failing endpoint for at most 400 endpoint rounds, and hold in the same rounds as after the
-tree, and reroutes the nets it touched. The first global route of the full design (run 010) had no overflow, with
+repair has no pass limit. ``grt_repair.tcl`` repairs slew and capacitance (slew to 90% of its limit) and hold, in
+the same rounds as after the tree, and reroutes the nets it touched. Its setup repair is
+off. Bounded to 400 endpoint rounds, it took the worst slack from -54.4 to -50.8 ps in
+run 015 and then stopped the stage on an assertion in the resizer's journal. The first global route of the full design (run 010) had no overflow, with
 M2 the busiest layer at 42% of its capacity. Detailed routing of that route spent most of
 its time on M2 end-of-line and spacing markers, so ``grt_layers.tcl`` keeps half of M2's
 tracks back (0.30 on M3, the platform's 0.25 above) and the global routes move up to M3
