@@ -43,6 +43,5 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # scan ports
 set scan_input_delay 500
-set scan_input_min_delay 0
 set scan_output_delay 555
 source [file join $constraints_dir scan.sdc]

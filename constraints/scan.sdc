@@ -25,7 +25,7 @@ foreach {clock reference} [list clk $core_clock pclk $apb_clock] {
   foreach port [dict get $scan_ports_by_clock $clock] {
     if {[get_property $port direction] eq "input"} {
       set_input_delay {*}$reference -max $scan_input_delay $port
-      set_input_delay {*}$reference -min $scan_input_min_delay $port
+      set_input_delay {*}$reference -min 0 $port
     } else {
       set_output_delay {*}$reference -max $scan_output_delay $port
       set_output_delay {*}$reference -min 0 $port

@@ -14,23 +14,21 @@ set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
 # The tester drives every port 4 ns into the 10 ns shift cycle and samples them 4 ns before its end.
-# An input therefore changes 4 ns after the edge, which is its minimum delay as well. The resets
-# are ordinary inputs here, because test_mode routes them around the synchronizers.
+# The resets are ordinary inputs here, because test_mode routes them around the synchronizers.
 set core_inputs [get_ports {rst_n s_axis_tvalid s_axis_tdata[*] s_axis_tid[*] s_axis_tlast m_axis_tready}]
 set core_outputs [get_ports {s_axis_tready credit_valid credit_run[*] m_axis_tvalid m_axis_tdata[*] m_axis_tid[*] m_axis_tlast}]
 set apb_inputs [get_ports {presetn psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 set_input_delay {*}$core_clock -max 4000 $core_inputs
-set_input_delay {*}$core_clock -min 4000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 set_input_delay {*}$apb_clock -max 4000 $apb_inputs
-set_input_delay {*}$apb_clock -min 4000 $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 set scan_input_delay 4000
-set scan_input_min_delay 4000
 set scan_output_delay 4000
 source [file join $constraints_dir scan.sdc]
 

@@ -125,11 +125,6 @@ Every input is driven by a BUFx4_ASAP7_75t_R and every output sees a 5 fF load.
      - 4 ns
      - 6 ns
 
-In shift mode the tester drives every input, rst_n and presetn included, 4 ns after the
-clock edge and samples every output 4 ns before the next one. The block's hold and
-reset-removal checks in that mode count on inputs changing no earlier than 4 ns after the
-edge, so the chip's test access must keep that timing.
-
 Pins
 ----
 
