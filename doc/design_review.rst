@@ -30,7 +30,7 @@ Flow runs are recorded in runs/.
        read on the first free edge of its group, and the answer goes straight into
        the node's select.
      - bench workload (tie phases) and ties, goal bench_rate_ties
-     - passes: rate_ties 0.8258 at a tie share of 0.0297 (sign-off bench, run 013)
+     - passes: rate_ties 0.8258 at a tie share of 0.0297 (sign-off bench, runs 013 and 015)
    * - R2
      - Runs 8 to 15 win for 100 cycles, so the output unit reads a key group on every
        edge. A tie at n1_0 between runs 0 and 1 never gets both ports, and the root
@@ -40,7 +40,7 @@ Flow runs are recorded in runs/.
        slot is still released within four cycles of the root decision, and the
        output buffer holds six records so that a delayed read costs no output cycle.
      - bench workload (bench_rate_noties, bench_rate_ties) and portwait
-     - passes: rate_noties 1.0, rate_ties 0.8258, portwait with exact credit and output edges (sign-off bench, run 013)
+     - passes: rate_noties 1.0, rate_ties 0.8258, portwait with exact credit and output edges (sign-off bench, runs 013 and 015)
    * - R3
      - With RUNS = 2, n1_1 keeps pushing sentinels from two idle runs until its
        upper FIFOs are full. After RUNS is raised to 4, runs 2 and 3 queue behind
@@ -51,7 +51,7 @@ Flow runs are recorded in runs/.
        writable only while STATUS.idle is set, else the write ends with pslverr.
      - bench batches and registers (RUNS changed between batches and written during
        one), directed case model_absent
-     - passes (sign-off bench, run 013)
+     - passes (sign-off bench, runs 013 and 015)
    * - R4
      - Run 3 sends a record every second cycle. A record loaded straight into the
        leaf FIFO on an empty ring lands on the same edge as the previous record's
@@ -60,7 +60,7 @@ Flow runs are recorded in runs/.
      - The direct load is removed. A code enters its leaf FIFO only from the code
        macro, in ring order.
      - bench sparse
-     - passes (sign-off bench, run 013)
+     - passes (sign-off bench, runs 013 and 015)
    * - R5
      - At power-up a root gate's enable register resets to closed on the first
        edge, so the flops behind it never see the synchronous reset, and
@@ -71,7 +71,7 @@ Flow runs are recorded in runs/.
      - gate-level simulation from random starts, the four-state simulation after
        reset, bench core_reset
      - passes: bench core_reset; four-state check on the final netlist; sign-off gatesim on the
-       synthesized and final netlists from three random starts and all ones, 24 of 24 (run 013)
+       synthesized and final netlists from three random starts and all ones, 24 of 24 (runs 013 and 015)
    * - R6
      - In revision B, the full-match enable is set while n2_0 waits for a resolver
        on two offset-8 heads. The node takes the left head at once, then applies
@@ -94,7 +94,7 @@ Flow runs are recorded in runs/.
        the reader's batch framing to be reset with rst_n.
      - bench errors (then full traffic on the same run) and core_reset, directed
        case model_malformed
-     - passes (sign-off bench, run 013)
+     - passes (sign-off bench, runs 013 and 015)
    * - R8
      - Each facing macro pair draws 4 mW on 24.72 x 33.6 um (4.8 W/mm2). Adding the
        view's 1.345 pJ per rclk and wclk edge with free-running clocks, and scaling
@@ -106,8 +106,8 @@ Flow runs are recorded in runs/.
        21 mV is budgeted from the band's density (5 mV mesh, 6 mV via stacks and
        M5 to M7, 10 mV rails).
      - sign-off ir check, with a runs/ record of the drop map
-     - misses: 3.11% on VDD and 3.29% on VSS at the north and east edges (sign-off ir, run 013),
-       listed in signoff/pending
+     - passes: 2.43% on VDD and 2.83% on VSS with M7 straps every 10.8 um (sign-off ir,
+       run 015); run 013 missed with 3.11% and 3.29%
    * - R9
      - The macro band needs 148.3 um of core width, which the outline formula does
        not give below about 41,000 cells.
@@ -129,9 +129,8 @@ Flow runs are recorded in runs/.
      - The flow's constraints leave scan_en and test_mode free. Only the sign-off
        modes set them.
      - sign-off hold check, shift mode at FF
-     - misses: -13.8 ps at FF in shift and func, 103 endpoints, the worst from scan_in[13]
-       into its first flop, after hold repair stopped on its buffer cap (sign-off slack,
-       run 013), listed in signoff/pending
+     - passes: hold met in shift and func at SS, TT and FF with hold repair in rounds (sign-off
+       slack, run 015); run 013 missed by 13.8 ps at FF
    * - R11
      - The reset synchronizers need an asynchronous reset, and no ASAP7 scan flop
        has one.
@@ -140,7 +139,7 @@ Flow runs are recorded in runs/.
      - scan shift simulation through every chain, chain target check
      - passes: scan shift through all 16 chains on the final netlist, chain target check
        (12,702 scan flops, the four synchronizer flops off the chains) and sign-off crossings
-       (run 013)
+       (runs 013 and 015)
    * - R12
      - The first output record of a batch has no previous output to be coded
        against, although the plan codes every output against the previous one.
@@ -149,7 +148,7 @@ Flow runs are recorded in runs/.
        (offset 0, value word 0).
      - bench cases (the expected output of every model case starts each batch with
        a base code), batches and random
-     - passes (sign-off bench, run 013)
+     - passes (sign-off bench, runs 013 and 015)
    * - R13
      - rst_n falls between two edges while s_axis_tvalid is high. s_axis_tready is a
        flop behind the synchronous reset, so it stays 1 until the next edge, and the
@@ -158,7 +157,7 @@ Flow runs are recorded in runs/.
      - s_axis_tready and m_axis_tvalid are gated by the reset synchronizer's
        output, which falls as soon as rst_n is asserted.
      - bench core_reset, with rst_n asserted at several clock phases
-     - passes (sign-off bench, run 013)
+     - passes (sign-off bench, runs 013 and 015)
    * - R14
      - With the first key-port priority, a resolver's second key read waits behind
        an output read that has waited one cycle. While the output side reads that
@@ -168,7 +167,7 @@ Flow runs are recorded in runs/.
        read that has waited two cycles goes first of all, so its wait stays bounded
        at two cycles (Firenze-MSU specification, msu_keyport).
      - bench workload and portwait
-     - passes (sign-off bench, run 013)
+     - passes (sign-off bench, runs 013 and 015)
    * - R15
      - A core reset alone returns CONFIG.RUNS to 16. A writer that restarts with
        fewer runs leaves the other runs without tlast, and the next batch never
@@ -177,4 +176,4 @@ Flow runs are recorded in runs/.
      - CONFIG is stated to be lost at a core reset, and software must write RUNS
        again before the writer restarts (Firenze-MSU interface, Resets).
      - bench core_reset
-     - passes (sign-off bench, run 013)
+     - passes (sign-off bench, runs 013 and 015)

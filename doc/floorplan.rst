@@ -200,7 +200,8 @@ With M7 straps every 21.6 um, sign-off's static IR analysis of run 013 read 3.1%
 over the band (up to 3 mA in one strap) and in the M6 spans from them to the macro straps
 (2.7 mV/um at the worst), while M8 and M9 carried their current at under 0.6 mV/um. The M7
 straps therefore stand every 10.8 um, which halves both the current of a strap and the
-length of the M6 spans.
+length of the M6 spans. Run 015 read 2.43% on VDD and 2.83% on VSS with them, on the larger
+core that delay mapping gives.
 
 Taps
 ----

@@ -170,7 +170,7 @@ timing check runs.
      - ``make model_check``
      - a miscoded record; a changed case file
 
-On the final database of run 013 (revision A), ``make own_checks`` gave:
+On the final database of run 015 (revision A, delay-mapped), ``make own_checks`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +182,21 @@ On the final database of run 013 (revision A), ``make own_checks`` gave:
    * - reset_xcheck
      - passes, no control output unknown after reset on the final netlist
    * - idle_power
-     - passes, idle 8.1% of full load (1.81 of 22.4 mW of standard cells, TT, extracted),
-       12,679 of 12,706 flops (99.8%) behind clock gates
+     - passes, idle 7.7% of full load (1.82 of 23.6 mW of standard cells, TT, extracted),
+       99.8% of flops behind clock gates (27 ungated)
    * - slvt_share
-     - passes, 18,205 of 65,671 cells (27.7%)
+     - passes, 21,694 of 83,254 cells (26.1%)
    * - utilization
-     - passes, core 170.100 x 136.080 um as the formula gives, 62.0% final utilization
+     - passes, core 175.500 x 140.400 um as the formula gives, 64.3% final utilization
    * - identity
      - passes, 20,000 cycles equal to rtl-first-pass
    * - floorplan, placed
      - pass
 
-The sign-off command's gate-level runs (gatesim) pass on the synthesized and final
-netlists from three random starts and from all ones (24 of 24 items, run 013).
+Run 013 gave the same verdicts on its database (idle 8.1%, SLVT 27.7%, 62.0% final
+utilization). The sign-off command's gate-level runs (gatesim) pass on the synthesized and
+final netlists from three random starts and from all ones (24 of 24 items, runs 013 and
+015).
 
 Not covered
 -----------

@@ -176,3 +176,14 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
      - \-
+   * - :doc:`015-delay-mapped-full-pass`
+     - 2026-12-23
+     - 5fe814c
+     - GDS and full sign-off (SIGNOFF OPEN: setup, removal and slew)
+     - -30.2 ps
+     - -0.38 ns
+     - met (+2.0 ps at FF in the flow's report)
+     - 0
+     - 0
+     - 12,372.3 um2
+     - 64.3%

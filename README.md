@@ -10,40 +10,36 @@ OpenROAD-flow-scripts and our own Tcl stages.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed revision A (run 013), drawn by `make routed_picture` with M2 to
+The picture is the routed revision A (run 015), drawn by `make routed_picture` with M2 to
 M7 in colour and the macro band along the north edge.
 
 ## Status
 
 The design is **not signed off**. Revision A, the RTL of commit 2ef1baf, was built by
-`make` from a clean checkout to a routed database and GDS (run 013, flow of commit
-a3950de) and run through the whole sign-off in func and shift at SS, TT and FF, with the
-sign-off configuration of commit 29f138d. The
-verdict is SIGNOFF OPEN: 26 checks pass, and slack, ir and electrical are open with five
-rows in `signoff/pending`:
+`make` from a clean build folder to a routed database and GDS with the flow of commit
+5fe814c (run 015, synthesis mapped for delay) and run through the whole sign-off in func
+and shift at SS, TT and FF. The verdict is SIGNOFF FAIL: 26 checks pass, and two checks
+fail only because the hold and IR rows that run 013 left in `signoff/pending` now pass and
+had to be removed. With them removed, `signoff run --only slack,ir,electrical` gives ir
+PASS and slack and electrical OPEN, so the full verdict stands at SIGNOFF OPEN. What is
+open, with three rows in `signoff/pending`:
 
-- setup at SS, -116.0 ps after extraction (TNS -337.9 ns), in the tie loop through the
-  key macros;
-- hold, -13.8 ps at FF, on scan inputs that hold repair did not reach;
-- reset removal in shift mode, -82.9 ps at SS, on rst_n into the reset synchronizers;
-- static IR drop, 3.11% on VDD and 3.29% on VSS against 3%, at the north and east edges;
-- slew at FF, 13 pins at up to 0.327 ns against 0.32 ns, on one net.
+- setup at SS, -30.2 ps after extraction on 45 endpoints (TNS -0.38 ns), in the tie loop
+  through the key macros;
+- reset removal in shift mode, -85.3 ps at SS, on rst_n into the reset synchronizers;
+- slew, 30 pins at FF and 19 at SS and TT up to 0.365 ns against 0.32 ns, all on one net.
 
-DRC, LVS, routing, the grid, equivalence with the synthesized netlist and the RTL, the
-gate-level runs from random starts, crossings, clocks and constraints pass. Our own checks
-all pass on that database (scan shift through all 16 chains, four-state reset check,
-idle power 8.1% with 99.8% of flops gated, 27.7% SLVT, utilization, identity, floorplan).
-
-Since run 013, synthesis maps for delay (ABC_AREA = 1 in flow/config.mk, after run 014).
-With that, setup meets after the clock tree (+1.2 ps) and misses by 28.4 ps at global route
-(run 014), so `make` now builds a different netlist, with a larger core, than the one that
-went through sign-off as revision A. The full run with this setting, the other fixes that
-run 013 calls for, and revision B are the open work.
+Hold now meets at every corner in both modes, and static IR drop is 2.43% on VDD and 2.83%
+on VSS. DRC, LVS, routing, the grid, equivalence with the synthesized netlist and the RTL,
+the gate-level runs, crossings, clocks and constraints pass. Our own checks all pass on
+that database (scan shift through all 16 chains, four-state reset check, idle power 7.7%
+with 99.8% of flops gated, 26.1% SLVT, utilization, identity, floorplan). Run 013 is the
+earlier full pass with area mapping (setup -116.0 ps). Revision B has not been started.
 
 ## RTL freeze
 
 The RTL is frozen at commit 2ef1baf: `rtl/`, `macros/` and `design.json` have not
-changed since. The full pass of run 013 called for no RTL change. Its one RTL-level
+changed since. Neither full pass (runs 013 and 015) called for an RTL change. Its one RTL-level
 question, whether the key-macro loop can be shortened while staying cycle for cycle
 identical to the first passing revision, was tried and gained less than the scatter
 between syntheses (run 013). The frozen RTL, synthesized as `make` now does it, gives:
@@ -55,34 +51,35 @@ between syntheses (run 013). The frozen RTL, synthesized as `make` now does it, 
 | core at 52% and 1.25:1 | 175.500 x 140.400 um, (2.160, 2.160) to (177.660, 142.560) |
 | die | 179.820 x 144.720 um |
 
-Revision A's run 013 used area mapping: 7,760.4 um2 of standard cells (8,754.9 um2 with
+Run 015 was built from exactly this outline. Run 013 used area mapping: 7,760.4 um2 of standard cells (8,754.9 um2 with
 scan flops), a core of 170.100 x 136.080 um and a die of 174.420 x 140.400 um.
 
 ## Targets and results
 
-Figures are from run 013 (commit a3950de) and its sign-off run unless named otherwise.
+Figures are from run 015 (commit 5fe814c) and its sign-off run unless named otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | -116.0 ps (5,206 of 26,712 endpoints); with delay mapping +0.5 ps after placement and -28.4 ps at global route | sign-off slack, run 013; CI placement of 50a3d0a; run 014 |
-| hold, every corner | 8 ps uncertainty | -13.8 ps at FF (103 endpoints, scan inputs) | sign-off slack, run 013 |
-| removal, shift | not negative | -82.9 ps at SS on rst_n | sign-off slack, run 013 |
-| APB, scan shift | 100 MHz | setup and hold met apart from the rows above | sign-off slack, run 013 |
-| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | met; constraints pass | sign-off sdc and slack, run 013 |
-| cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 53,062 at synthesis in run 013; 63,295 with delay mapping | runs 002, 013, 014 |
-| outline | rectangle 1.25:1, 52% starting utilization | 170.1 x 136.08 um core, 52.4% at the floorplan, 62.0% final | run 013, `scripts/check_utilization.tcl` |
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | -30.2 ps (45 of 26,712 endpoints, TNS -0.38 ns) | sign-off slack, run 015 |
+| hold, every corner | 8 ps uncertainty | met in func and shift at SS, TT and FF | sign-off slack, run 015 |
+| removal, shift | not negative | -85.3 ps at SS on rst_n | sign-off slack, run 015 |
+| APB, scan shift | 100 MHz | setup and hold met apart from the rows above | sign-off slack, run 015 |
+| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | met; constraints pass | sign-off sdc and slack, run 015 |
+| cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping (63,283 as sign-off counts them) | runs 002, 014, 015 |
+| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | run 015, `scripts/check_utilization.tcl` |
 | pins | records and credits west, output east, APB, scan, clocks south | as specified | `make check_floorplan` |
-| routing layers | signals M1 to M7, M8 and M9 for power | as specified, no overflow, 0 DRC after detailed routing | run 013, sign-off routing and drc |
-| SLVT | at most 35% of cells | 27.7% (18,205 of 65,671) | `scripts/check_slvt.tcl`, run 013 |
-| clock gating | at least 90% of flops behind gates | 99.8% (12,679 of 12,706) | `scripts/idle_power.sh`, run 013 |
-| idle power | at most 15% of full load | 8.1% (1.81 of 22.4 mW, standard cells, extracted, TT) | `scripts/idle_power.sh`, run 013 |
-| power at full load | | 78.0 mW (sign-off, macros at the specification's 2.0 mW estimate) | sign-off power, run 013 |
-| static IR drop | within 3% per rail | VDD 3.11%, VSS 3.29% | sign-off ir, run 013 |
+| routing layers | signals M1 to M7, M8 and M9 for power | as specified, no overflow, 0 DRC after detailed routing | run 015, sign-off routing and drc |
+| slew | 0.32 ns | 30 pins over at FF, worst 0.365 ns, one net | sign-off electrical, run 015 |
+| SLVT | at most 35% of cells | 26.1% (21,694 of 83,254) | `scripts/check_slvt.tcl`, run 015 |
+| clock gating | at least 90% of flops behind gates | 99.8% | `scripts/idle_power.sh`, run 015 |
+| idle power | at most 15% of full load | 7.7% (1.82 of 23.6 mW, standard cells, extracted, TT) | `scripts/idle_power.sh`, run 015 |
+| power at full load | | 79.1 mW (sign-off, macros at the specification's 2.0 mW estimate) | sign-off power, run 015 |
+| static IR drop | within 3% per rail | VDD 2.43%, VSS 2.83% | sign-off ir, run 015 |
 | throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) | sign-off bench |
 | throughput, ties | at least 0.8 below one tie in 32 decisions | 0.8258 at a tie share of 0.0297 | sign-off bench |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run | bench |
 | full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,702 scan flops, shift passes on the final netlist | `make check_floorplan`, `scripts/scan_shift_sim.sh` |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: slack, ir and electrical open | run 013 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN once two stale pending rows were removed: setup, removal and slew open | run 015 |
 
 The design is one level, so the sign-off command's timing is the flat timing, and no own
 flat-timing script runs.
@@ -99,8 +96,8 @@ coverage and mutant checks, the port-level cycle-identity check against the firs
 RTL revision, synthesis through placement, `signoff run --early` on the placed database,
 and our placement and floorplan checks.
 
-`make` builds the routed database and GDS from a clean checkout (about 2 h 45 min on 8
-threads and 26 GB of memory, most of it in detailed routing), with the timing ECO on the
+`make` builds the routed database and GDS from a clean checkout (about 3 h on 8 threads
+and 28 GB of memory, half of it in detailed routing), with the timing ECO on the
 routed database as a stage of its own (`make eco`). `make signoff` then runs the whole
 sign-off and our own checks (`make own_checks`), about 20 minutes more. Single stages:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
