@@ -86,8 +86,8 @@ flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (16 minutes on 8 threads for a clean
-clone of 50a3d0a):
+The test command, which CI runs on every landing (15 minutes on 8 threads for a clean
+clone of 1fc1c1f):
 
     make ci
 
