@@ -89,6 +89,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# outline at RTL freeze: 52% starting utilization at 1.25:1 gives a 175.500 x 140.400 um core
+# and a 179.820 x 144.720 um die (26,023.6 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 26000
+max = 26050
+
 # throughput, from the bench's workload run; rate_ties is the lowest over its tie phases
 [[goal]]
 figure = "bench_rate_noties"
