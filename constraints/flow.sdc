@@ -23,3 +23,16 @@ set_input_delay {*}$core_clock -min 0 $test_inputs
 # bounded to the shift period instead of the 1.111 ns clock. This also spares the reset and
 # scan-enable trees a 900 MHz budget.
 set_max_delay 10000 -from $test_inputs
+
+# The flow times the resets as shift mode does, where test_mode routes them around the
+# synchronizers: release is checked against the clock (removal) with a minimum delay of 0,
+# so hold repair gives the reset paths their delay. In functional use rst_n reaches only the
+# synchronizer's clear pins, which keep the one-period bound of the interfaces. Every other
+# path from rst_n passes the test-mode bypass and switches at the shift rate.
+set_input_delay {*}$core_clock -max 0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_clock -max 0 [get_ports presetn]
+set_input_delay {*}$apb_clock -min 0 [get_ports presetn]
+set_max_delay 10000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] \
+  -to [get_pins {u_core_reset.stage_first_reg/RESETN u_core_reset.stage_second_reg/RESETN}]

@@ -38,9 +38,6 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # presetn is asynchronous and enters through its own msu_reset_sync, so it is bounded to one pclk period.
 set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
 
-# No hold check on either reset, because assertion is asynchronous and release is resynchronized.
-set_false_path -hold -from [get_ports {rst_n presetn}]
-
 # scan ports
 set scan_input_delay 500
 set scan_output_delay 555

@@ -108,6 +108,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export GRT_REPAIR_TNS = 0
 export GRT_REPAIR_ITERATIONS = 400
+# Extraction read one net's slew 24% above the global-route estimate (357 ps at SS against at
+# most 288, run 015), so slew is repaired here to 75% of the limit.
+export GRT_SLEW_MARGIN = 25
 
 # timing ECO on the routed database: SLVT within 20 ps of failing, up to 33% of the cells,
 # except where a cell's output has under 5 ps of hold slack

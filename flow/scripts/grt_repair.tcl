@@ -15,7 +15,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -verbose
 if {$::env(GRT_REPAIR_TNS) > 0} {
   repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -max_passes 10 \
     -max_iterations $::env(GRT_REPAIR_ITERATIONS) -verbose
