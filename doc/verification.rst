@@ -2,20 +2,49 @@ Firenze-MSU verification
 ========================
 
 The unit is tested at its ports against the interface page. The top-level
-testbench in ``tb/`` was written from the interface and specification pages alone,
-by an engineer who did not write the RTL, and it checks every output record against
-a scoreboard built from the merge rules: key order, lower run first on equal keys,
-arrival order within a run, the output code against the previous output record,
-tid, tlast, credits, and the AXI4-Stream handshake rules. It also keeps a model of
-the node tree that counts ties, which must equal the TIES counter. A Python
-reference model in ``model/`` writes the directed cases in ``tests/cases`` with
-their expected outputs; the bench replays them in the run ``cases``.
+testbench in ``tb/`` was written from the interface and specification pages without
+reading the RTL, and it checks every output record against a scoreboard built from
+the merge rules: key order, lower run first on equal keys, arrival order within a
+run, the output code against the previous output record, tid, tlast, credits, and
+the AXI4-Stream handshake rules. It also keeps a model of the node tree that counts
+ties, which must equal the TIES counter. A Python reference model in ``model/``
+writes the directed cases in ``tests/cases`` with their expected outputs; the bench
+replays them in the run ``cases``.
+
+Some rules can't be seen at the ports: which clock gates pulse, a counter at 2^32,
+and the cycle in which a STATUS write acts. A second top, ``firenze_msu_probe_tb``,
+instantiates the same bench and watches these from inside through two bound modules.
+They are the only part of the bench that names RTL objects, and they name exactly
+these:
+
+* ``msu_gate_probe`` is bound to the ICG cell (``ICGx1_ASAP7_75t_R``) and counts the
+  rising edges of its GCLK. The probe bench picks the 28 gates by instance path: the
+  root gates ``u_gate_feeder``, ``u_gate_tree``, ``u_gate_resolver`` and
+  ``u_gate_output``, and ``u_gate_read`` and ``u_gate_write`` in every macro wrapper
+  (``group[g].lane[l].u_key``, ``group[g].u_payload``, ``group[g].u_code``), each
+  with its cell ``u_icg``.
+* ``msu_regs_probe`` is bound to ``msu_regs``. It reads the flag registers
+  ``overflow_flag`` and ``malformed_flag`` and the counters ``overflows`` and
+  ``malformed_records``, and deposits the seven counter registers ``records_in``,
+  ``records_out``, ``batches``, ``ties``, ``overflows``, ``malformed_records`` and
+  ``stalls``.
+
+Sign-off holds the main bench (design.json) to its ports and to twelve runs: the
+design check fails a bench that reaches inside the design, and the gate-level runs
+replay it on netlists. The mutant check simulates a flattened netlist that keeps the
+ICG cells under their instance paths but not ``msu_regs`` or its register names. So
+only the clocks run of the probe bench can count for sign-off. It is listed as an
+extra bench in the sign-off configuration (``[[extra_bench]]``, the single run
+``+test=clocks``), which counts for the mutant check but not at a release, where the
+main bench alone must reach the bars. The runs wrap and errors of the probe bench
+run on RTL only. CI builds the probe bench with Verilator and the zero-delay ICG model
+of the power check, and runs all three (``make probe_bench``).
 
 Testbench runs
 --------------
 
-Each run ends with ``BENCH PASS`` or fails. The whole set takes about 1.7 s of
-simulation on RTL.
+Each run ends with ``BENCH PASS`` or fails. The twelve runs of the main bench take
+about 2.0 s of simulation on RTL, and the three probe runs about 0.55 s.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +59,8 @@ simulation on RTL.
      - ties and full-key matches, all-equal keys, equal keys across runs
    * - batches
      - batch ends and tlast, the first record of a batch against the base, CONFIG.RUNS
-       changes 2 to 4, 16 to 1 and 4 to 16, a RUNS write during a batch refused
+       changes 2 to 4, 16 to 1 and 4 to 16, a RUNS write during a batch refused, and
+       STATUS.idle polled back to back across batch ends and starts
    * - sparse
      - a record every second or third cycle on single runs (design review R4)
    * - backpressure
@@ -44,7 +74,8 @@ simulation on RTL.
        pready low at once, an access in the first cycle after release
    * - errors
      - malformed and overflow records followed by full traffic on the same run,
-       credits, sticky flags and counters (R7)
+       credits, sticky flags and counters (R7), and a STATUS write that clears both
+       flags against an overflow or a malformed drop
    * - registers
      - the register map and every pslverr case
    * - cases
@@ -55,6 +86,139 @@ simulation on RTL.
      - a tie waiting while the output side reads one slot group every cycle, with the
        exact edge of every credit and m_axis transfer checked in contested key-port
        reads (R2, R14)
+
+.. list-table:: Runs of firenze_msu_probe_tb
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - clocks
+     - every node of levels 1 to 3 in turn as the only busy node, all gates closed
+       once drained, and the macro clock gates under ties and backpressure
+   * - wrap
+     - every counter deposited just below 2^32, read back, and moved past it by
+       traffic
+   * - errors
+     - the errors run, with the cycle of every STATUS clear and drop taken from the
+       register file
+
+STATUS.idle
+~~~~~~~~~~~
+
+The bench keeps its own view of whether the unit holds something: a record written
+to a slot that has not left on m_axis, a credit (of a written or a malformed record)
+that has not come back, or a batch end of an active run whose batch has not left with
+m_axis_tlast. A STATUS read is judged when that view stayed the same from five cycles
+before the access to its end. Three cycles are the lag that the interface allows, and
+two cover the bench seeing a credit one edge after the unit loads it and spending its
+own credit a cycle before the transfer. Reads around a change are not judged.
+
+The polls run back to back through an idle stretch, a batch that waits 600 cycles
+for its last run, two batches back to back, a batch that starts six cycles after the
+previous one drains, and a batch of four records parked in the output buffer by
+m_axis_tready = 0 with every credit already back. The run fails if fewer than ten
+reads of either kind are judged. On the frozen RTL 25 busy and 20 idle reads were
+judged.
+
+STATUS write against a drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface page says that a drop in the cycle of a write of 1 to its flag leaves
+the flag set. Run 0 is kept full and run 1 silent with RUNS = 2, so that a record on
+run 0 without a credit overflows and a record on run 1 with offset 12 is malformed.
+In each of 26 trials for each kind, both flags are set, STATUS is written with 0x6,
+and a drop is offered one cycle later than in the trial before, counted from the
+start of the access. The main bench requires the other flag to clear, and the drop's
+flag to read 0 in the early trials and 1 from some trial on, never 0 again.
+
+The ports don't show which trial puts the drop in the cycle of the clear. The probe
+bench takes the edge at which the flag without a drop falls (the write acting) and the
+edge at which the drop's counter moves, and requires the flag to read 1 exactly when
+the drop is not earlier. On the frozen RTL one trial of each kind meets in the same
+cycle, and the run fails if none does.
+
+Counter wrap
+~~~~~~~~~~~~
+
+The probe bench deposits each counter register between two clock edges, with
+RECORDS_IN and RECORDS_OUT at 0xFFFF_FFFC, TIES at 0xFFFF_FFFE, BATCHES, OVERFLOWS
+and MALFORMED at 0xFFFF_FFFF and STALLS at 0xFFFF_FFF0. Every counter is read back,
+then a batch of tied keys with a malformed record and random m_axis_tready, and an
+overflow with a batch of sixteen records, move each one past 2^32. All counters are
+compared after each phase with the scoreboard's counts taken modulo 2^32, and each
+must end below its preset.
+
+Clock gates
+~~~~~~~~~~~
+
+The rules come from the clock-gating section of the specification and from the macro
+wrapper, which clocks a macro port only in a cycle with a read or a write. The probe
+bench counts the rising edges of every gate output and judges each clk cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - rule
+   * - the four root gates
+     - a pulse at every edge while records wait in one node because its other input
+       has sent nothing (slots in use keep the feeder and tree enables, a node FIFO
+       in use the resolver and output enables); none while the unit is drained
+   * - key read gates of a group
+     - the four lanes pulse on the same edges, because they share one read port
+   * - payload read gate of group g
+     - a pulse exactly at the edges where credit_valid is loaded for a run of group g
+       (the slot release), always with the key read
+   * - write gates of group g
+     - all six pulse together, exactly at the edge after an s_axis transfer for a run
+       of group g (the clocks run sends no dropped records)
+   * - code read gate of group g
+     - at every drained point, as many pulses as slot writes
+   * - key read gates, both groups
+     - at every drained point, two pulses beside the output reads for every tie that
+       the scoreboard counts
+   * - every gate
+     - no pulse while the unit is drained, with APB reading STATUS
+
+A node is made the only busy one by sending a record with tlast on every run of its
+subtree while the others stay silent. The node then holds these records and the
+subtree's sentinel in the input FIFO on that side (five entries at most, against
+FIFO_DEPTH 6), and the window of 40 cycles starts twelve cycles after the last
+transfer. The first level holds the record in its leaf FIFO, where the feeder's busy
+term also counts, so there only the output gate depends on the node.
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was run once on a bad input: a scratch copy of the RTL with one change,
+or for the polls a scratch copy of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bad input
+     - result
+   * - clocks
+     - ``node_busy[10]`` stuck at 0 in ``tree_busy``
+     - ``BENCH FAIL cycle 2916: u_gate_resolver did not pulse, runs 8 to 9 parked in n2_2``
+   * - clocks
+     - SE of ``group[0].lane[1].u_key.u_gate_read`` stuck at 1
+     - ``BENCH FAIL cycle 186: group[0].lane[1].u_key.u_gate_read pulsed with the unit drained, after reset``
+   * - errors, probe bench
+     - a clear that wins over a drop in the same cycle, in the flag updates of msu_regs
+     - ``BENCH FAIL STATUS flag 1 reads 0 after a clear at edge 4370 and a drop at edge 4370``;
+       the main bench's errors run passes on it
+   * - wrap
+     - RECORDS_IN that stops at 0xFFFF_FFFF
+     - ``BENCH FAIL wrap, ties and stalls: RECORDS_IN (0x010) reads 0xffffffff, expected 0x0000000b``
+   * - batches
+     - the bench's view of the unit cut down to outstanding credits
+     - ``BENCH FAIL cycle 7621: STATUS.idle reads 0, but the unit has been empty since cycle 7529``,
+       with the batch parked in the output buffer
+
+All twelve runs of the main bench pass on the first two copies, as the section below
+expects.
 
 Results
 -------
@@ -100,23 +264,46 @@ msu_reset_sync, which the functional bench never sets.
 Surviving mutants
 -----------------
 
-Two mutants of the draw survive. We looked at each and found no port behaviour
-that it changes, so no test can catch it. The design and the draw stay as they are.
+Two mutants of the draw survive the main bench, which can't see either at the ports:
 
 * ``node_busy[10]`` stuck at 0 in the tree's busy term. It matters only when node 10
-  (n2_2) is the only busy node. If it holds a record, that record's slot is in use,
-  so ring_busy keeps every gate enable and STATUS.idle unchanged. If it holds only a
-  sentinel, the root holds a head from runs 0 to 7 that cannot leave before a head
-  comes up the right side, so only the resolver and output gates can close one edge
-  early. The output side is then empty, and the one tie that can start is node 10's,
-  which is served a cycle late while the root cannot yet decide for another five
-  cycles. The only trace is the TIES counter rising one cycle later, and the
-  interface leaves the cycle of a counter read free. Port traces at every clk and
-  pclk edge were identical with and without the mutant over all twelve runs and a
-  scratch scenario built to reach that state (RUNS = 11).
-* SE of one key macro's read clock gate stuck at 1. The macro reads only on edges
-  where its read enable is 1, which is the signal that the gate latches, so a free
-  clock reads the same data on the same edges. It changes power only.
+  (n2_2) is the only busy node, for example when runs 8 and 9 have ended their batch
+  and runs 10 and 11 have sent nothing. The slots in use keep the feeder and tree gates
+  open, but the resolver and output gates close. The only trace at the ports is that a
+  tie at n2_2 could be settled a cycle later, which moves the TIES counter by a cycle,
+  and the interface leaves the cycle of a counter read free. The twelve runs of the
+  main bench pass on it.
+* SE of ``group[0].lane[1].u_key.u_gate_read`` stuck at 1. The macro reads only on
+  edges where its read enable is 1, so a free clock reads the same data on the same
+  edges. It changes power only.
+
+The clocks run of the probe bench catches both. With the first, u_gate_resolver stops
+in the window where runs 8 and 9 wait in n2_2. With the second, the free read clock
+pulses in the first drained window, before any traffic. Both failures are quoted in the
+table above. ``signoff run signoff/firenze_msu.toml --only mutants``, in a scratch copy of
+the project whose configuration lists the probe bench as an extra bench with
+``+test=clocks``, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - goal
+   * - mutants caught, all
+     - 30 of 30 (one more proved equivalent)
+     - at least 85%
+   * - mutants caught, control
+     - 20 of 20 (three more proved equivalent)
+     - at least 70%
+
+The mutants.csv of that run names ``firenze_msu_probe_tb.test=clocks`` as the run that
+caught mutants 13 (``node_busy[10]``) and 15 (the SE pin). Sign-off notes that the
+design's own bench alone, which is what counts at a release, reaches 93.3% of all
+mutants (28 of 30) and 100% in control logic. The coverage check in the same copy gave
+the figures of the Results above (460 of 462 lines, 291 of 294 branches). Until the
+configuration lists the extra bench, the two mutants stay survivors in the project's
+own sign-off runs.
 
 Own checks
 ----------
@@ -201,8 +388,12 @@ final netlists from three random starts and from all ones (24 of 24 items, runs 
 Not covered
 -----------
 
-The bench does not judge STATUS.idle cycle by cycle, counter wrap, a STATUS write
-that meets a new drop in the same cycle, or rst_n falling exactly on a clock edge.
-The random run uses one seed, and the tie phases sit at one tie share (0.0297).
-Scan and test_mode are not exercised by the bench; the scan shift simulation covers
-the chains.
+The bench does not judge rst_n falling exactly on a clock edge. The random run uses
+one seed, and the tie phases sit at one tie share (0.0297). Scan and test_mode are
+not exercised by the bench; the scan shift simulation covers the chains.
+
+The probe bench runs on RTL only, so the clock-gate rules are not checked on the
+netlists, and the leaf gates that synthesis infers are not judged at all. The clock
+rules cover the root gates only in the windows named above, not in every cycle of
+traffic. The STATUS polls judge only reads that do not straddle a change of the
+unit's state.

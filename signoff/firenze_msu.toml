@@ -9,6 +9,13 @@ synth = "build/flow/results/asap7/firenze_msu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/firenze_msu/base/6_final.odb"
 gds = "build/flow/results/asap7/firenze_msu/base/6_final.gds"
 
+# probe bench: clock activity of every gate group, for the mutant check
+[[extra_bench]]
+top = "firenze_msu_probe_tb"
+files = ["tb/msu_tb_pkg.sv", "tb/firenze_msu_tb.sv", "tb/firenze_msu_probe_tb.sv"]
+plusargs = ["+test=clocks"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]

@@ -90,6 +90,30 @@ module firenze_msu_tb;
   int         core_up_edges = 0;
   bit         reset_checks_on = 1'b0;
 
+  // what the unit holds, for the STATUS.idle polls
+  bit     holds_now = 1'b0;
+  longint holds_since = 0;
+
+  // Hooks for firenze_msu_probe_tb, which instantiates this bench, watches the
+  // clock gates and presets counters. This bench never looks inside the design.
+  localparam int GATES_FREE  = 0;
+  localparam int GATES_OPEN  = 1;
+  localparam int GATES_QUIET = 2;
+
+  bit          probe_attached = 1'b0;
+  int          gate_window = GATES_FREE;
+  bit          gate_rules_on = 1'b0;
+  string       gate_label = "";
+  int          gate_windows_judged = 0;
+  bit          counter_preset_request = 1'b0;
+  bit          counter_preset_done = 1'b0;
+  int unsigned counter_preset [7];
+  bit          race_open = 1'b0;
+  int          race_kind = 0;
+  int          race_trials = 0;
+  bit          race_readback = 1'b0;
+  bit          race_done = 1'b0;
+
   // core reset observations
   real rst_fall_time = 0.0;
   int  core_resets = 0;
@@ -138,6 +162,8 @@ module firenze_msu_tb;
   always @(posedge clk) begin
     cycle++;
     if (rst_n !== 1'b1) begin
+      if (holds_now) holds_since = cycle;
+      holds_now = 1'b0;
       core_up_edges = 0;
       bench.presenting = 1'b0;
       bench.stall_hold = 1'b0;
@@ -162,6 +188,10 @@ module firenze_msu_tb;
       end
       bench.observe_output(m_axis_tvalid === 1'b1, m_axis_tready === 1'b1,
                            '{data: m_axis_tdata, run: m_axis_tid, last: m_axis_tlast, cycle: 64'(cycle)}, $realtime);
+      if (bench.unit_holds() != holds_now) begin
+        holds_now = !holds_now;
+        holds_since = cycle;
+      end
       drive_input();
       drive_ready();
     end
@@ -387,6 +417,165 @@ module firenze_msu_tb;
       waited++;
       if (waited > limit) fail("writer could not send its records");
     end while (!empty && !bench_failed);
+  endtask
+
+  // ------------------------------------------------------------------
+  // STATUS.idle polled back to back
+
+  localparam int IDLE_LAG = 5;
+
+  bit idle_poll_stop = 1'b0;
+  int idle_reads [2];
+
+  // A read is judged only when the bench's view of the unit stayed the same from
+  // IDLE_LAG cycles before the access to its end. Three cycles are the lag that the
+  // interface allows, and two more cover the bench seeing credits and spending its
+  // own one cycle apart from the unit.
+  task automatic poll_idle();
+    bit [31:0] value;
+    longint    start;
+    string     state;
+    while (!idle_poll_stop && !bench_failed) begin
+      start = cycle;
+      reg_read(ADDR_STATUS, value);
+      if (holds_since <= start - IDLE_LAG) begin
+        state = "been empty";
+        if (holds_now) state = "held a record, a batch end or a credit";
+        if (value[STATUS_IDLE] !== !holds_now)
+          fail($sformatf("cycle %0d: STATUS.idle reads %b, but the unit has %s since cycle %0d", cycle, value[STATUS_IDLE], state, holds_since));
+        idle_reads[holds_now ? 0 : 1]++;
+      end
+    end
+  endtask
+
+  // drained, without an APB access, so that a poller can own the bus
+  task automatic wait_settled(input string label, input int extra);
+    int waited = 0;
+    while (!bench.settled() && !bench_failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) fail(bench.drain_report(label, waited));
+    end
+    repeat (extra) @(posedge clk);
+  endtask
+
+  task automatic idle_polls();
+    idle_reads = '{0, 0};
+    apb_back_to_back = 1'b1;
+
+    // batch ends and starts with all runs active
+    set_runs(16);
+    idle_poll_stop = 1'b0;
+    fork
+      poll_idle();
+      begin
+        repeat (300) @(posedge clk);
+
+        // a batch that waits for run 15
+        bench.gen_balanced(16, 3, 32'h0000_9000);
+        for (int r = 0; r < 15; r++) begin
+          for (int i = 0; i < 3; i++) bench.add_record(r, bench.batch_keys[r][i], i == 2);
+          bench.batch_keys[r].delete();
+        end
+        repeat (600) @(posedge clk);
+        bench.emit_batch(16);
+        wait_settled("idle polls, late run", 300);
+
+        // two batches back to back, then one that starts just after the last ends
+        for (int b = 0; b < 2; b++) begin
+          bench.gen_balanced(16, 4, 32'h0000_9000);
+          bench.emit_batch(16);
+        end
+        wait_settled("idle polls, two batches", 6);
+        bench.gen_balanced(16, 2, 32'h0000_9000);
+        bench.emit_batch(16);
+        wait_settled("idle polls, close batches", 300);
+        idle_poll_stop = 1'b1;
+      end
+    join
+
+    // a batch parked in the output buffer, with every credit already back
+    set_runs(2);
+    idle_poll_stop = 1'b0;
+    fork
+      poll_idle();
+      begin
+        bench.ready_mode = READY_NEVER;
+        bench.gen_balanced(2, 2, 32'h0000_9000);
+        bench.emit_batch(2);
+        repeat (100) @(posedge clk);
+        for (int r = 0; r < 16; r++) begin
+          if (bench.pool[r] != 16) fail($sformatf("bench: run %0d holds %0d credits with its batch in the output buffer", r, bench.pool[r]));
+        end
+        repeat (500) @(posedge clk);
+        bench.ready_mode = READY_ALWAYS;
+        wait_settled("idle polls, output held", 300);
+        idle_poll_stop = 1'b1;
+      end
+    join
+    apb_back_to_back = 1'b0;
+    $display("STATUS.idle polls: %0d judged busy, %0d judged idle", idle_reads[0], idle_reads[1]);
+    if (idle_reads[0] < 10 || idle_reads[1] < 10) fail($sformatf("bench: only %0d busy and %0d idle STATUS polls were judged", idle_reads[0], idle_reads[1]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // STATUS write against a drop
+
+  localparam int RACE_OFFSETS = 26;
+
+  // Both flags are set, and a write of 1 to both meets a drop of one kind that is
+  // offered one cycle later in each trial. The other flag must clear. The flag of
+  // the drop reads 0 while the drop came first and 1 from the trial where the two
+  // meet on. firenze_msu_probe_tb finds that trial from the flag registers.
+  task automatic status_race_sweep();
+    bit [31:0] value;
+    bit        flag;
+    bit        seen [2];
+    bit        previous;
+    int        other;
+    longint    at;
+
+    for (int kind = STATUS_OVERFLOW; kind <= STATUS_MALFORMED; kind++) begin
+      other = kind == STATUS_OVERFLOW ? STATUS_MALFORMED : STATUS_OVERFLOW;
+      seen = '{1'b0, 1'b0};
+      previous = 1'b0;
+      for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+        bench.add_unchecked(0, bench.key_with(32'h200, 32'h0), 1'b0, 1'b1);
+        bench.add_bad_offset(1, bench.random_key(), 9, 1'b0);
+        wait_writer_empty();
+        repeat (10) @(posedge clk);
+        reg_expect(ADDR_STATUS, 32'h6, "STATUS before a clearing write");
+
+        race_kind = kind;
+        race_open = 1'b1;
+        fork
+          reg_write(ADDR_STATUS, 32'h6);
+          begin
+            @(posedge psel);
+            at = cycle + 1 + offset;
+            bench.add_timed_drop(kind == STATUS_OVERFLOW ? 0 : 1, bench.key_with(32'h200, 32'h0), kind == STATUS_OVERFLOW, at);
+          end
+        join
+        while (cycle < at + 12) @(posedge clk);
+        race_open = 1'b0;
+
+        reg_read(ADDR_STATUS, value);
+        if (value[other] !== 1'b0)
+          fail($sformatf("STATUS reads 0x%08h after a write of 1 to both flags with no %s drop", value,
+                         other == STATUS_OVERFLOW ? "overflow" : "malformed"));
+        flag = value[kind];
+        if (previous && !flag)
+          fail($sformatf("STATUS flag %0d cleared by a write that began %0d cycles before its drop, although an earlier drop kept it", kind, offset + 1));
+        seen[flag] = 1'b1;
+        previous = flag;
+        race_readback = flag;
+        race_trials++;
+      end
+      if (!seen[0] || !seen[1]) fail($sformatf("bench: the drops of flag %0d did not come both before and after the STATUS write", kind));
+    end
+    bench.exp_overflow_flag = 1'b0;
+    bench.exp_malformed_flag = 1'b1;
+    race_done = 1'b1;
   endtask
 
   // ------------------------------------------------------------------
@@ -674,6 +863,8 @@ module firenze_msu_tb;
       bench.emit_batch(16);
     end
     drain("batches, back to 16 runs");
+
+    idle_polls();
     check_counters("batches");
   endtask
 
@@ -988,6 +1179,9 @@ module firenze_msu_tb;
     reg_expect(ADDR_OVERFLOWS, 32'd3, "OVERFLOWS");
     reg_read(ADDR_STATUS, value);
     if (value !== {29'd0, bench.exp_malformed_flag, 2'b10}) fail($sformatf("STATUS reads 0x%08h after overflows", value));
+
+    // with run 0 full, a clearing write meets overflow and malformed drops
+    status_race_sweep();
 
     // run 1 opens the merge, and run 0 goes on with full traffic
     for (int i = 0; i < 40; i++) bench.batch_keys[0].push_back(bench.key_with(32'h300 + 32'(i), bench.random32()));
@@ -1344,6 +1538,142 @@ module firenze_msu_tb;
     check_counters("contested reads");
   endtask
 
+  // Clock gates, judged by firenze_msu_probe_tb. Each batch first parks a record
+  // of every run of one subtree in the node above it, whose other input has sent
+  // nothing, so that this node is the only busy one. Every root gate must then stay
+  // open. The batch completes and drains, and every gate must close.
+  task automatic gate_window_for(input int window, input int cycles);
+    bit [31:0] value;
+    gate_window = window;
+    if (window == GATES_QUIET) begin
+      repeat (cycles / 60 + 1) reg_read(ADDR_STATUS, value);
+    end else begin
+      repeat (cycles) @(posedge clk);
+    end
+    gate_window = GATES_FREE;
+    gate_windows_judged++;
+  endtask
+
+  task automatic test_clocks();
+    int span;
+    int first;
+
+    if (!probe_attached) begin
+      fail("test clocks needs firenze_msu_probe_tb, which watches the clock gates");
+      return;
+    end
+    repeat (20) @(posedge clk);
+    gate_rules_on = 1'b1;
+    gate_label = "after reset";
+    gate_window_for(GATES_QUIET, 100);
+
+    // one node of levels 1 to 3 busy at a time
+    for (int level = 1; level <= 3; level++) begin
+      span = 1 << (level - 1);
+      for (int node = 0; node < 16 >> level; node++) begin
+        first = 2 * span * node;
+        gate_label = $sformatf("runs %0d to %0d parked in n%0d_%0d", first, first + span - 1, level, node);
+        bench.gen_balanced(16, 1, 32'h0000_A000);
+        for (int r = first; r < first + span; r++) begin
+          bench.add_record(r, bench.batch_keys[r][0], 1'b1);
+          bench.batch_keys[r].delete();
+        end
+        wait_writer_empty();
+        repeat (12) @(posedge clk);
+        gate_window_for(GATES_OPEN, 40);
+        bench.emit_batch(16);
+        drain($sformatf("clocks, node %0d of level %0d", node, level));
+        repeat (6) @(posedge clk);
+        gate_window_for(GATES_QUIET, 100);
+      end
+    end
+
+    // macro reads under ties and backpressure
+    gate_label = "ties and backpressure";
+    bench.ready_mode = READY_RANDOM;
+    bench.ready_percent = 60;
+    bench.gen_pairs(16, 8, 1'b0, 32'h0000_B000);
+    bench.emit_batch(16);
+    bench.gen_pairs(16, 8, 1'b1, 32'h0000_C000);
+    bench.emit_batch(16);
+    bench.gen_single(16, 3, 60, 32'h0000_D000);
+    bench.emit_batch(16);
+    drain("clocks, ties and backpressure");
+    repeat (6) @(posedge clk);
+    gate_window_for(GATES_QUIET, 100);
+    gate_rules_on = 1'b0;
+    if (bench.exp_ties == 0) fail("bench: the clocks test met no tie");
+    check_counters("clocks");
+  endtask
+
+  // Counters preset near the top by firenze_msu_probe_tb, then traffic that moves
+  // each one past 2^32.
+  task automatic test_wrap();
+    bit [11:0] counters [7] = '{ADDR_RECORDS_IN, ADDR_RECORDS_OUT, ADDR_BATCHES, ADDR_TIES, ADDR_OVERFLOWS, ADDR_MALFORMED, ADDR_STALLS};
+    int unsigned expected [7];
+    int          alphabet [8] = '{2, 2, 1, 1, 1, 1, 1, 2};
+    key_t        common;
+
+    if (!probe_attached) begin
+      fail("test wrap needs firenze_msu_probe_tb, which presets the counters");
+      return;
+    end
+    counter_preset = '{32'hFFFF_FFFC, 32'hFFFF_FFFC, 32'hFFFF_FFFF, 32'hFFFF_FFFE, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFF0};
+    counter_preset_request = 1'b1;
+    repeat (1000) begin
+      if (counter_preset_done) break;
+      @(posedge clk);
+    end
+    if (!counter_preset_done) fail("the probe did not preset the counters");
+    bench.exp_records_in = counter_preset[0];
+    bench.exp_records_out = counter_preset[1];
+    bench.exp_batches = counter_preset[2];
+    bench.exp_ties = counter_preset[3];
+    bench.exp_overflows = counter_preset[4];
+    bench.exp_malformed = counter_preset[5];
+    bench.exp_stalls = counter_preset[6];
+    check_counters("counters preset");
+
+    // ties, a malformed record and stalls
+    set_runs(2);
+    common = bench.key_with(32'h50, 32'h5);
+    for (int r = 0; r < 2; r++) begin
+      for (int i = 0; i < 3; i++) bench.batch_keys[r].push_back(common);
+    end
+    bench.emit_batch(2);
+    bench.add_bad_offset(1, bench.random_key(), 13, 1'b0);
+    bench.ready_mode = READY_RANDOM;
+    bench.ready_percent = 40;
+    bench.gen_narrow(2, 4, 8, alphabet);
+    bench.emit_batch(2);
+    drain("wrap, ties and stalls");
+    check_counters("wrap, ties and stalls");
+
+    // an overflow, with run 0 full while run 1 has sent nothing
+    bench.ready_mode = READY_ALWAYS;
+    for (int i = 0; i < 16; i++) bench.batch_keys[0].push_back(bench.key_with(32'h100 + 32'(i), bench.random32()));
+    for (int i = 0; i < 16; i++) bench.add_record(0, bench.batch_keys[0][i], i == 15);
+    bench.batch_keys[0].delete();
+    wait_writer_empty();
+    repeat (30) @(posedge clk);
+    bench.add_unchecked(0, bench.key_with(32'h200, 32'h0), 1'b0, 1'b1);
+    wait_writer_empty();
+    bench.add_record(1, bench.key_with(32'h300, 32'h0), 1'b1);
+    bench.batches_queued++;
+    drain("wrap, overflow");
+    check_counters("wrap, overflow");
+    reg_write(ADDR_STATUS, 32'h6);
+    bench.exp_overflow_flag = 1'b0;
+    bench.exp_malformed_flag = 1'b0;
+
+    expected = '{bench.exp_records_in, bench.exp_records_out, bench.exp_batches, bench.exp_ties, bench.exp_overflows,
+                 bench.exp_malformed, bench.exp_stalls};
+    foreach (expected[i]) begin
+      if (expected[i] >= counter_preset[i]) fail($sformatf("bench: counter 0x%03h did not pass 2^32 (0x%08h)", counters[i], expected[i]));
+    end
+    check_counters("wrap");
+  endtask
+
   // ------------------------------------------------------------------
   // main
 
@@ -1366,6 +1696,8 @@ module firenze_msu_tb;
       "cases":        test_cases();
       "random":       test_random();
       "portwait":     test_portwait();
+      "clocks":       test_clocks();
+      "wrap":         test_wrap();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d records compared, %0d core resets", bench.compared, core_resets);

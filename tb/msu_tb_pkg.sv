@@ -251,6 +251,11 @@ package msu_tb_pkg;
         if (timed_at[0] > cycle) return 1'b0;
         if (timed_at[0] < cycle) fail($sformatf("bench: timed record of run %0d is late in cycle %0d", timed[0].run, cycle));
         run = int'(timed[0].run);
+        if (timed[0].no_credit) begin
+          presented = timed.pop_front();
+          void'(timed_at.pop_front());
+          return 1'b1;
+        end
         for (int i = 0; i < tickets.size(); i++) begin
           if (int'(tickets[i].run) == run && longint'(tickets[i].ready) <= cycle) begin
             presented = timed.pop_front();
@@ -531,6 +536,16 @@ package msu_tb_pkg;
       return text;
     endfunction
 
+    // a record, an end of batch or a credit is still in the unit
+    function bit unit_holds();
+      if (exp_records_in != exp_records_out) return 1'b1;
+      for (int r = 0; r < 16; r++) begin
+        if (pool[r] != 16) return 1'b1;
+        if (r < runs_setting && in_batch[r] > int'(exp_batches)) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     function bit [31:0] expected_status();
       return {29'd0, exp_malformed_flag, exp_overflow_flag, 1'b1};
     endfunction
@@ -567,6 +582,17 @@ package msu_tb_pkg;
       record.last = last;
       record.no_credit = no_credit;
       pending[run].push_back(record);
+    endfunction
+
+    // a drop offered in exactly the given cycle: no credit (overflow) or a bad offset (malformed)
+    function void add_timed_drop(int run, key_t key, bit no_credit, longint at);
+      send_t record;
+      record.data = pack_record(key, random64(), {no_credit ? 4'd0 : 4'd12, random32()}, 28'd0);
+      record.run = 4'(run);
+      record.last = 1'b0;
+      record.no_credit = no_credit;
+      timed.push_back(record);
+      timed_at.push_back(at);
     endfunction
 
     function void add_unchecked(int run, key_t key, bit last, bit no_credit);
