@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route eco final routed_picture check_floorplan place_report clock_report depths clean
+.PHONY: all synth floorplan place cts route eco final routed_picture placement_picture check_floorplan place_report clock_report depths clean
 
 all: final
 
@@ -79,6 +79,19 @@ routed_picture:
 	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(RESULTS)/6_final.def \
 	  -rd lefs=$(LAYOUT_LEFS) -rd png=doc/images/routed.png -rd style=routed
 
+# placement picture by unit, with the worst setup path at the slow corner
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
+PICTURE_SPEF ?= $(RESULTS)/6_final.spef
+PICTURE_DUMP := $(WORK_HOME)/placement_picture.csv
+
+# KLayout's Qt draws text only with a GUI platform, so the drawing runs under -z with the
+# offscreen platform. Under -zz it crashes at the first text.
+placement_picture:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placement_dump.tcl RUN_LOG_NAME_STEM=6_picture \
+	  PICTURE_ODB=$(PICTURE_ODB) PICTURE_SPEF=$(PICTURE_SPEF) PICTURE_DUMP=$(PICTURE_DUMP)
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/scripts/placement_image.py \
+	  -rd dump=$(PICTURE_DUMP) -rd png=doc/images/placement.png
+
 check_floorplan:
 	PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
@@ -103,3 +116,5 @@ clean:
 	rm -rf $(WORK_HOME)
 include mk/ci.mk
 include mk/signoff.mk
+include mk/eco.mk
+include mk/views.mk

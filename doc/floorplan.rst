@@ -223,6 +223,41 @@ the placed design from -223 ps to -6 ps in run 004 and from -220 ps to -48 ps in
 where it stopped early. No run has left more than 4.1% of the standard cells SLVT, against
 the 35% allowed.
 
+Placement by unit
+-----------------
+
+.. figure:: images/placement.png
+   :width: 100%
+
+   Standard cells of run 015 by unit, with the worst setup path at the slow corner.
+
+``make placement_picture`` draws this picture from the final database and its SPEF
+(``placement_dump.tcl`` dumps the cells, ``placement_image.py`` draws them). Synthesis
+keeps names only on registers, so every other logic cell takes the unit that most of its
+neighbours belong to, and the borders between units are approximate. Hold, repair and port
+buffers are grey.
+
+The placement follows the data flow from west to east. ``place_pins`` puts the s_axis and
+credit pins between y = 70 and 108 um, just below the band, and the input unit sits in the
+north-west corner between them and the code pair. The run buffer and the leaf feeders take
+the west edge below it. The level 1 nodes and their FIFOs fill most of the west half and
+the south, the level 2 nodes are placed in the middle, and the level 3 nodes and the root
+follow eastwards. The root ends up next to the output unit, which fills the north-east
+corner under the payload pair and runs down the east edge beside the m_axis pins (also 70
+to 108 um). The two resolvers form a strip right under the key band from about x = 25 to
+138 um, with the tie arbiter below them in the centre. Resolver cells also fill the lower
+part of the channels of key lanes 0 to 2, while output cells take the key lane 3 and
+payload channels. The code channel holds little but buffers, tie cells and a few cells of
+the input unit. The registers, APB and reset synchronizers sit in the south-west corner by
+the APB and clock pins, which ``place_pins`` puts between x = 37 and 48 um.
+
+The worst setup path (-30.2 ps, 58 pins) is a tie answer. It starts at the read data of
+group[0].lane[0].u_key, the westernmost key macro, runs through the resolver compare under
+the band and ends at a head register of the root (upper[14].u_node.head_r). Its ends are
+154 um apart in x and y, but it runs 305 um from pin to pin, because it first goes east to
+a gate at x = 85 um and then comes back through two buffers to a gate at x = 31 um before
+it heads for the root.
+
 Clock tree
 ----------
 

@@ -5,8 +5,8 @@ Firenze-MSU is one flat hard block. A writer sends records of up to sixteen
 sorted runs on s_axis, spending one credit per record, and gets its credits back
 on credit_valid and credit_run. The merged stream leaves on m_axis, and software
 sets the active run count and reads counters over APB3. These notes give what the
-chip around the block must provide. The behaviour at the ports is specified in
-the Firenze-MSU interface.
+chip around the block must provide and how it reads the block's views. The
+behaviour at the ports is specified in the Firenze-MSU interface.
 
 Clocks
 ------
@@ -30,27 +30,66 @@ Clocks
 pclk has no phase relation to clk, and every crossing between them is
 synchronized inside the block.
 
+The chip's clock tree ends at the clk and pclk pins, and the block's own tree
+takes over from there. Its insertion delay is in each Liberty view as a minimum
+and maximum clock tree path. Port budgets count from the mean arrival of the
+clock at the block's registers, which for revision A is:
+
+.. list-table:: Mean clock arrival at the registers, revision A (ps)
+   :header-rows: 1
+
+   * - clock and mode
+     - SS
+     - TT
+     - FF
+   * - clk, func
+     - 341.0
+     - 268.0
+     - 231.6
+   * - pclk, func
+     - 127.5
+     - 97.1
+     - 81.7
+   * - clk, shift
+     - 365.0
+     - 280.1
+     - 238.9
+   * - pclk, shift
+     - 122.0
+     - 93.7
+     - 79.7
+
+In shift, test_mode holds every clock gate open, and the timer carries no clock
+through a gate held open that way. The shift figures are therefore the mean over
+the registers that no gate drives (16 on clk and 11 on pclk).
+
 Resets
 ------
 
 rst_n resets the core and presetn the APB side. They are independent, and each
 may be asserted alone at any time. Both are asynchronous, active low and released
-through a two-stage synchronizer in their own domain. rst_n must stay low for at
-least four pclk cycles so that the APB side sees it.
+through a two-stage synchronizer in their own domain.
 
 A core reset loses every record held, cuts the batch in progress without
 m_axis_tlast, returns every run's pool to sixteen free slots and returns CONFIG
-to RUNS = 16. STATUS flags and counters clear. The chip must therefore reset with
-rst_n:
+to its reset value (RUNS = 16). STATUS flags and counters clear. The chip must
+therefore follow this order:
 
-* the writer's credit pools, back to sixteen credits per run,
-* the reader's batch framing, which drops the partial batch.
+1. Assert rst_n, and with it reset the writer's credit pools (back to sixteen
+   credits per run) and the reader's batch framing (the partial batch is
+   dropped). s_axis_tready, m_axis_tvalid and credit_valid fall at once.
+2. Hold rst_n low for at least four pclk cycles so that the APB side sees it.
+   Every APB access in this time ends at once with pslverr.
+3. Release rst_n. s_axis_tready is 1 by the third clk edge. An APB access that
+   starts within four pclk cycles of the release may still end with pslverr,
+   and software repeats it.
+4. Software writes CONFIG again (RUNS, and on revision B also SHORTCUT) while
+   STATUS.idle is 1.
+5. The writer restarts.
 
-Software must write CONFIG.RUNS again before the writer restarts, because a
-writer that resumes with fewer runs leaves runs RUNS to 15 without tlast and the
-next batch never leaves. While the core is in reset every APB access ends at once
-with pslverr. After rst_n rises, s_axis_tready is 1 by the third clk edge, and an
-APB access that starts within four pclk cycles may still end with pslverr.
+Step 4 matters because CONFIG is back at RUNS = 16. A writer that resumes with
+fewer runs leaves the remaining runs without tlast, and the next batch never
+leaves.
 
 An APB reset alone abandons the access in flight. The core keeps running and
 keeps its registers.
@@ -125,6 +164,12 @@ Every input is driven by a BUFx4_ASAP7_75t_R and every output sees a 5 fF load.
      - 4 ns
      - 6 ns
 
+The hand-off SDC writes these budgets against the clock pin, with the mean
+arrival of the table above added to each input delay and taken from each output
+delay. At SS in func, for example, the record inputs get a maximum input delay
+of 500 + 341.0 = 841.0 ps and the credits a maximum output delay of
+555 - 341.0 = 214.0 ps.
+
 Pins
 ----
 
@@ -132,28 +177,40 @@ Pins
    :header-rows: 1
 
    * - edge
+     - layer
      - ports
-   * - west
+   * - west, y = 69.9 to 107.8 um
+     - M4
      - s_axis_*, credit_valid, credit_run
-   * - east
+   * - east, y = 2.2 to 107.8 um
+     - M4
      - m_axis_*
-   * - south
+   * - south, x = 37.2 to 142.5 um
+     - M5
      - APB, clk, pclk, rst_n, presetn, scan_in, scan_out, scan_en, test_mode
 
-Inside the block, signals use M1 to M7 and the supply uses M8 and M9.
+The outline is 179.820 x 144.720 um. No signal pin lies on the north edge, where
+the macros stand. Inside the block, signals use M1 to M7 and the supply uses M8
+and M9. The abstract blocks M1 to M9 over the whole core, so the chip routes no
+signals across it.
 
 Power
 -----
 
-VDD and VSS are straps on M8 and M9. The block expects the chip's bump array
-above it: one pad of about 16 um per rail every 50 um in x and y, with VDD and
-VSS offset by 25 um. The block's IR analysis takes its sources at the M9 strap
-segments under each pad.
+VDD and VSS are straps on M8 and M9. The M9 straps run north to south over the
+whole core, 2.0 um wide, with a VDD and VSS pair every 10.8 um, and they are the
+block's supply pins in its LEF. The M8 straps are covered by the LEF's
+obstruction. The block expects the chip's bump array above it: one pad of about
+16 um per rail every 50 um in x and y, with VDD and VSS offset by 25 um. The
+block's IR analysis takes its sources at the M9 strap segments under each pad.
 
 The static IR limit is 3% of the supply per rail, and it is shared between the
 block and the levels above it, because their drops add. The block's own figure
-is measured from the M9 segments under the pads down to the cells. The drop from
-the bumps to those segments must fit in what the block leaves of the 3%.
+is measured from the M9 segments under the pads down to the cells. The sign-off
+of revision A read 2.43% on VDD and 2.83% on VSS at TT, so the drop from the
+bumps to those segments must stay within 0.57% (4.0 mV) on VDD and 0.17%
+(1.2 mV) on VSS. Both figures are estimates, because they rest on the macro's
+typical-only view with 2 mW added for each macro.
 
 Scan and modes
 --------------
@@ -181,3 +238,113 @@ In functional use scan_en and test_mode are both 0.
      - 1
      - 10 ns
      - 10 ns
+
+Views
+-----
+
+``make views_a`` builds revision A's views from the flow's final database and
+GDS into ``build/views/revA``. ``make views_b`` does the same for revision B into
+``build/views/revB``, from the final database and GDS that the revision B make
+file names as REVB_ODB and REVB_GDS. ``make views`` takes any routed database
+through VIEW_ODB, VIEW_GDS and VIEW_NAME. Every step runs in an OpenROAD session
+of its own with at most four threads, and it stops with an error when one of its
+inputs is missing. The logs go to ``logs`` in the same folder. Revision A's views
+were built and checked on the run 015 database. Revision B's have not been built
+yet.
+
+.. list-table:: Files in build/views/revA
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - firenze_msu.gds
+     - the final GDS, copied unchanged
+   * - firenze_msu.v
+     - netlist without supply pins and without fill, decap and tap cells
+   * - firenze_msu_pg.v
+     - netlist of every cell, with VDD and VSS, for LVS
+   * - firenze_msu.lef
+     - abstract: outline, 906 signal pins, VDD and VSS on M9, obstructions on M1 to M9
+   * - firenze_msu_ss.lib, _tt.lib, _ff.lib
+     - timing models, one per corner
+   * - firenze_msu_ss.spef, _tt.spef, _ff.spef
+     - parasitics of the routed block
+   * - firenze_msu_func_ss.sdc and the other five
+     - constraints by mode (func, shift) and corner, in plain SDC
+
+Each timing model is written in a session that loads one corner only: the
+platform's slow, typical or fast NLDM libraries of the LVT, SLVT and RVT cells,
+the macro's Liberty and that corner's SPEF. With several corners loaded, every
+model would get the slow corner's clock to output. Revision A's models give, for
+example, 791 ps at SS, 589 ps at TT and 478 ps at FF from the rising edge at clk
+to m_axis_tvalid at a 1.44 fF load. The macro has only a typical view, so arcs
+through the macros are estimates at SS and FF.
+
+The models are written from constraints without a driving cell, because the
+model would otherwise count the clock port's driver into every arc (about 25 ps
+on ASAP7), and the chip would read the block's hold as better than it is. The
+chip's own drivers and loads are timed by the chip. The models carry no on-chip
+variation and no clock uncertainty either. The arc to m_axis_tvalid above, for
+example, reads 832 ps inside the block with its 5% derate, so the chip applies its
+own derate to the block's arcs.
+
+The SPEF is extracted with the platform's extraction rules, which hold a single
+process corner. The three SPEF files are therefore the same apart from their
+header, and the corners differ only in their cell libraries. No RC corner is
+modelled, in the views or in the block's sign-off, so any RC margin the chip
+wants must be added at the chip.
+
+The committed constraints take their port budgets from a sign-off helper that
+picks a register near the mean arrival as a reference pin. The hand-off SDC is
+the same mode read at one corner on the extracted database and written out
+again in plain SDC, with the mean arrival written as numbers. The first lines of
+each file name the database and the numbers. Timing against the reference
+register uses its late arrival for maximum delays and its early arrival for
+minimum delays, while the plain SDC uses the mean for both. Port slack from the
+plain SDC therefore differs from the sign-off report by half the early to late
+spread at that register: inputs read 27.8 ps better and outputs 27.8 ps worse at
+SS in func (17.8 ps at FF, 22.0 ps at SS in shift).
+
+Revisions
+---------
+
+The block is delivered in two revisions. Revision A is the frozen design.
+Revision B adds one control bit, CONFIG.SHORTCUT. When it is set, a node whose
+two heads both carry offset 8 and value 0 (each key equals the node's previous
+output) takes its left input without calling a tie resolver. The resolver would
+have chosen the same record, because the left input always holds the lower run,
+so the output stream is the same with the bit set or clear. Only the TIES counter
+and the cycle timing change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - CONFIG bit 5
+     - reserved, reads 0, a write has no effect
+     - SHORTCUT, read and write, reset 0
+   * - ID register
+     - 0x4D535501
+     - 0x4D535501
+   * - pins, outline, clocks, power grid
+     - as above
+     - the same
+   * - views
+     - ``make views_a``, build/views/revA
+     - ``make views_b``, build/views/revB
+
+SHORTCUT is written together with RUNS and under the same rule: only while
+STATUS.idle is 1 and with a valid RUNS, otherwise the write ends with pslverr and
+neither field changes. The bit therefore never changes while records are in
+flight. A core reset clears it, which is why step 4 of the reset order writes it
+again. With the bit clear, revision B behaves exactly as revision A at every
+port, register reads included. Software tells the revisions apart by writing
+SHORTCUT = 1 while the unit is idle and reading CONFIG back.
+
+Revision B is an ECO on revision A's routed database, so its floorplan, pins and
+clock tree are revision A's. The chip can therefore swap one revision for the
+other without changes to its floorplan or grid. The timing models, SPEF and SDC
+numbers must still come from the revision's own views, because the ECO adds and
+moves cells near the nodes.
