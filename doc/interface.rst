@@ -8,6 +8,10 @@ the number of active runs and reads counters over APB3. This page gives
 everything that can be seen at the ports and registers. Numbers in it are the
 ones a testbench should check.
 
+The unit comes in two revisions with the same ports. Revision B adds one register
+bit, CONFIG.SHORTCUT, which resets to 0. With the bit clear, revision B is
+identical to revision A at every port and register, cycle for cycle.
+
 Records and codes
 -----------------
 
@@ -221,7 +225,9 @@ evenly from all runs or a single run wins for a long stretch. A tie, where the
 codes of two records meeting at a node are equal, makes that node read both keys.
 A tie between runs of different slot groups (run index even against odd) costs
 the node one cycle, and a tie within one group costs two. With fewer than one
-node decision in 32 tied, the unit sustains at least 0.8 records per cycle.
+node decision in 32 tied, the unit sustains at least 0.8 records per cycle. In
+revision B with CONFIG.SHORTCUT = 1, two records that are both coded as full-key
+matches at a node are not a tie and cost no cycle.
 
 Registers
 ---------
@@ -247,7 +253,9 @@ register is in the core clock domain, so an access takes a few pclk cycles
      - CONFIG
      - RW
      - 0x00000010
-     - [4:0] RUNS, active run count, 1 to 16; other bits read 0
+     - [4:0] RUNS, active run count, 1 to 16; [5] SHORTCUT, full-match shortcut
+       enable, reset 0, written with RUNS (revision B; reserved in revision A, reads
+       0); other bits read 0
    * - 0x008
      - STATUS
      - RO, W1C
@@ -272,7 +280,7 @@ register is in the core clock domain, so an access takes a few pclk cycles
      - TIES
      - RO
      - 0
-     - ties settled from the keys
+     - ties settled from the keys (resolver answers)
    * - 0x020
      - OVERFLOWS
      - RO
@@ -310,6 +318,33 @@ within three cycles.
      - none, prdata = 0
 
 A write to STATUS never fails. Bit 0 of the write data is ignored there.
+
+Full-match shortcut
+~~~~~~~~~~~~~~~~~~~
+
+CONFIG.SHORTCUT exists in revision B. It is written together with RUNS, so the
+rules for a CONFIG write hold for both fields: the write is carried out only while
+STATUS.idle = 1 and with a valid RUNS, and a refused write changes neither field.
+The bit therefore never changes while records are in the unit. In revision A a
+write with a valid RUNS succeeds whatever bit 5 holds, and bit 5 still reads 0.
+
+With SHORTCUT = 1, a node whose two waiting records are both coded as full-key
+matches (offset 8, value 0) against the node's previous output sends the one from
+the left input, which holds the lower runs, without reading the keys. The exact
+rule is in the specification's msu_node section. For correctly coded input the
+output stream, codes and m_axis_tlast included, is the same as with the bit
+clear, because that is the outcome the key compare would give. Only the timing
+and TIES change. TIES counts only the ties that a resolver settles, so with the
+bit set it is lower by the number of shortcuts taken, and the reference model, run
+with its shortcut option, gives the expected count. A record whose code claims a
+full-key match that is not one (see Batches and merge order) can leave early under
+the shortcut, where the resolver would have ordered it by its key.
+
+ID reads 0x4D535501 in both revisions. With SHORTCUT clear, revision B must match
+revision A at every port, register reads included, so the ID cannot change.
+Software tells the revisions apart by writing CONFIG with bit 5 set while the unit
+is idle and reading it back, since bit 5 reads 1 only in revision B. It then
+clears the bit again unless it wants the shortcut.
 
 Requests that meet
 ------------------
@@ -362,8 +397,8 @@ pclk cycles so that the APB side sees it.
      - s_axis_tready, m_axis_tvalid and credit_valid fall at once, without waiting for
        a clock edge. Every record held is lost, the batch in progress is cut without
        m_axis_tlast, and every run's pool is back at sixteen free slots. CONFIG returns
-       to RUNS = 16, and STATUS flags and counters clear. APB accesses end at once with
-       pslverr for as long as the core is in reset.
+       to RUNS = 16 and SHORTCUT = 0, and STATUS flags and counters clear. APB
+       accesses end at once with pslverr for as long as the core is in reset.
    * - rst_n rises
      - s_axis_tready rises by the third clk edge. APB accesses that start within four
        pclk cycles may still end with pslverr; later ones are carried out.

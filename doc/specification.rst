@@ -13,6 +13,13 @@ registers is given in the interface page; this page gives the design behind it.
 
 The block is one flat level, ``firenze_msu``, in ASAP7 at 900 MHz (1.111 ns).
 
+There are two revisions. Revision A is the design as frozen for the first
+stepping. Revision B adds the full-match shortcut, a way for a node to settle two
+equal keys without a resolver, under the enable bit CONFIG.SHORTCUT. It is built
+as an ECO on revision A's layout, and with the bit clear it behaves exactly like
+revision A at every port and register. Where revision B differs, the section
+concerned says so.
+
 Ranks and slots
 ---------------
 
@@ -264,6 +271,38 @@ A sentinel that ends a batch leaves as one sentinel, and the next batch's heads
 are coded against the base again, which is what the node's previous output (the
 sentinel) stands for.
 
+Full-match shortcut (revision B). A head of rank 0 is a full-key match with the
+node's previous output. When both heads are such matches their keys are equal, so
+a resolver would pick the left side (the lower run) and give the right head offset
+8, value 0 again, which is the rank it already holds. In revision B the node has
+one more input, ``shortcut_enable``, driven by CONFIG.SHORTCUT, and with it set the
+node takes that outcome at once. The term and the two decision lines that use it
+are::
+
+   shortcut = shortcut_enable & decide & ~tie_done & ~absent_l & ~absent_r
+            & ({head_l.end_mark, rank_l} == '0) & ({head_r.end_mark, rank_r} == '0);
+   win_l    = decide & ~end_l & (end_r | less | shortcut);
+   tie_req  = decide & ~end_l & ~end_r & same & ~shortcut;
+
+Everything else in the node, win_r and send_end included, is as in revision A. The
+compare covers the whole 37-bit rank with its end bit, so a sentinel never
+matches, and an absent side never matches, whatever its head register holds. The
+shortcut is taken only while the node has no tie request outstanding, so it is
+masked in the answer cycle (tie_done = 1), where the node already pushes the
+resolver's winner. Because CONFIG changes only while the unit is idle, two zero
+ranks never raise a request in the first place, so the mask never removes a
+shortcut and only keeps two pushes out of one cycle. Every input of the term comes
+from registers or the resolver's done flag, so it is ready early and joins the
+loop only at the last gates of ``win_l`` and ``tie_req``.
+
+The output stream is the same with the bit set or clear. A shortcut pushes the
+record that the resolver would have pushed, with the same code (offset 8, value 0
+against the previous output), and leaves the right head as the resolver would
+have, so every node makes the same sequence of decisions. Only their timing
+changes, because a full-match meeting no longer costs the node one or two cycles.
+The TIES counter counts resolver answers (``count_tie`` is the resolvers'
+``done``), so with the bit set it is lower by the number of shortcuts.
+
 msu_tie_arbiter and msu_resolver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -350,6 +389,11 @@ stable. msu_apb synchronizes ``ack``, ends the access with pready and the held
 response, drops ``req``, and starts no new access until it sees ``ack`` low. The
 response is sampled only after ``ack`` has passed the synchronizer, so the held
 data needs no synchronizer of its own.
+
+CONFIG is RUNS (``runs_active``) and, in revision B, SHORTCUT
+(``config_shortcut``). Both load under one enable, a CONFIG write that passes the
+idle and RUNS checks, so synthesis puts the new flop behind the leaf clock gate
+that RUNS already has.
 
 msu_regs sets ``core_ready`` once it is out of reset, and msu_apb synchronizes
 it. While it is low an access ends at once with pslverr. After a core reset
@@ -440,6 +484,27 @@ rst_n and presetn each pass a ``msu_reset_sync`` of two flops with asynchronous
 reset, so assertion is immediate and release takes two edges of the domain's
 clock. With test_mode = 1 the synchronizer is bypassed. These four flops are the
 only ones that are not scan flops.
+
+Revision B
+----------
+
+Revision B is the revision A RTL with three files changed: msu_regs gains the
+SHORTCUT flop and its read-back, msu_node gains the ``shortcut_enable`` input and
+the term above, and firenze_msu routes one wire from msu_regs to the fifteen nodes.
+The frozen sources stay as they are. The changes are kept as patches that make
+applies to a copy (see Revision B patches).
+
+In the netlist the change adds two flops. One is the new CONFIG flop,
+``config_shortcut_reg``, in the clk domain. The other is in msu_apb, which holds
+all 32 bits of the write data in the RTL. Synthesis of revision A removes bits
+31:5 there because nothing reads them, but in revision B bit 5 is read, so
+``apb_wdata[5]_reg`` is kept, in the pclk domain under the gate of
+``apb_wdata[4:0]_reg``. No clock gate is added.
+
+The ID register is the same in both revisions. With SHORTCUT clear, revision B
+must be identical to revision A at every port, register reads included, and a new
+ID value would break that. Software tells the two apart from CONFIG instead, as
+the interface page describes.
 
 Modes
 -----
