@@ -397,3 +397,118 @@ netlists, and the leaf gates that synthesis infers are not judged at all. The cl
 rules cover the root gates only in the windows named above, not in every cycle of
 traffic. The STATUS polls judge only reads that do not straddle a change of the
 unit's state.
+
+Revision B
+----------
+
+The revision B testbench is this bench with ``eco/tb.patch`` applied, and it runs on
+the tree that ``make revb_tree`` builds in ``build/revb/tree``. Sign-off takes at most
+twelve bench runs, so the twelve runs keep their names and each one runs its test
+twice in one simulation. The first pass has CONFIG.SHORTCUT clear and runs the revision
+A test with the additions below. The second pass starts again from both resets with a
+fresh bench and sets the bit with every RUNS write, so it is set from the first record
+on, until a core reset clears it. ``+shortcut=0`` or ``+shortcut=1`` runs one pass alone.
+
+With the bit clear, one expectation changes. The run ``registers`` writes 0xFFFFFFE8 to
+CONFIG and reads back 0x28, because bit 5 is now SHORTCUT. Revision A reads 0x08 there.
+
+With the bit set, the scoreboard expects the same output stream as with it clear, since
+the merge order does not depend on the bit. The bench's tree model counts a tie only
+where the node rule (Firenze-MSU specification, msu_node) does not take the shortcut,
+that is where the two heads' codes are equal and are not both a full-key match (offset
+8, value 0) with the node's previous output. TIES must equal that count at every
+counter check. For example, with one key sent twice in runs 0 and 1, node n1_0 ties on
+its first two heads, whose codes are both taken against the batch base. At its next
+decision both heads are full-key matches with the record it has just sent, so it takes
+the shortcut, and TIES counts 1 with the bit set and 2 with it clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - added for revision B
+   * - registers
+     - SHORTCUT reads back (0x30, 0x2F), refused writes with RUNS of 0 or 17 leave it
+       set, and a write that would flip it while a batch waits is refused
+   * - ties
+     - writes that would flip SHORTCUT while nodes wait for resolvers (design review
+       R6), and in the second pass the resolver calls that the shortcut saves
+   * - core_reset
+     - nothing new, but in the second pass CONFIG must read 0x10 after each core reset,
+       so SHORTCUT is back at 0, and the traffic that follows runs with the bit clear
+   * - workload, portwait
+     - the second pass prints its figures with the suffix ``_shortcut``, and the power
+       windows come from the first pass only
+
+The R6 check first sends one key 24 times in every run, and then keys whose words 0 to
+5 are shared, with word 6 counting up and word 7 the run, so that every node ties on
+offset 6 codes once a step. While nodes wait for resolvers, CONFIG writes that would
+flip SHORTCUT (with RUNS = 16, and once with RUNS = 8) must end with pslverr and leave
+CONFIG as it was, and TIES must rise across each write. In the first pass two of the
+four writes fall on the full-key matches, which is the case of the review. In the
+second pass those matches no longer wait for a resolver, so its two writes fall on the
+offset 6 ties. Each batch must then end with the TIES count of the setting it started
+with.
+
+For the saving, the second pass of ``ties`` sends the same 598 records twice, first with
+the bit clear and then with it set: twelve copies of one key in every run, then two
+batches drawn from a few keys that all runs share. The two output streams must be equal
+record for record, and TIES must fall by exactly the shortcuts of the tree model. The
+run prints the difference as ``FIGURE shortcut_calls_saved``.
+
+Results
+~~~~~~~
+
+From ``signoff run`` with ``--only bench,coverage,mutants`` on ``build/revb/tree``,
+started in that folder with a configuration that includes the locked limits and names
+the tree's design.json. The command takes the files of design.json from the folder it
+runs in, so the same configuration started from the repository root tests revision A's
+sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - bench, twelve runs, both passes
+     - pass
+   * - bench_rate_noties, bench_rate_ties
+     - 1.0 and 0.8258, the same in both passes
+   * - tie share of the tie phases
+     - 0.0297 in both passes
+   * - portwait rate
+     - 0.8085 in both passes
+   * - shortcut_calls_saved
+     - 971 (1,172 resolver calls in 1,893 cycles with the bit clear, 201 in 800 cycles with
+       it set, for the same 598 records)
+   * - line coverage
+     - 99.57% (462 of 464)
+   * - branch coverage
+     - 98.98% (291 of 294)
+   * - mutants caught, all
+     - 28 of 30 (one more proved equivalent)
+   * - mutants caught, control
+     - 20 of 20 (one more proved equivalent)
+   * - ports with the bit clear, cycle for cycle against the first passing RTL
+       (``scripts/check_identity.sh``), 20,000 cycles
+     - passes
+   * - simulation time of the twelve runs
+     - 3.8 s of CPU, against 1.9 s for the revision A bench
+
+The draw holds two mutants of the new logic, and both are caught: ``end_r | less |
+shortcut`` stuck at 0 in ``win_l`` (run sparse), and ``~absent_l`` inverted in the
+shortcut term (run cases, through TIES in the second pass). The two survivors are the
+ones of revision A (see Surviving mutants), and the lines and branches not reached are
+the same three places in msu_apb and msu_reset_sync.
+
+The new checks were seen to fail. On revision A's RTL the revision B bench fails
+``registers`` (CONFIG reads 0x08) and, in the second pass of ``ties``, ``core_reset`` and
+``random``, the TIES check (``ties``: 0x4FF read, 0x1D7 expected). With the R6 writes
+moved to a drained unit, the check fails on a write that ends without pslverr, and with
+a batch that holds no ties it fails on TIES not moving.
+
+Not run on revision B: gate-level simulation of its netlists, the probe bench (tests
+``clocks`` and ``wrap``, which run one pass only), and the sign-off design check, which
+on the patched tree misses ``flow/config.mk`` because the tree holds no flow folder. The
+workload's tie phases contain no full-key matches, so its rates are the same in both
+passes, and the throughput gain of the shortcut shows only in the cycle counts above.
