@@ -80,8 +80,12 @@ Flow runs are recorded in runs/.
      - The full-match shortcut applies only while no tie request is outstanding,
        and it compares the whole 37-bit rank with zero, so a sentinel never
        matches.
-     - revision B bench, ties run with the enable toggled while ties wait
-     - not run yet (revision B is not built)
+     - revision B bench, ties run: CONFIG writes that would flip SHORTCUT are made
+       while ties wait, two of them on full-key-match ties, and must be refused
+     - passes on the revision B RTL (the writes end with pslverr, CONFIG and TIES as
+       expected). The specification lets software write CONFIG only while the unit
+       is idle, so the enable cannot change under a waiting tie. Gate-level runs of
+       revision B not run yet
    * - R7
      - Run 3 sends sixteen records with offset 9. None returns a credit, so the
        writer can never send run 3's tlast and the merge stops. A core reset with
