@@ -113,7 +113,9 @@ export GRT_REPAIR_ITERATIONS = 400
 export GRT_SLEW_MARGIN = 25
 
 # timing ECO on the routed database: SLVT within 20 ps of failing, up to 33% of the cells,
-# except where a cell's output has under 5 ps of hold slack
+# except where a cell's output has under 5 ps of hold slack, in up to six rounds that each
+# read the extracted parasitics again
+export ECO_SWAP_ROUNDS = 6
 export ECO_SWAP_MARGIN = 20
 export ECO_SWAP_SHARE = 0.33
 export ECO_HOLD_FLOOR = 5

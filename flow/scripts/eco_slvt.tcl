@@ -4,16 +4,50 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
-read_spef $::env(RESULTS_DIR)/5_route.spef
 source [file join [file dirname [info script]] vt_swap.tcl]
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+# One SPEF read without a corner left the fast corner's hold a few ps off sign-off's, so
+# each corner reads it.
+proc read_extracted {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  }
+}
 
-swap_to_slvt $::env(ECO_SWAP_MARGIN) $::env(ECO_SWAP_SHARE) $::env(ECO_HOLD_FLOOR)
+proc report_corners {tag} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "%s, %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $tag $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+read_extracted
+report_corners "Extracted"
+
+# A swap loses the extracted parasitics of the swapped cells' nets, and the timer then read
+# -828.5 ps where sign-off later read -30.2 (run 015). The SPEF is read again after every
+# pass, so that each pass picks its cells from true slack.
+for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
+  set swapped [swap_to_slvt $::env(ECO_SWAP_MARGIN) $::env(ECO_SWAP_SHARE) $::env(ECO_HOLD_FLOOR) 1]
+  if {$round == 1} {
+    report_corners "Round 1 before reading the SPEF again"
+  }
+  read_extracted
+  report_corners "Round $round"
+  if {$swapped == 0 || [sta::worst_slack_cmd max] >= 0} {
+    break
+  }
+}
+
+# slew, from the extracted parasitics
+if {[swap_slew_drivers] > 0} {
+  read_extracted
+}
+foreach corner $::env(CORNERS) {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scene $corner
+}
+report_corners "After the ECO"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -14,7 +14,7 @@ proc hold_slack {name} {
   return $slack
 }
 
-proc swap_to_slvt {margin share {hold_floor ""}} {
+proc swap_to_slvt {margin share {hold_floor ""} {passes 4}} {
   set block [ord::get_db_block]
   set cells 0
   set slvt 0
@@ -30,7 +30,8 @@ proc swap_to_slvt {margin share {hold_floor ""}} {
   }
   set limit [expr {int($share * $cells)}]
 
-  for {set pass 1} {$pass <= 4 && $slvt < $limit} {incr pass} {
+  set total 0
+  for {set pass 1} {$pass <= $passes && $slvt < $limit} {incr pass} {
     # worst paths first, so that the limit leaves out the least critical cells
     set names [dict create]
     set ranked {}
@@ -72,8 +73,47 @@ proc swap_to_slvt {margin share {hold_floor ""}} {
     }
     puts [format "SLVT swap pass %d: %d cells on failing paths, %d swapped, SLVT %d of %d cells (%.1f%%)" \
       $pass [dict size $names] $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
+    incr total $swapped
     if {$swapped == 0} {
       break
     }
   }
+  return $total
+}
+
+# Drivers of nets over the slew limit move to their SLVT twins, which keep the footprint
+proc swap_slew_drivers {} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach scene $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scene $scene
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+    }
+    if {$inst eq "NULL" || ![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL twin]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr swapped
+  }
+  puts "Slew: [dict size $drivers] drivers of pins over the limit, $swapped moved to SLVT"
+  return $swapped
 }
