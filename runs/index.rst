@@ -187,3 +187,14 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - 0
      - 12,372.3 um2
      - 64.3%
+   * - :doc:`016-hold-and-loop-analysis`
+     - 2026-12-23
+     - run 015's databases (5fe814c), scripts in flow/analysis
+     - analysis only, no stage run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
