@@ -118,3 +118,4 @@ include mk/ci.mk
 include mk/signoff.mk
 include mk/eco.mk
 include mk/views.mk
+include mk/revb.mk
