@@ -229,7 +229,7 @@ Placement by unit
 .. figure:: images/placement.png
    :width: 100%
 
-   Standard cells of run 015 by unit, with the worst setup path at the slow corner.
+   Standard cells of run 017 by unit, with the worst setup path at the slow corner.
 
 ``make placement_picture`` draws this picture from the final database and its SPEF
 (``placement_dump.tcl`` dumps the cells, ``placement_image.py`` draws them). Synthesis
@@ -251,12 +251,11 @@ payload channels. The code channel holds little but buffers, tie cells and a few
 the input unit. The registers, APB and reset synchronizers sit in the south-west corner by
 the APB and clock pins, which ``place_pins`` puts between x = 37 and 48 um.
 
-The worst setup path (-30.2 ps, 58 pins) is a tie answer. It starts at the read data of
-group[0].lane[0].u_key, the westernmost key macro, runs through the resolver compare under
-the band and ends at a head register of the root (upper[14].u_node.head_r). Its ends are
-154 um apart in x and y, but it runs 305 um from pin to pin, because it first goes east to
-a gate at x = 85 um and then comes back through two buffers to a gate at x = 31 um before
-it heads for the root.
+The worst setup path of run 017 (-32.4 ps, 60 pins) is a tie answer. It starts at the
+read data of group[0].lane[0].u_key, the westernmost key macro, runs through the resolver
+compare under the band and ends at a head register of the root (upper[14].u_node.head_r).
+Its ends are 153 um apart in x and y, but it runs 297 um from pin to pin. Run 015's worst
+path, on the same placement, ran 305 um between ends 154 um apart.
 
 Clock tree
 ----------

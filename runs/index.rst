@@ -198,3 +198,36 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
      - \-
+   * - :doc:`017-closure-pass`
+     - 2026-12-23
+     - 692105e, routed ECO at f9747e4
+     - GDS and full sign-off (SIGNOFF OPEN: setup)
+     - -32.4 ps
+     - -0.34 ns
+     - met (+5.2 ps at FF in the flow's report)
+     - 0
+     - 0
+     - 12,374.4 um2
+     - 64.3%
+   * - :doc:`018-scan-reorder-trial`
+     - 2026-12-23
+     - run 015's tree (5fe814c), flow/analysis/scan_reorder.tcl
+     - the tree's repair, on a copy
+     - -24.3 ps (was -12.7)
+     - -0.59 ns
+     - +2.3 ps
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`019-revb-eco-trial`
+     - 2026-12-23
+     - ee89a8c on run 015's final database
+     - revision B ECO before detailed routing
+     - -171.8 ps (placement estimate)
+     - \-
+     - +1.8 ps
+     - \-
+     - \-
+     - \-
+     - \-
