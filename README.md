@@ -95,8 +95,8 @@ flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (20 minutes on 8 threads for a clean
-clone of f9747e4, with a flow run sharing the machine):
+The test command, which CI runs on every landing (15 minutes on 8 threads for a clean
+clone of bbaedd3):
 
     make ci
 
