@@ -52,7 +52,9 @@ clock_report:
 route:
 	$(ORFS) route
 
-# Timing ECO on the routed database, from its own extraction, ahead of fill and GDS
+# ECOs on the routed database, each from its own extraction, ahead of fill and GDS: earlier
+# read clocks for the key macros, then SLVT on the paths that still fail
+CLOCK_ODB := $(RESULTS)/5_3_clock.odb
 ECO_ODB := $(RESULTS)/5_4_eco.odb
 
 eco: $(ECO_ODB)
@@ -60,7 +62,13 @@ eco: $(ECO_ODB)
 $(RESULTS)/5_3_fillcell.odb:
 	$(ORFS) route
 
-$(ECO_ODB): $(RESULTS)/5_3_fillcell.odb
+$(CLOCK_ODB): $(RESULTS)/5_3_fillcell.odb
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_clock_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_read_clock.tcl RUN_LOG_NAME_STEM=5_3_clock
+	cp $(CLOCK_ODB) $(RESULTS)/5_route.odb
+
+$(ECO_ODB): $(CLOCK_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(ECO_ODB) $(RESULTS)/5_route.odb

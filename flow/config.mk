@@ -112,6 +112,10 @@ export GRT_REPAIR_ITERATIONS = 400
 # most 288, run 015), so slew is repaired here to 75% of the limit.
 export GRT_SLEW_MARGIN = 25
 
+# clock ECO on the routed database: a key macro whose answer half of the tie loop has under
+# 30 ps takes its read gate's clock from higher up the tree (eco_read_clock.tcl)
+export ECO_READ_CLOCK_MARGIN = 30
+
 # timing ECO on the routed database: SLVT within 20 ps of failing, up to 33% of the cells,
 # except where a cell's output has under 5 ps of hold slack, in up to six rounds that each
 # read the extracted parasitics again

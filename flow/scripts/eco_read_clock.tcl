@@ -1,0 +1,154 @@
+# Clock ECO on the routed database: earlier read clocks for the key macros whose answer half
+# of the tie loop is short.
+#
+# The tie loop runs from the node heads through the resolver request into a key macro's read
+# address (request half), and from the macro's read data through the resolver compare back
+# into a node head (answer half). Each key macro's read clock comes from its own read gate,
+# so the gate can take its clock from a tree net higher up, which moves the macro's read
+# clock earlier: the answer half gains what the request half gives. For each key macro with
+# less than ECO_READ_CLOCK_MARGIN on its answer half, the gate moves to the tree net whose
+# estimated gain is nearest half the difference of the halves. The request half counts every
+# path into the address and read enable pins, the output unit's key reads too, and the move
+# must leave the request half at least ECO_READ_CLOCK_MARGIN or at least what the answer half
+# keeps.
+#
+# Only clock wires change: no cell is added or moved. The touched clock nets are routed again
+# (global route, then detailed route), and extraction and the SLVT ECO follow in stages of
+# their own.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+
+set block [ord::get_db_block]
+set margin $::env(ECO_READ_CLOCK_MARGIN)
+
+proc worst_ps {args} {
+  set path_end [lindex [find_timing_paths -path_delay max -scenes slow {*}$args -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    utl::error FLW 821 "No timed path for $args."
+  }
+  return [get_property $path_end slack]
+}
+
+proc arrival_ps {iterm} {
+  set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {1e12 * [$path arrival]}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The timer's names drop the escapes that the database keeps on hierarchy brackets.
+proc find_inst {name} {
+  set inst [$::block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 822 "No instance $name."
+  }
+  return $inst
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance_um {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / [$::block getDbUnitsPerMicron]}]
+}
+
+proc report_loop {tag} {
+  foreach macro [get_cells {group*.lane*.u_key.u_macro}] {
+    set name [get_full_name $macro]
+    puts [format "%s %s: request %.1f ps, answer %.1f ps" $tag $name \
+      [worst_ps -to [get_pins [list $name/raddr_in* $name/ren_in]]] \
+      [worst_ps -through [get_pins $name/rdata_out*]]]
+  }
+}
+
+global_route -start_incremental
+set touched [dict create]
+set moves 0
+foreach macro [get_cells {group*.lane*.u_key.u_macro}] {
+  set name [get_full_name $macro]
+  set request [worst_ps -to [get_pins [list $name/raddr_in* $name/ren_in]]]
+  set answer [worst_ps -through [get_pins $name/rdata_out*]]
+  set split [expr {($request - $answer) / 2.0}]
+  puts [format "Key macro %s: request %.1f ps, answer %.1f ps, half the difference %.1f ps" \
+    $name $request $answer $split]
+  if {$answer >= $margin || $split < 5.0} {
+    continue
+  }
+
+  # the read gate and the wire delay per um of its present clock net
+  set rclk_net [[find_inst $name] findITerm rclk]
+  set gate [[driver_of [$rclk_net getNet]] getInst]
+  set clock_pin [$gate findITerm CLK]
+  set arrival [arrival_ps $clock_pin]
+  set leaf [driver_of [$clock_pin getNet]]
+  set wire_per_um [expr {($arrival - [arrival_ps $leaf]) / max(1.0, [distance_um $gate [$leaf getInst]])}]
+
+  # taps up the chain of tree buffers, each with its estimated gain
+  set floor [expr {min($margin, $answer + $split)}]
+  set best_net NULL
+  set best_gain 0.0
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set tap [driver_of $net]
+    if {$tap eq "NULL"} {
+      break
+    }
+    set gain [expr {$arrival - [arrival_ps $tap] - $wire_per_um * [distance_um $gate [$tap getInst]]}]
+    if {$request - $gain < $floor} {
+      break
+    }
+    if {abs($gain - $split) < abs($best_gain - $split)} {
+      set best_net $net
+      set best_gain $gain
+    }
+  }
+  if {$best_net eq "NULL" || $best_gain < 5.0} {
+    puts "  no tap gives a gain between 5 ps and what the request half can give"
+    continue
+  }
+  puts [format "  %s: clock from %s to %s, estimated %.1f ps earlier" [$gate getName] \
+    [[$clock_pin getNet] getName] [$best_net getName] $best_gain]
+  dict set touched [$clock_pin getNet] 1
+  dict set touched $best_net 1
+  $clock_pin disconnect
+  $clock_pin connect $best_net
+  incr moves
+}
+puts "Read gates moved: $moves"
+
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
+if {$moves > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_clock_drc.rpt -verbose 1
+}
+if {![design_is_routed]} {
+  utl::error FLW 823 "The clock ECO left unrouted nets."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_3_clock.odb
