@@ -13,8 +13,10 @@
 # keeps.
 #
 # Only clock wires change: no cell is added or moved. The touched clock nets are routed again
-# (global route, then detailed route), and extraction and the SLVT ECO follow in stages of
-# their own.
+# (global route, then detailed route), and extraction and a second SLVT ECO follow in stages
+# of their own. The stage runs after the first SLVT ECO, whose swaps keep every wire, on the
+# parasitics extracted before it: before the swaps the request half of group 0's key macros
+# had only 16 ps (run 020).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -151,4 +153,4 @@ if {$moves > 0} {
 if {![design_is_routed]} {
   utl::error FLW 823 "The clock ECO left unrouted nets."
 }
-orfs_write_db $::env(RESULTS_DIR)/5_3_clock.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_clock.odb

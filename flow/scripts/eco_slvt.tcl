@@ -50,4 +50,4 @@ foreach corner $::env(CORNERS) {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -scene $corner
 }
 report_corners "After the ECO"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_SLVT_OUTPUT)
