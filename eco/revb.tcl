@@ -129,8 +129,9 @@ proc rewire {iterm net} {
   touch $net
 }
 
-# AND of many nets as a tree of AND5 and smaller gates
-set and_masters {2 AND2x2_ASAP7_75t_L 3 AND3x1_ASAP7_75t_L 4 AND4x1_ASAP7_75t_L 5 AND5x1_ASAP7_75t_L}
+# AND of many nets as a tree of AND5 and smaller gates, SLVT at double strength: the zero test
+# of the heads feeds the node's decision (trial on run 017: -27.7 ps through an LVT tree)
+set and_masters {2 AND2x2_ASAP7_75t_SL 3 AND3x2_ASAP7_75t_SL 4 AND4x2_ASAP7_75t_SL 5 AND5x2_ASAP7_75t_SL}
 set and_pins {A B C D E}
 
 proc and_tree {nets prefix} {
@@ -315,6 +316,7 @@ set enable_flop [add_flop config_shortcut_reg eco_config_shortcut_n $enable_pred
 scan_insert $enable_flop $enable_next
 puts "Scan: apb_wdata\[5\]_reg before [[$wdata5_next getInst] getName], config_shortcut_reg after [$enable_pred getName]"
 set enable_n [pin_net $enable_flop QN]
+set enable [add_gate INVx3_ASAP7_75t_SL eco_config_shortcut_on [list A $enable_n]]
 
 # read-back of bit 5: ack_rdata[5] also takes ~write & (word == CONFIG) & enable
 set addr_n {}
@@ -334,20 +336,27 @@ set rdata5 [find_inst {apb_rdata[5]_reg}]
 set rdata5_d [add_gate OR2x2_ASAP7_75t_L eco_readback_merge [list A [pin_net $rdata5 D] B $readback]]
 rewire [$rdata5 findITerm D] $rdata5_d
 
-# answer cycle per node: resolver k done (serving, both keys held) for node n
-set done {}
-set node_bit {}
-foreach k {0 1} {
-  set prefix "resolver\[$k\].u_resolver"
-  lappend done [add_gate NOR3x2_ASAP7_75t_SL eco_resolver${k}_done [list \
-    A [pin_net [find_inst $prefix.busy_reg] QN] \
-    B [pin_net [find_inst $prefix.held_a_reg] QN] \
-    C [pin_net [find_inst $prefix.held_b_reg] QN]]]
-  foreach bit {0 1 2 3} {
-    set bit_n [pin_net [find_inst "$prefix.done_node\[$bit\]_reg"] QN]
-    dict set node_bit $k $bit 0 $bit_n
-    dict set node_bit $k $bit 1 [add_gate INVx1_ASAP7_75t_L eco_resolver${k}_node$bit [list A $bit_n]]
+# "No answer" per node is decoded beside the node. A node is answered by resolver k when k is
+# serving with both keys held and its done_node equals the node's index. The resolver flops
+# drive revision A's tie loop, so each gets one new gate beside it for each value that the
+# nodes need (an inverter for Q, a buffer for QN), and the nodes load only those. Loading the
+# flops' outputs or revision A's copies of them directly slowed revision A's own paths (trial
+# on run 017's database: the worst path through a done_node flop went from -32.4 to -44.0 ps
+# on the placement estimate).
+set literal_drivers [dict create]
+proc literal {name value} {
+  if {[dict exists $::literal_drivers "$name $value"]} {
+    return [dict get $::literal_drivers "$name $value"]
   }
+  set flop [find_inst $name]
+  set label eco_[string map {[ _ ] {} . _} $name]_$value
+  if {$value} {
+    set net [add_gate INVx3_ASAP7_75t_SL $label [list A [pin_net $flop QN]]]
+  } else {
+    set net [add_gate BUFx4_ASAP7_75t_SL $label [list A [pin_net $flop QN]]]
+  }
+  dict set ::literal_drivers "$name $value" $net
+  return $net
 }
 
 # The shortcut in each node. With the enable set, both heads at rank zero and no answer
@@ -436,20 +445,28 @@ foreach node $nodes {
     utl::error FLW 810 "$prefix: no rank compare found."
   }
 
-  # answer for this node from either resolver
-  set answers {}
+  # no answer for this node from either resolver
+  set quiet {}
   foreach k {0 1} {
-    set inputs [list A [lindex $done $k]]
-    foreach bit {0 1 2 3} pin {B C D E} {
-      lappend inputs $pin [dict get $node_bit $k $bit [expr {($index >> $bit) & 1}]]
+    set resolver "resolver\[$k\].u_resolver"
+    set state {}
+    foreach flop {busy held_a held_b} {
+      lappend state [literal $resolver.${flop}_reg 1]
     }
-    lappend answers [add_gate AND5x2_ASAP7_75t_SL eco_${label}_answer$k $inputs]
+    set match {}
+    foreach bit {0 1 2 3} {
+      lappend match [literal "$resolver.done_node\[$bit\]_reg" [expr {($index >> $bit) & 1}]]
+    }
+    set state_on [add_gate AND4x2_ASAP7_75t_SL eco_${label}_r${k}_state \
+      [list A [lindex $state 0] B [lindex $state 1] C [lindex $state 2] D [lindex $match 0]]]
+    set match_on [add_gate AND3x2_ASAP7_75t_SL eco_${label}_r${k}_match \
+      [list A [lindex $match 1] B [lindex $match 2] C [lindex $match 3]]]
+    lappend quiet [add_gate NAND2x2_ASAP7_75t_SL eco_${label}_r${k}_quiet [list A $state_on B $match_on]]
   }
-  set quiet [add_gate NOR3x2_ASAP7_75t_SL eco_${label}_enabled_quiet \
-    [list A [lindex $answers 0] B [lindex $answers 1] C $enable_n]]
   set zero [and_tree $zero_inputs eco_${label}_zero]
-  set shortcut_n [add_gate NAND2x2_ASAP7_75t_SL eco_${label}_shortcut_n [list A $zero B $quiet]]
-  set shortcut [add_gate INVx2_ASAP7_75t_SL eco_${label}_shortcut [list A $shortcut_n]]
+  set shortcut [add_gate AND4x2_ASAP7_75t_SL eco_${label}_shortcut \
+    [list A $zero B [lindex $quiet 0] C [lindex $quiet 1] D $enable]]
+  set shortcut_n [add_gate INVx2_ASAP7_75t_SL eco_${label}_shortcut_n [list A $shortcut]]
 
   foreach net $results {
     set loads {}
@@ -507,7 +524,9 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # left the placement estimate worse. Revision A's extracted parasitics are read back for the
 # first report, and the resizer estimates from placement wherever it works.
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/reva_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/reva_final.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design -slew_margin $::env(SLEW_MARGIN)
@@ -677,6 +696,20 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+
+# A trial (REVB_TRIAL set) stops here, before routing, with the worst paths on the placement
+# estimate, and writes its database for a look.
+if {[info exists ::env(REVB_TRIAL)]} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/reva_final.spef
+  }
+  report_worst_slack -max -digits 1
+  report_checks -path_delay max -digits 1 -fields {fanout cap slew} -format full_clock_expanded
+  report_checks -path_delay max -digits 1 -through [get_nets eco_*_shortcut_out] -format full_clock_expanded
+  orfs_write_db $::env(RESULTS_DIR)/5_5_revb_trial.odb
+  exit
 }
 
 set rerouted 0

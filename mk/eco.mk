@@ -17,3 +17,4 @@ revb_tree: $(REVB_PATCHES)
 	  echo "applying $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(REVB_TREE) < $$patch || exit 1; \
 	done
+	python3 scripts/revb_design.py $(REVB_TREE) build/revb/design.json

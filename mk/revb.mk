@@ -20,7 +20,7 @@ orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ORFS_REVB = $(call orfs_in,$(REVB_WORK))
 
-.PHONY: revb revb_synth revb_signoff
+.PHONY: revb revb_synth revb_signoff revb_own_checks
 
 revb: $(REVB_GDS) $(REVB_NETLIST) $(REVB_SYNTH)
 
@@ -61,5 +61,14 @@ $(REVB_SYNTH): $(wildcard eco/*.patch) $(shell python3 -c "import json; print(' 
 	$(MAKE) --no-print-directory revb_tree
 	$(call orfs_in,$(REVB_SYNTH_WORK)) VERILOG_FILES="$(REVB_VERILOG)" $@
 
+# Sign-off reads build/revb/design.json, which revb_tree writes with paths into the patched
+# tree from the project's root.
 revb_signoff: revb
 	signoff run $(REVB_SIGNOFF_CONFIG) --out build/signoff/firenze_msu_eco
+
+# our own checks on revision B: revision A's synthesis and floorplan, which sized and drew the
+# outline that the ECO keeps, and the patched tree for the identity with the new bit off
+revb_own_checks: revb
+	RESULTS=$(REVB_RESULTS) SYNTH_ODB=$(RESULTS)/1_synth.odb \
+	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb IDENTITY_TREE=$(REVB_TREE) OWN_CHECKS_LOG=build/own_checks_revb \
+	  IDENTITY_REFERENCE=$(IDENTITY_REFERENCE) bash scripts/own_checks.sh

@@ -4,6 +4,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 results=${RESULTS:-build/flow/results/asap7/firenze_msu/base}
+# Revision B's ECO database has no synthesis or floorplan stage of its own: its make file
+# names revision A's, which sized and drew the outline, and its patched tree for the identity.
+synth_odb=${SYNTH_ODB:-$results/1_synth.odb}
+floorplan_odb=${FLOORPLAN_ODB:-$results/2_floorplan.odb}
+identity_tree=${IDENTITY_TREE:-.}
 reference=${IDENTITY_REFERENCE:?reference revision of the identity check}
 pending=signoff/pending
 log=${OWN_CHECKS_LOG:-build/own_checks}
@@ -45,10 +50,10 @@ run_check idle_power env IDLE_POWER_WORK="$log/idle_power" \
 
 run_check slvt_share env FINAL_ODB="$results/6_final.odb" \
   openroad -exit -no_init -threads 1 scripts/check_slvt.tcl
-run_check utilization env FINAL_ODB="$results/6_final.odb" SYNTH_ODB="$results/1_synth.odb" \
+run_check utilization env FINAL_ODB="$results/6_final.odb" SYNTH_ODB="$synth_odb" \
   openroad -exit -no_init -threads 1 scripts/check_utilization.tcl
-run_check identity env IDENTITY_OUT="$log/identity" bash scripts/check_identity.sh "$reference"
-run_check floorplan env PLACED_ODB="$results/6_final.odb" FLOORPLAN_ODB="$results/2_floorplan.odb" FLOW_CONFIG=flow/config.mk \
+run_check identity env IDENTITY_OUT="$log/identity" bash scripts/check_identity.sh "$reference" "$identity_tree"
+run_check floorplan env PLACED_ODB="$results/6_final.odb" FLOORPLAN_ODB="$floorplan_odb" FLOW_CONFIG=flow/config.mk \
   openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 run_check placed env PLACED_ODB="$results/6_final.odb" openroad -exit -no_init -threads 1 scripts/check_placed.tcl
 

@@ -1,5 +1,5 @@
 include = "signoff/firenze_msu.limits.toml"
-design = "$revb/tree/design.json"
+design = "$revb/design.json"
 
 # revision B's build folder, which a trial can move with -D revb=...
 [vars]
