@@ -80,7 +80,11 @@ proc report_loop {tag} {
   }
 }
 
+# Fill comes out for the routing and goes back after it. With it in place, detailed routing
+# met 2,687 spacing markers on M1 and M2 and stopped on a pin without access point
+# (DRT-1231, run 020's first try).
 global_route -start_incremental
+remove_fillers
 set touched [dict create]
 set moves 0
 foreach macro [get_cells {group*.lane*.u_key.u_macro}] {
@@ -153,4 +157,7 @@ if {$moves > 0} {
 if {![design_is_routed]} {
   utl::error FLW 823 "The clock ECO left unrouted nets."
 }
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_5_clock.odb
