@@ -39,3 +39,35 @@ is in the clk domain under the leaf gate of ``runs_active[4:0]_reg``.
 ``apb_wdata[5]_reg`` is in the pclk domain under the gate of
 ``apb_wdata[4:0]_reg``, because revision A's synthesis removed write-data bits
 that nothing read and bit 5 is now read. No clock gate is added.
+
+The layout ECO
+--------------
+
+``eco/revb.tcl`` changes revision A's final database into revision B's. It finds every
+object by query and stops with an error where a query finds nothing:
+
+- ``apb_wdata[5]_reg`` beside ``apb_wdata[4]_reg`` and ``config_shortcut_reg`` beside a
+  RUNS flop, each on its neighbour's clock leaf net and spliced into its neighbour's scan
+  chain after it, with the load gate copied from the RUNS bit and the read-back of bit 5
+  into ``apb_rdata[5]_reg``;
+- in each of the fifteen nodes, the rank compare (the cells fed only by the two heads' rank
+  bits), found and evaluated from the cells' Liberty functions as if the right rank were
+  one; each net that leaves the compare is forced to that value while the shortcut holds;
+- the shortcut itself: both whole ranks zero (a tree of SLVT AND gates on the heads'
+  outputs), CONFIG.SHORTCUT, and no answer from either resolver, decoded beside the node.
+  Each resolver flop that the decode reads gets one new inverter or buffer beside it, and
+  the nodes load only those, so that revision A's paths out of the flops keep their load.
+
+New cells are placed legally near their drivers while every other cell is locked, slew
+and hold are repaired on the new nets only, fill is taken out and put back, and every net
+whose pins changed, and the nets of the cells beside each new cell, are routed again. The
+script counts added and moved instances against revision A's and stops above 800.
+
+``make revb`` runs it on a copy of revision A's final database in build/revb/flow and the
+flow's finish stages after it (fill, final report, netlist, parasitics, GDS);
+``make revb_synth`` synthesizes the patched RTL with the flow's own script for the
+equivalence check; ``make revb_signoff`` runs ``signoff/firenze_msu_eco.toml``, which
+reads build/revb/design.json (written by ``make revb_tree`` with paths into the patched
+tree from the project's root); ``make revb_own_checks`` runs our own checks on revision B.
+A trial that stops before routing and reports the worst paths on the placement estimate:
+``REVB_TRIAL=1`` in the environment of the ECO stage.
