@@ -185,7 +185,8 @@ Setup is open after the third full pass with a different fix, so it stays in
 ``signoff/pending`` with its best figure (-30.2 ps, run 015). The routed ECO cannot reach
 it, because the worst paths are SLVT already. The fix that run 016 points to is earlier
 key read clocks for group 0, made at the tree stage where taps can still be placed; moving
-the read gates up the routed tree was tried as a report only (``read_clock_taps.tcl`` on
-run 015's routed database), and its nearest taps are 55 to 59 ps earlier, against the 14
+the read gates up the routed tree was tried as a report only
+(``flow/analysis/read_clock_taps.tcl`` of commit 9755148 on run 015's routed database; the
+clock ECO stage of run 020 took its place), and its nearest taps are 55 to 59 ps earlier, against the 14
 to 33 ps that the macros need before the ECO. Revision B's term costs the node request
 paths up to 28.5 ps (run 016), so a move must also leave that much on the request half.

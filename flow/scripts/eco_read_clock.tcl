@@ -36,19 +36,10 @@ proc worst_ps {args} {
   return [get_property $path_end slack]
 }
 
-proc arrival_ps {iterm} {
-  set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {1e12 * [$path arrival]}]
-}
+source [file join [file dirname [info script]] clock_queries.tcl]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
+proc arrival_ps {iterm} {
+  return [pin_arrival_ps [timer_pin $iterm]]
 }
 
 # The timer's names drop the escapes that the database keeps on hierarchy brackets.
