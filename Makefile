@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route eco final routed_picture placement_picture check_floorplan place_report clock_report depths clean
+.PHONY: all synth floorplan place cts route eco clock_eco final routed_picture placement_picture check_floorplan place_report clock_report depths clean
 
 all: final
 
@@ -52,15 +52,10 @@ clock_report:
 route:
 	$(ORFS) route
 
-# ECOs on the routed database, each from its own extraction, ahead of fill and GDS: SLVT on
-# the paths that fail, then earlier read clocks for the key macros whose answer half is
-# short, then SLVT again on what the clock move leaves. A swap keeps the wires, so the clock
-# ECO times the swapped database on the first extraction.
+# Timing ECO on the routed database, from its own extraction, ahead of fill and GDS
 ECO_ODB := $(RESULTS)/5_4_eco.odb
-CLOCK_ODB := $(RESULTS)/5_5_clock.odb
-FINAL_ECO_ODB := $(RESULTS)/5_6_eco.odb
 
-eco: $(FINAL_ECO_ODB)
+eco: $(ECO_ODB)
 
 $(RESULTS)/5_3_fillcell.odb:
 	$(ORFS) route
@@ -69,16 +64,13 @@ $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SLVT_OUTPUT=5_4_eco.odb
-
-$(CLOCK_ODB): $(ECO_ODB)
 	cp $(ECO_ODB) $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_read_clock.tcl RUN_LOG_NAME_STEM=5_5_clock
 
-$(FINAL_ECO_ODB): $(CLOCK_ODB)
-	cp $(CLOCK_ODB) $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_SLVT_OUTPUT=5_6_eco.odb
-	cp $(FINAL_ECO_ODB) $(RESULTS)/5_route.odb
+# Clock ECO on the timing ECO's database: earlier read clocks for the key macros whose answer
+# half of the tie loop is short, written to 5_5_clock.odb. It is not part of the flow: its
+# detailed routing did not converge (run 020), so final starts from 5_4_eco.odb.
+clock_eco: $(ECO_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_read_clock.tcl RUN_LOG_NAME_STEM=5_5_clock
 
 final: eco
 	$(ORFS) finish

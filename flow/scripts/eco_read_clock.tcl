@@ -13,10 +13,11 @@
 # keeps.
 #
 # Only clock wires change: no cell is added or moved. The touched clock nets are routed again
-# (global route, then detailed route), and extraction and a second SLVT ECO follow in stages
-# of their own. The stage runs after the first SLVT ECO, whose swaps keep every wire, on the
-# parasitics extracted before it: before the swaps the request half of group 0's key macros
-# had only 16 ps (run 020).
+# (global route, then detailed route). The stage runs after the SLVT ECO, whose swaps keep
+# every wire, on the parasitics extracted before it: before the swaps the request half of
+# group 0's key macros had only 16 ps (run 020). It is not part of the flow yet (make
+# clock_eco): its detailed routing kept about 2,670 spacing markers on M1 and M2 from its
+# first iteration on (run 020).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
