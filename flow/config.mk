@@ -115,6 +115,11 @@ export GRT_SLEW_MARGIN = 25
 # clock ECO on the routed database: a key macro whose answer half of the tie loop has under
 # 30 ps takes its read gate's clock from higher up the tree (eco_read_clock.tcl)
 export ECO_READ_CLOCK_MARGIN = 30
+# Detailed routing run again on the routed database, edited or not, starts from about 2,670
+# spacing markers on M1 and M2 that the first routing did not leave and that did not fall in
+# later iterations (run 020), so an ECO's routing stops after its first iteration, which
+# routes the changed nets, and sign-off's routing and DRC checks judge the result.
+export ECO_ROUTE_END_ITERATION = 1
 
 # timing ECO on the routed database: SLVT within 20 ps of failing, up to 33% of the cells,
 # except where a cell's output has under 5 ps of hold slack, in up to six rounds that each

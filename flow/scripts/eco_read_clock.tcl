@@ -144,7 +144,8 @@ foreach net [dict keys $touched] {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
 if {$moves > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_clock_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_clock_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
 if {![design_is_routed]} {
   utl::error FLW 823 "The clock ECO left unrouted nets."
