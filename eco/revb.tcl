@@ -724,7 +724,10 @@ puts "Nets to route again: $rerouted"
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_revb.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_revb_drc.rpt -verbose 1 -droute_end_iter 64]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_revb_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 813 "The ECO left unrouted nets."
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
