@@ -231,3 +231,25 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
      - \-
+   * - :doc:`020-read-clock-eco`
+     - 2026-12-23
+     - ccb023e to 9f535b4 on run 017's routed database
+     - clock ECO routed (2,658 router markers left); not extracted or signed off
+     - \-
+     - \-
+     - \-
+     - 0
+     - 2,658 router markers
+     - \-
+     - \-
+   * - :doc:`021-revb-eco-decode`
+     - 2026-12-23
+     - 7d02468 on run 017's final database
+     - revision B ECO before detailed routing, five trials
+     - -32.4 ps (revision A's own path; +2.8 ps through the shortcut), placement estimate
+     - \-
+     - +5.1 ps
+     - \-
+     - \-
+     - \-
+     - \-

@@ -36,11 +36,17 @@ Setup is the third full pass that misses in the tie loop through the key macros 
 015 and 017, each with another fix), so it stays open with its best figure (-30.2 ps, run 015)
 while the work goes on. Run 016 located it: the answer half (key read data to the node heads) misses while
 the request half into the same macros has 52 ps to spare, so the key macros' read clocks
-must arrive earlier, which the tree stage does not yet do for group 0. Revision B (the
-full-match shortcut as an ECO) is specified, patched, and passes its bench, coverage,
-mutants and the bit-off identity check on RTL; its layout ECO has had one trial on run 015's
-database (run 019: 468 instances, frozen and equivalence pass, setup -171.8 ps on the
-placement estimate, not routed) and is not signed off.
+must arrive earlier. A fourth attempt moves seven key read gates onto earlier tree nets as a
+clock ECO on the routed database (`make clock_eco`, run 020); it is not in `make final` and
+not measured, because routing this routed database again, with or without an edit, keeps
+about 2,660 router markers that the first routing did not leave.
+
+Revision B (the full-match shortcut as an ECO) is specified, patched, and passes its bench,
+coverage, mutants and the bit-off identity check on RTL. Its layout ECO adds 520 instances
+to run 017's database, and every path through the new logic has +2.8 ps or more on the
+placement estimate, with revision A's own -32.4 ps path the worst (run 021). It has not been
+routed or signed off. `make signoff` now runs both revisions and their views, but has not
+run in one piece.
 
 ## RTL freeze
 
@@ -64,16 +70,16 @@ scan flops), a core of 170.100 x 136.080 um and a die of 174.420 x 140.400 um.
 
 Revision A's figures are from run 017 (commit f9747e4 for its last stage) and its sign-off
 run unless named otherwise. Revision B's are from its RTL bench on the patched sources
-(commit c9c1951) and the layout trial of run 019 (commit ee89a8c).
+(commit c9c1951) and the layout trials of run 021 (commit 7d02468) on run 017's database.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | -32.4 ps at SS (41 of 26,712 endpoints, TNS -0.34 ns); TT +171.9 ps, FF +268.1 ps | -171.8 ps on the placement estimate, not routed (run 019) |
-| hold, every corner | 8 ps uncertainty | met in func and shift: +6.4 ps SS, +8.3 ps TT, +5.2 ps FF; 11,221 hold cells | not measured |
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | -32.4 ps at SS (41 of 26,712 endpoints, TNS -0.34 ns); TT +171.9 ps, FF +268.1 ps | -32.4 ps on the placement estimate (revision A's own path), +2.8 ps through the new logic; not routed (run 021) |
+| hold, every corner | 8 ps uncertainty | met in func and shift: +6.4 ps SS, +8.3 ps TT, +5.2 ps FF; 11,221 hold cells | +5.1 ps on the placement estimate after the ECO's hold repair (run 021) |
 | removal, shift | not negative | met (within the hold figures above) | not measured |
 | APB, scan shift | 100 MHz | setup +487.0 ps at SS, hold as above | not measured |
 | port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | met; constraints pass | not measured |
-| cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 468 instances added, 0 moved, of at most 800 (run 019) |
+| cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 520 instances added, 0 moved, of at most 800 (run 021) |
 | outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | outline frozen (sign-off frozen, run 019) |
 | pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan`) | frozen with their order (run 019) |
 | routing layers | signals M1 to M7, M8 and M9 for power | no overflow, 0 violations after detailed routing (run 017) | not routed |
