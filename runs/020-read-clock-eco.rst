@@ -106,13 +106,24 @@ clear them. The cause inside the router was not found.
 Third try (commit 9f535b4, ``make clock_eco`` in a copy of run 017's build folder): the
 stage's routing stops after its first iterations (``ECO_ROUTE_END_ITERATION = 1``, which ran
 iterations 0 and 1, 45 minutes in all, 30.7 GB peak), with 2,658 markers left, and wrote
-``5_5_clock.odb``. Whether those markers are real is for sign-off's routing and DRC checks
-to say on the finished database; extraction, the second SLVT ECO, the finish stages and
-sign-off had not run on it when this record was written.
+``5_5_clock.odb``. Extraction and a second SLVT ECO then ran on it (the steps of the flow's
+own ECO stage, with ``ECO_SLVT_OUTPUT=5_6_eco.odb``)::
+
+   Extracted, slow: setup -16.5 ps, TNS -91.9 ps, hold 6.4 ps
+   Extracted, fast: setup 265.6 ps, TNS 0.0 ps, hold 4.9 ps
+   Round 1, slow: setup -16.2 ps ... Round 5, slow: setup -16.5 ps, TNS -81.1 ps, hold 6.4 ps
+   SLVT 21,727 of 83,270 cells (26.1%); slew: 0 drivers over the limit
+
+The clock move took the worst setup slack from -32.4 to -16.5 ps on the flow's extracted
+timing, and the second SLVT ECO swapped 72 more cells without gain: the remaining paths
+are SLVT already. Whether the 2,658 router markers are real is for sign-off's routing and
+DRC checks to say on the finished database; the finish stages and sign-off had not run on it
+when this record was written.
 
 Result
 ------
 
 The clock ECO is kept as ``make clock_eco`` and left out of ``make final``; revision A stays
 run 017's database, and setup stays pending with its best figure (-30.2 ps, run 015). This
-is the fourth attempt at the setup miss, and its result is not measured yet.
+is the fourth attempt at the setup miss: -16.5 ps on the flow's extracted timing, not yet
+confirmed by sign-off.

@@ -37,9 +37,10 @@ Setup is the third full pass that misses in the tie loop through the key macros 
 while the work goes on. Run 016 located it: the answer half (key read data to the node heads) misses while
 the request half into the same macros has 52 ps to spare, so the key macros' read clocks
 must arrive earlier. A fourth attempt moves seven key read gates onto earlier tree nets as a
-clock ECO on the routed database (`make clock_eco`, run 020); it is not in `make final` and
-not measured, because routing this routed database again, with or without an edit, keeps
-about 2,660 router markers that the first routing did not leave.
+clock ECO on the routed database (`make clock_eco`, run 020); it took the flow's extracted
+setup from -32.4 to -16.5 ps, but it is not in `make final` and not signed off, because
+routing this routed database again, with or without an edit, keeps about 2,660 router
+markers that the first routing did not leave.
 
 Revision B (the full-match shortcut as an ECO) is specified, patched, and passes its bench,
 coverage, mutants and the bit-off identity check on RTL. Its layout ECO adds 520 instances
