@@ -52,10 +52,15 @@ clock_report:
 route:
 	$(ORFS) route
 
-# Timing ECO on the routed database, from its own extraction, ahead of fill and GDS
+# ECOs on the routed database, each from its own extraction, ahead of fill and GDS: SLVT on
+# the paths that fail, then earlier read clocks for the key macros whose answer half is
+# short, then SLVT again on what the clock move leaves. A swap keeps the wires, so the clock
+# ECO times the swapped database on the first extraction.
 ECO_ODB := $(RESULTS)/5_4_eco.odb
+CLOCK_ODB := $(RESULTS)/5_5_clock.odb
+FINAL_ECO_ODB := $(RESULTS)/5_6_eco.odb
 
-eco: $(ECO_ODB)
+eco: $(FINAL_ECO_ODB)
 
 $(RESULTS)/5_3_fillcell.odb:
 	$(ORFS) route
@@ -66,11 +71,17 @@ $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SLVT_OUTPUT=5_4_eco.odb
 	cp $(ECO_ODB) $(RESULTS)/5_route.odb
 
-# Clock ECO on the timing ECO's database: earlier read clocks for the key macros whose answer
-# half of the tie loop is short, written to 5_5_clock.odb. It is not part of the flow: its
-# detailed routing did not converge (run 020), so final starts from 5_4_eco.odb.
-clock_eco: $(ECO_ODB)
+clock_eco: $(CLOCK_ODB)
+
+$(CLOCK_ODB): $(ECO_ODB)
+	cp $(ECO_ODB) $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_read_clock.tcl RUN_LOG_NAME_STEM=5_5_clock
+
+$(FINAL_ECO_ODB): $(CLOCK_ODB)
+	cp $(CLOCK_ODB) $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_SLVT_OUTPUT=5_6_eco.odb
+	cp $(FINAL_ECO_ODB) $(RESULTS)/5_route.odb
 
 final: eco
 	$(ORFS) finish

@@ -1,5 +1,5 @@
-020 earlier key read clocks as a clock ECO on the routed database (not converged)
-===============================================================================
+020 earlier key read clocks as a clock ECO on the routed database
+================================================================
 
 The fourth attempt at revision A's setup miss, on the cause that run 016 found: the answer
 half of the tie loop (key read data to the node heads) misses while the request half into
@@ -116,14 +116,34 @@ own ECO stage, with ``ECO_SLVT_OUTPUT=5_6_eco.odb``)::
 
 The clock move took the worst setup slack from -32.4 to -16.5 ps on the flow's extracted
 timing, and the second SLVT ECO swapped 72 more cells without gain: the remaining paths
-are SLVT already. Whether the 2,658 router markers are real is for sign-off's routing and
-DRC checks to say on the finished database; the finish stages and sign-off had not run on it
-when this record was written.
+are SLVT already. The flow's finish stages (fill, final report, netlist, SPEF, GDS; ORFS
+``finish`` at 4 threads) followed. These steps were run by hand with the commands of the
+make rules that commit c592597's successor puts back into ``make final``.
+
+Sign-off on the finished database
+---------------------------------
+
+``signoff run --only routing,drc,slack,electrical`` on a scratch copy of
+``signoff/firenze_msu.toml`` that names this build folder (not committed)::
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        44 of 45 items passed
+         fail setup/func/SS: -0.016518 ns (at least 0),
+         resolver[0].u_resolver.slot_a_held[4]_reg/QN to n1[0].u_node.head_r[21]_reg/D;
+         13 of 26712 endpoints miss, by 0.08109 ns in all
+   PASS  drc          3 of 3 items passed (the deck ran on 54 of the die's 270 windows)
+   PASS  routing      6 of 6 items passed
+   figures: setup_slack_ns=-0.016518 hold_slack_ns=0.004878
+
+So the router's markers are not breaks of the technology's rules or of the deck in sign-off's
+reading, and the clock ECO goes into ``make final`` (extraction, SLVT, clock ECO,
+extraction, SLVT). The rest of sign-off (LVS, IR, power, equivalence, the gate-level runs and
+the rest) and our own checks were not run on this database.
 
 Result
 ------
 
-The clock ECO is kept as ``make clock_eco`` and left out of ``make final``; revision A stays
-run 017's database, and setup stays pending with its best figure (-30.2 ps, run 015). This
-is the fourth attempt at the setup miss: -16.5 ps on the flow's extracted timing, not yet
-confirmed by sign-off.
+Setup at SS: -16.5 ps on 13 endpoints (TNS -0.08 ns), the best figure so far (run 017
+-32.4, run 015 -30.2); hold +4.9 ps; slew and capacitance pass; SLVT 26.1%. The worst path
+moved off the key-macro answer half to a resolver's slot register into a node head. This is
+the fourth attempt at the setup miss; setup stays pending with this figure.

@@ -234,12 +234,12 @@ figure. Utilization counts standard cells, taps and macros against the core.
    * - :doc:`020-read-clock-eco`
      - 2026-12-23
      - ccb023e to 9f535b4 on run 017's routed database
-     - clock ECO routed (2,658 router markers left); not extracted or signed off
-     - \-
-     - \-
-     - \-
+     - clock ECO, SLVT ECO and GDS; sign-off's routing, drc, slack and electrical
+     - -16.5 ps
+     - -0.08 ns
+     - +4.9 ps at FF
      - 0
-     - 2,658 router markers
+     - sign-off drc and routing pass (2,658 router markers)
      - \-
      - \-
    * - :doc:`021-revb-eco-decode`

@@ -15,9 +15,10 @@
 # Only clock wires change: no cell is added or moved. The touched clock nets are routed again
 # (global route, then detailed route). The stage runs after the SLVT ECO, whose swaps keep
 # every wire, on the parasitics extracted before it: before the swaps the request half of
-# group 0's key macros had only 16 ps (run 020). It is not part of the flow yet (make
-# clock_eco): its detailed routing kept about 2,670 spacing markers on M1 and M2 from its
-# first iteration on (run 020).
+# group 0's key macros had only 16 ps (run 020). Its detailed routing stops after its first
+# iterations (ECO_ROUTE_END_ITERATION): the router keeps about 2,660 spacing markers on M1 and
+# M2 when it routes this routed database again, edited or not, and sign-off's routing and DRC
+# checks passed on the result (run 020).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1

@@ -21,8 +21,8 @@ The design is **not signed off**. Revision A, the RTL of commit 2ef1baf, was bui
 692105e with the routed ECO of f9747e4) and run through the whole sign-off in func and
 shift at SS, TT and FF: SIGNOFF FAIL only because the removal and slew rows that run 015 left in `signoff/pending` now pass and had to be removed; with them removed, `signoff run --only slack,electrical` gives electrical PASS and slack OPEN, so the verdict stands at SIGNOFF OPEN with one open item. What is open, in `signoff/pending`:
 
-- setup at SS, -32.4 ps after extraction on 41 of 26,712 endpoints (TNS -0.34 ns), in the
-  tie loop through the key macros.
+- setup at SS, -32.4 ps after extraction on 41 of 26,712 endpoints (TNS -0.34 ns) in run
+  017, in the tie loop through the key macros; -16.5 ps on 13 endpoints in run 020.
 
 Reset removal in shift mode (-85.3 ps in run 015) and slew (0.365 ns on one net in run
 015) are closed: the flow now times reset release as sign-off does, and global routing
@@ -32,15 +32,14 @@ equivalence, the gate-level runs, crossings, clocks and constraints pass. Our ow
 all pass on that database (scan shift through all 16 chains, four-state reset check, idle
 power 7.7% with 99.8% of flops gated, 26.0% SLVT, 64.3% utilization, identity, floorplan).
 
-Setup is the third full pass that misses in the tie loop through the key macros (runs 013,
-015 and 017, each with another fix), so it stays open with its best figure (-30.2 ps, run 015)
-while the work goes on. Run 016 located it: the answer half (key read data to the node heads) misses while
-the request half into the same macros has 52 ps to spare, so the key macros' read clocks
-must arrive earlier. A fourth attempt moves seven key read gates onto earlier tree nets as a
-clock ECO on the routed database (`make clock_eco`, run 020); it took the flow's extracted
-setup from -32.4 to -16.5 ps, but it is not in `make final` and not signed off, because
-routing this routed database again, with or without an edit, keeps about 2,660 router
-markers that the first routing did not leave.
+Setup has missed in four full attempts, each with another fix (runs 013, 015, 017 and
+020), so it stays open with its best figure while the work goes on. Run 016 located the
+first cause: the answer half of the tie loop (key read data to the node heads) missed while
+the request half into the same macros had time to spare. Run 020 moves seven key read gates
+onto earlier tree nets as a clock ECO on the routed database, now a stage of `make final`:
+on that database sign-off's slack check reads -16.5 ps on 13 endpoints (hold +4.9 ps), and
+its routing, DRC and electrical checks pass; the rest of sign-off and our own checks have
+not run on it yet, so the figures below stay run 017's.
 
 Revision B (the full-match shortcut as an ECO) is specified, patched, and passes its bench,
 coverage, mutants and the bit-off identity check on RTL. Its layout ECO adds 520 instances
