@@ -118,7 +118,7 @@ The clock move took the worst setup slack from -32.4 to -16.5 ps on the flow's e
 timing, and the second SLVT ECO swapped 72 more cells without gain: the remaining paths
 are SLVT already. The flow's finish stages (fill, final report, netlist, SPEF, GDS; ORFS
 ``finish`` at 4 threads) followed. These steps were run by hand with the commands of the
-make rules that commit c592597's successor puts back into ``make final``.
+make rules that commit 12344e3 puts back into ``make final``.
 
 Sign-off on the finished database
 ---------------------------------
