@@ -102,7 +102,7 @@ flat-timing script runs.
 ## Using the repository
 
 The test command, which CI runs on every landing (15 minutes on 8 threads for a clean
-clone of bbaedd3):
+clone of 4df863c):
 
     make ci
 
@@ -113,9 +113,13 @@ passing RTL revision, synthesis through placement, `signoff run --early` on the 
 database, and our placement and floorplan checks.
 
 `make` builds revision A's routed database and GDS from a clean checkout (about 3.5 h on
-8 threads and 28 GB of memory, half of it in detailed routing), with the timing ECO on the
-routed database as a stage of its own (`make eco`). `make signoff` then runs the whole
-sign-off and our own checks (`make own_checks`), about 20 minutes more. Single stages:
+8 threads and 28 GB of memory, half of it in detailed routing), with the ECOs on the
+routed database as a stage of their own (`make eco`: SLVT swap, the key read-clock move,
+which routes again for about 45 minutes, and a second SLVT swap; `make clock_eco` stops
+after the clock move). `make signoff` then runs the whole sign-off and our own checks
+(`make own_checks`) on revision A, builds revision B by its ECO (`make revb`), runs its
+sign-off and our checks on it (`make revb_signoff`, `make revb_own_checks`) and writes both
+revisions' views; it has not yet run in one piece. Single stages:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make clock_report` (insertion delay and skew, `CLOCK_STAGE=4_cts` or `6_final`),
 `make routed_picture`, `make placement_picture` (cells by unit and the worst setup path)
