@@ -54,11 +54,14 @@ route:
 
 # ECOs on the routed database, each from its own extraction, ahead of fill and GDS: SLVT on
 # the paths that fail, then earlier read clocks for the key macros whose answer half is
-# short, then SLVT again on what the clock move leaves. A swap keeps the wires, so the clock
-# ECO times the swapped database on the first extraction.
+# short, then SLVT again on what the clock move leaves, then clock skew for the endpoints
+# that are still short, in two rounds with an extraction between them. A swap keeps the wires, so the clock ECOs time the swapped database
+# on the extraction before the swap.
 ECO_ODB := $(RESULTS)/5_4_eco.odb
 CLOCK_ODB := $(RESULTS)/5_5_clock.odb
-FINAL_ECO_ODB := $(RESULTS)/5_6_eco.odb
+SLVT2_ODB := $(RESULTS)/5_6_eco.odb
+SKEW1_ODB := $(RESULTS)/5_7_skew.odb
+FINAL_ECO_ODB := $(RESULTS)/5_8_skew.odb
 
 eco: $(FINAL_ECO_ODB)
 
@@ -77,10 +80,19 @@ $(CLOCK_ODB): $(ECO_ODB)
 	cp $(ECO_ODB) $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_read_clock.tcl RUN_LOG_NAME_STEM=5_5_clock
 
-$(FINAL_ECO_ODB): $(CLOCK_ODB)
+$(SLVT2_ODB): $(CLOCK_ODB)
 	cp $(CLOCK_ODB) $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_SLVT_OUTPUT=5_6_eco.odb
+
+$(SKEW1_ODB): $(SLVT2_ODB)
+	cp $(SLVT2_ODB) $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_skew.tcl RUN_LOG_NAME_STEM=5_7_skew ECO_SKEW_OUTPUT=5_7_skew
+
+$(FINAL_ECO_ODB): $(SKEW1_ODB)
+	cp $(SKEW1_ODB) $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_skew_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_skew.tcl RUN_LOG_NAME_STEM=5_8_skew ECO_SKEW_OUTPUT=5_8_skew
 	cp $(FINAL_ECO_ODB) $(RESULTS)/5_route.odb
 
 final: eco

@@ -318,3 +318,23 @@ own (extraction drops the router's patches from the database in memory), then mo
 cells of every path within 20 ps of failing to SLVT with the extracted parasitics, up to
 33% of the standard cells, except cells whose output has under 5 ps of hold slack. The
 result replaces 5_route.odb, and ``make final`` fills, reports and streams it.
+
+After the first swap, two clock ECOs follow on the routed database, each of which moves
+clock pins only onto nets of the built tree and then routes the touched clock nets again
+(global route, then detailed routing stopped after its first iterations,
+``ECO_ROUTE_END_ITERATION``; the router reads about 2,660 M1 and M2 markers whenever it
+routes this routed database again, which sign-off's routing and DRC checks do not confirm,
+run 020):
+
+- ``eco_read_clock.tcl`` (run 020): a key macro whose answer half of the tie loop has under
+  30 ps takes its read gate's clock from the tree net higher up whose estimated gain is
+  nearest half the difference between its request and answer halves. Then the design is
+  extracted again and the SLVT swap runs a second time.
+- ``eco_skew.tcl`` (run 022): each register or key macro that launches into an endpoint
+  still under 3 ps takes its clock (for a macro, its read gate's) from higher up its own
+  branch, never past a clock gate, by the smallest tap that reaches 3 ps and within what
+  the setup into it and the hold out of it at the fast corner allow beyond 8 ps.
+
+Both estimate a tap's gain as the arrival difference less the wire delay per um of the
+present clock net over the new distance; the extraction in ``make final`` judges the
+result.

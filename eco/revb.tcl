@@ -463,10 +463,15 @@ foreach node $nodes {
       [list A [lindex $match 1] B [lindex $match 2] C [lindex $match 3]]]
     lappend quiet [add_gate NAND2x2_ASAP7_75t_SL eco_${label}_r${k}_quiet [list A $state_on B $match_on]]
   }
+  # The zero test comes last and the rest is ready before it, so each polarity of the
+  # shortcut is one two-input gate after the zero test. With one AND4 and an inverter after
+  # it, the shortcut reached the forced results up to 70 ps after revision A's compare did
+  # (run 023).
   set zero [and_tree $zero_inputs eco_${label}_zero]
-  set shortcut [add_gate AND4x2_ASAP7_75t_SL eco_${label}_shortcut \
-    [list A $zero B [lindex $quiet 0] C [lindex $quiet 1] D $enable]]
-  set shortcut_n [add_gate INVx2_ASAP7_75t_SL eco_${label}_shortcut_n [list A $shortcut]]
+  set ready [add_gate AND3x2_ASAP7_75t_SL eco_${label}_ready \
+    [list A [lindex $quiet 0] B [lindex $quiet 1] C $enable]]
+  set shortcut [add_gate AND2x2_ASAP7_75t_SL eco_${label}_shortcut [list A $zero B $ready]]
+  set shortcut_n [add_gate NAND2x2_ASAP7_75t_SL eco_${label}_shortcut_n [list A $zero B $ready]]
 
   foreach net $results {
     set loads {}
@@ -724,7 +729,7 @@ puts "Nets to route again: $rerouted"
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_revb.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_revb_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_revb_drc.rpt -verbose 1 -droute_end_iter $::env(REVB_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
 if {![design_is_routed]} {
   utl::error FLW 813 "The ECO left unrouted nets."

@@ -120,6 +120,18 @@ export ECO_READ_CLOCK_MARGIN = 30
 # later iterations (run 020), so an ECO's routing stops after its first iteration, which
 # routes the changed nets, and sign-off's routing and DRC checks judge the result.
 export ECO_ROUTE_END_ITERATION = 1
+# Revision B's ECO adds some 520 cells: after two iterations the router still read 2,825
+# markers (167 over the clock ECO's) and sign-off's LVS found 104 shorts (run 023), so its
+# routing runs two iterations more.
+export REVB_ROUTE_END_ITERATION = 3
+
+# skew ECO on the routed database after the second SLVT swap (eco_skew.tcl): the endpoints
+# still under 3 ps get earlier launch clocks from higher up their own branch (registers) or
+# for their read gate (key macros), keeping 8 ps beyond sign-off's uncertainty on the setup
+# into what moves and the hold at the fast corner out of it, for the estimate of the new
+# clock wires
+export ECO_SKEW_TARGET = 3
+export ECO_SKEW_MARGIN = 8
 
 # timing ECO on the routed database: SLVT within 20 ps of failing, up to 33% of the cells,
 # except where a cell's output has under 5 ps of hold slack, in up to six rounds that each

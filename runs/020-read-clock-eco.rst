@@ -7,7 +7,8 @@ the same key macros has time to spare, so the key macros' read clocks should arr
 ``flow/scripts/eco_read_clock.tcl`` (commits ccb023e to 054d920) moves a key macro's read
 gate onto a tree net higher up, on run 017's routed database (flow 692105e, SLVT ECO
 f9747e4), at 8 threads in build/flow. Every figure below is from the stage's log on that
-database; no sign-off ran, and revision A's figures stay those of run 017.
+database. Sign-off's routing, DRC, slack and electrical checks ran first; the whole
+sign-off and our own checks followed in the next session on the same database (below).
 
 Where the stage runs
 --------------------
@@ -137,8 +138,37 @@ Sign-off on the finished database
 
 So the router's markers are not breaks of the technology's rules or of the deck in sign-off's
 reading, and the clock ECO goes into ``make final`` (extraction, SLVT, clock ECO,
-extraction, SLVT). The rest of sign-off (LVS, IR, power, equivalence, the gate-level runs and
-the rest) and our own checks were not run on this database.
+extraction, SLVT).
+
+The whole sign-off, ``signoff run signoff/firenze_msu.toml --record`` on this build folder
+(make rules of commit 12344e3), then gave SIGNOFF OPEN: 28 checks pass (LVS, equivalence,
+electrical, clocks, crossings, gate-level runs, IR, power, DRC, routing and the rest), and
+only setup at SS in func is open, as listed in ``signoff/pending``. The excerpt is
+``020-signoff-excerpt.txt``.
+
+.. list-table:: Slack by mode and corner, run 020 (ps)
+   :header-rows: 1
+
+   * - mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+     - removal SS / TT / FF
+   * - func
+     - -16.5 / +6.4
+     - +196.7 / +8.3
+     - +289.4 / +4.9
+     - \-
+   * - shift
+     - +487.0 / +6.4
+     - +681.3 / +8.3
+     - +785.6 / +4.9
+     - +68.9 / +42.2 / +23.1
+
+Static IR drop: VDD 2.43%, VSS 2.83%. Power at full load 79.1 mW (TT). ``make own_checks``
+on the same database: scan shift, four-state reset check, idle power 7.7% with 99.8% of
+flops gated, SLVT 26.1% (21,727 of 83,270), utilization 64.3%, identity, floorplan and
+placement checks all pass.
 
 Result
 ------

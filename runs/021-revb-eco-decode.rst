@@ -56,7 +56,8 @@ What each trial showed:
 - Trial 4 leaves revision A's worst path as it was; the shortcut's worst path then ran from
   ``n1[2].u_node.head_l[15]_reg`` through three LVT AND5/AND3 levels of the zero test
   (57.2, 46.0 and 27.9 ps) into the forced compare output.
-- Trial 5: every path through the new logic has positive slack on the estimate (+2.8 ps at
+- Trial 5 (routed in run 023, where extraction read -100.4 ps through the shortcut, so this
+  estimate did not hold): every path through the new logic has positive slack on the estimate (+2.8 ps at
   worst). The worst path is revision A's own loop (-32.4 ps), untouched by the ECO.
 
 Other figures of trial 5: 519 new cells before repair, 520 instances added and 0 moved

@@ -234,7 +234,7 @@ figure. Utilization counts standard cells, taps and macros against the core.
    * - :doc:`020-read-clock-eco`
      - 2026-12-23
      - ccb023e to 9f535b4 on run 017's routed database
-     - clock ECO, SLVT ECO and GDS; sign-off's routing, drc, slack and electrical
+     - clock ECO, SLVT ECO and GDS; full sign-off (SIGNOFF OPEN: setup) and own checks
      - -16.5 ps
      - -0.08 ns
      - +4.9 ps at FF
@@ -246,10 +246,33 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - 2026-12-23
      - 7d02468 on run 017's final database
      - revision B ECO before detailed routing, five trials
-     - -32.4 ps (revision A's own path; +2.8 ps through the shortcut), placement estimate
+     - -32.4 ps (revision A's own path; +2.8 ps through the shortcut), placement estimate,
+       not borne out after routing (run 023)
      - \-
      - +5.1 ps
      - \-
      - \-
      - \-
      - \-
+   * - :doc:`023-revb-routed-on-020`
+     - 2026-12-23
+     - a0ec599 (main ddb89ff) on run 020's final database
+     - revision B ECO, routing (two iterations), GDS and sign-off (SIGNOFF FAIL)
+     - -100.4 ps
+     - -12.29 ns
+     - +4.4 ps at FF
+     - \-
+     - 2,825 router markers; sign-off routing, drc and lvs (104 shorts) fail
+     - 12,476 um2 (sign-off's cell area)
+     - \-
+   * - :doc:`022-skew-eco`
+     - 2026-12-23
+     - this record's commit, on run 020's 5_6_eco.odb
+     - skew ECO in two rounds, GDS, full sign-off: SIGNOFF PASS
+     - +4.7 ps
+     - 0.0 ns
+     - +2.2 ps at FF
+     - \-
+     - sign-off drc and routing pass (2,067 router markers)
+     - 12,374 um2 (sign-off's cell area)
+     - 64.3%

@@ -14,11 +14,11 @@ firenze_msu,core_area_um2,24640.2
 firenze_msu,die_area_um2,26023.6
 firenze_msu,excepted_endpoints,320
 firenze_msu,exceptions,9
-firenze_msu,hold_slack_ns,0.005165
+firenze_msu,hold_slack_ns,0.002236
 firenze_msu,max_delays_ns,11.111
 firenze_msu,period_ns,1.111
-firenze_msu,power_mw,79.1218
-firenze_msu,setup_slack_ns,-0.032357
+firenze_msu,power_mw,79.1231
+firenze_msu,setup_slack_ns,0.004719
 firenze_msu,synth_cells,63283
 firenze_msu,timed_endpoints,54266
-firenze_msu,wire_length_um,539397
+firenze_msu,wire_length_um,539402

@@ -15,8 +15,10 @@ synth = "$revb/synth/results/asap7/firenze_msu/base/1_2_yosys.v"
 odb = "$revb/flow/results/asap7/firenze_msu/base/6_final.odb"
 gds = "$revb/flow/results/asap7/firenze_msu/base/6_final.gds"
 
+# The start is revision A's final database as make revb copied it before the ECO, so the
+# comparison holds the database that the ECO began from even while revision A is rebuilt.
 [frozen]
-start = "build/flow/results/asap7/firenze_msu/base/6_final.odb"
+start = "$revb/flow/results/asap7/firenze_msu/base/reva_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["config_shortcut_reg", "apb_wdata[5]_reg"]
 reason = "config_shortcut_reg (CONFIG.SHORTCUT) joins the leaf net of the CONFIG clock gate beside runs_active, and apb_wdata[5]_reg the leaf net that clocks apb_wdata[4:0]; both are new sinks and the tree is otherwise unchanged"

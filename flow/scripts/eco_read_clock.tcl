@@ -30,39 +30,7 @@ foreach corner $::env(CORNERS) {
 set block [ord::get_db_block]
 set margin $::env(ECO_READ_CLOCK_MARGIN)
 
-proc worst_ps {args} {
-  set path_end [lindex [find_timing_paths -path_delay max -scenes slow {*}$args -group_path_count 1] 0]
-  if {$path_end eq ""} {
-    utl::error FLW 821 "No timed path for $args."
-  }
-  return [get_property $path_end slack]
-}
-
 source [file join [file dirname [info script]] clock_queries.tcl]
-
-proc arrival_ps {iterm} {
-  return [pin_arrival_ps [timer_pin $iterm]]
-}
-
-# The timer's names drop the escapes that the database keeps on hierarchy brackets.
-proc find_inst {name} {
-  set inst [$::block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 822 "No instance $name."
-  }
-  return $inst
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance_um {a b} {
-  lassign [centre $a] ax ay
-  lassign [centre $b] bx by
-  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / [$::block getDbUnitsPerMicron]}]
-}
 
 proc report_loop {tag} {
   foreach macro [get_cells {group*.lane*.u_key.u_macro}] {
@@ -73,11 +41,7 @@ proc report_loop {tag} {
   }
 }
 
-# Fill comes out for the routing and goes back after it. With it in place, detailed routing
-# met 2,687 spacing markers on M1 and M2 and stopped on a pin without access point
-# (DRT-1231, run 020's first try).
-global_route -start_incremental
-remove_fillers
+clock_edit_begin
 set touched [dict create]
 set moves 0
 foreach macro [get_cells {group*.lane*.u_key.u_macro}] {
@@ -137,21 +101,4 @@ foreach macro [get_cells {group*.lane*.u_key.u_macro}] {
 }
 puts "Read gates moved: $moves"
 
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
-if {$moves > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_clock_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-}
-if {![design_is_routed]} {
-  utl::error FLW 823 "The clock ECO left unrouted nets."
-}
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_5_clock.odb
+clock_edit_end $touched $moves 5_5_clock

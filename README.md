@@ -10,43 +10,33 @@ OpenROAD-flow-scripts and our own Tcl stages.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed revision A (run 017), drawn by `make routed_picture` with M2 to
+The picture is the routed revision A (run 022), drawn by `make routed_picture` with M2 to
 M7 in colour and the macro band along the north edge. `doc/floorplan.rst` has the
 placement by unit.
 
 ## Status
 
-The design is **not signed off**. Revision A, the RTL of commit 2ef1baf, was built by
-`make` from an empty build folder to a routed database and GDS (run 017, flow of commit
-692105e with the routed ECO of f9747e4) and run through the whole sign-off in func and
-shift at SS, TT and FF: SIGNOFF FAIL only because the removal and slew rows that run 015 left in `signoff/pending` now pass and had to be removed; with them removed, `signoff run --only slack,electrical` gives electrical PASS and slack OPEN, so the verdict stands at SIGNOFF OPEN with one open item. What is open, in `signoff/pending`:
+**Revision A is signed off: SIGNOFF PASS** (run 022). The RTL of commit 2ef1baf was built
+to a routed database and GDS by the make rules of this repository (runs 017, 020 and 022
+in one build folder, each stage started from the database the one before it left, flow
+of commit 692105e up to routing, then the routed ECOs: SLVT swap, key read-clock move,
+second SLVT swap, and the skew ECO in two rounds of the commit that records run 022), and
+`signoff run signoff/firenze_msu.toml` passed all 29 checks in func and shift at SS, TT
+and FF: setup +4.7 ps at SS, hold +2.2 ps at FF beyond the 8 ps uncertainty, static IR
+drop 2.43% on VDD and 2.91% on VSS. Our own checks all pass on that database. Still open
+for revision A: `make final` from an empty build folder has not run in one piece with the
+two skew rounds, and the 11,221 hold cells were not halved.
 
-- setup at SS, -32.4 ps after extraction on 41 of 26,712 endpoints (TNS -0.34 ns) in run
-  017, in the tie loop through the key macros; -16.5 ps on 13 endpoints in run 020.
-
-Reset removal in shift mode (-85.3 ps in run 015) and slew (0.365 ns on one net in run
-015) are closed: the flow now times reset release as sign-off does, and global routing
-repairs slew to 75% of the limit. Hold meets at every corner in both modes (+5.2 ps at FF),
-static IR drop is 2.43% on VDD and 2.83% on VSS, and DRC, LVS, routing, the grid,
-equivalence, the gate-level runs, crossings, clocks and constraints pass. Our own checks
-all pass on that database (scan shift through all 16 chains, four-state reset check, idle
-power 7.7% with 99.8% of flops gated, 26.0% SLVT, 64.3% utilization, identity, floorplan).
-
-Setup has missed in four full attempts, each with another fix (runs 013, 015, 017 and
-020), so it stays open with its best figure while the work goes on. Run 016 located the
-first cause: the answer half of the tie loop (key read data to the node heads) missed while
-the request half into the same macros had time to spare. Run 020 moves seven key read gates
-onto earlier tree nets as a clock ECO on the routed database, now a stage of `make final`:
-on that database sign-off's slack check reads -16.5 ps on 13 endpoints (hold +4.9 ps), and
-its routing, DRC and electrical checks pass; the rest of sign-off and our own checks have
-not run on it yet, so the figures below stay run 017's.
-
-Revision B (the full-match shortcut as an ECO) is specified, patched, and passes its bench,
-coverage, mutants and the bit-off identity check on RTL. Its layout ECO adds 520 instances
-to run 017's database, and every path through the new logic has +2.8 ps or more on the
-placement estimate, with revision A's own -32.4 ps path the worst (run 021). It has not been
-routed or signed off. `make signoff` now runs both revisions and their views, but has not
-run in one piece.
+**Revision B is not signed off.** It is specified, patched, and passes its bench, coverage,
+mutants and the bit-off identity check on RTL. Its layout ECO on run 020's database (run
+023: 520 instances added, 0 moved, of at most 800; frozen and equivalence checks pass)
+failed sign-off: setup -100.4 ps at SS on 249 endpoints, where the shortcut arrives up to
+70 ps after revision A's compare and its forcing gate adds about 40 ps on paths that have
+only revision A's few ps; and LVS (104 shorts), routing and DRC, because its detailed
+routing stopped after two iterations. The ECO script now builds the shortcut in one gate
+less and routes four iterations; that version has not run. Revision B was not rebuilt on
+run 022's database. `make signoff` runs both revisions and their views, but has not run in
+one piece; release 1.0 is not made.
 
 ## RTL freeze
 
@@ -68,33 +58,34 @@ scan flops), a core of 170.100 x 136.080 um and a die of 174.420 x 140.400 um.
 
 ## Targets and results
 
-Revision A's figures are from run 017 (commit f9747e4 for its last stage) and its sign-off
-run unless named otherwise. Revision B's are from its RTL bench on the patched sources
-(commit c9c1951) and the layout trials of run 021 (commit 7d02468) on run 017's database.
+Revision A's figures are from run 022 (the commit that records it) and its sign-off run
+unless named otherwise. Revision B's are from its RTL bench on the patched sources (commit
+c9c1951) and from run 023 (its ECO, routing and sign-off on run 020's database, script as
+of a0ec599), which failed sign-off.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | -32.4 ps at SS (41 of 26,712 endpoints, TNS -0.34 ns); TT +171.9 ps, FF +268.1 ps | -32.4 ps on the placement estimate (revision A's own path), +2.8 ps through the new logic; not routed (run 021) |
-| hold, every corner | 8 ps uncertainty | met in func and shift: +6.4 ps SS, +8.3 ps TT, +5.2 ps FF; 11,221 hold cells | +5.1 ps on the placement estimate after the ECO's hold repair (run 021) |
-| removal, shift | not negative | met (within the hold figures above) | not measured |
-| APB, scan shift | 100 MHz | setup +487.0 ps at SS, hold as above | not measured |
-| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | met; constraints pass | not measured |
-| cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 520 instances added, 0 moved, of at most 800 (run 021) |
-| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | outline frozen (sign-off frozen, run 019) |
-| pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan`) | frozen with their order (run 019) |
-| routing layers | signals M1 to M7, M8 and M9 for power | no overflow, 0 violations after detailed routing (run 017) | not routed |
-| slew | 0.32 ns | met at every corner | not measured |
-| SLVT | at most 35% of cells | 26.0% (21,655 of 83,270) | not measured |
-| clock gating | at least 90% of flops behind gates | 99.8% (12,679 of 12,706) | not measured |
-| idle power | at most 15% of full load | 7.7% (1.82 of 23.6 mW, standard cells, extracted, TT) | not measured |
-| power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | not measured |
-| static IR drop | within 3% per rail | VDD 2.43%, VSS 2.83% | not measured |
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | met: +4.7 ps at SS, +199.3 ps TT, +293.9 ps FF | -100.4 ps at SS on 249 endpoints (TNS -12.29 ns), through the shortcut (run 023) |
+| hold, every corner | 8 ps uncertainty | met in func and shift: +6.4 ps SS, +8.3 ps TT, +2.2 ps FF; 11,221 hold cells | met: +6.8 ps SS, +8.7 ps TT, +4.4 ps FF (run 023) |
+| removal, shift | not negative | met: +68.9 ps SS, +42.2 ps TT, +23.1 ps FF | met: +68.8 ps SS, +42.1 ps TT, +23.0 ps FF (run 023) |
+| APB, scan shift | 100 MHz | setup +487.0 ps at SS, hold as above | setup +463.9 ps at SS (run 023) |
+| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | met; constraints pass | constraints pass (run 023) |
+| cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 520 instances added, 0 moved, of at most 800 (run 023) |
+| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | outline, pins, pin order and clock tree kept (sign-off frozen, run 023) |
+| pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan`) | as revision A (frozen, run 023) |
+| routing layers | signals M1 to M7, M8 and M9 for power | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 104 shorts in LVS, 22 routing rule items, 14 DRC markers (run 023) |
+| slew | 0.32 ns | met at every corner | met at every corner (run 023) |
+| SLVT | at most 35% of cells | 26.1% (21,727 of 83,270) | not measured |
+| clock gating | at least 90% of flops behind gates | 99.8% | not measured |
+| idle power | at most 15% of full load | 7.7% (standard cells, extracted, TT) | not measured |
+| power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW (run 023) |
+| static IR drop | within 3% per rail | VDD 2.43%, VSS 2.91% | VDD 2.43%, VSS 2.83% (run 023) |
 | throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) | 1.0 with the bit off and on |
 | throughput, ties | at least 0.8 below one tie in 32 decisions | 0.8258 at a tie share of 0.0297 | 0.8258 with the bit off and on |
 | resolver calls saved | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run | as revision A |
 | full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift not run |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN once the two passing rows were removed: setup open | not run as a whole |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (run 022) | SIGNOFF FAIL: slack, lvs, routing, drc, record (run 023) |
 
 The design is one level, so the sign-off command's timing is the flat timing, and no own
 flat-timing script runs.
@@ -113,12 +104,14 @@ passing RTL revision, synthesis through placement, `signoff run --early` on the 
 database, and our placement and floorplan checks.
 
 `make` builds revision A's routed database and GDS from a clean checkout (about 3.5 h on
-8 threads and 28 GB of memory, half of it in detailed routing), with the ECOs on the
-routed database as a stage of their own (`make eco`: SLVT swap, the key read-clock move,
-which routes again for about 45 minutes, and a second SLVT swap; `make clock_eco` stops
-after the clock move). `make signoff` then runs the whole sign-off and our own checks
-(`make own_checks`) on revision A, builds revision B by its ECO (`make revb`), runs its
-sign-off and our checks on it (`make revb_signoff`, `make revb_own_checks`) and writes both
+8 threads and 28 GB of memory up to the first routing, half of it in detailed routing),
+with the ECOs on the routed database as a stage of their own (`make eco`: SLVT swap, the
+key read-clock move, a second SLVT swap, then the skew ECO in two rounds; each clock move
+routes again for about 50 minutes and 31 GB, so the ECOs add about three hours;
+`make clock_eco` stops after the read-clock move). `make signoff` then runs the whole
+sign-off and our own checks (`make own_checks`) on revision A, builds revision B by its ECO
+(`make revb`), runs its sign-off and our checks on it (`make revb_signoff`,
+`make revb_own_checks`) and writes both
 revisions' views; it has not yet run in one piece. Single stages:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make clock_report` (insertion delay and skew, `CLOCK_STAGE=4_cts` or `6_final`),
