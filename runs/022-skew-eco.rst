@@ -25,7 +25,7 @@ for the macro's two endpoints; the timer then read 6.0 ps of hold at the fast co
 the margin, and the read gate's move needed no new cell, so that part was left out.
 
 All runs at 8 threads in build/flow, from run 020's ``5_6_eco.odb``, with the make rules
-of this commit.
+of commit 1834eaf (the script changed after the runs only in its comments and in taking its output name from ECO_SKEW_OUTPUT).
 
 Round 1
 -------

@@ -267,7 +267,7 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
    * - :doc:`022-skew-eco`
      - 2026-12-23
-     - this record's commit, on run 020's 5_6_eco.odb
+     - 1834eaf, on run 020's 5_6_eco.odb
      - skew ECO in two rounds, GDS, full sign-off: SIGNOFF PASS
      - +4.7 ps
      - 0.0 ns

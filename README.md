@@ -20,7 +20,7 @@ placement by unit.
 to a routed database and GDS by the make rules of this repository (runs 017, 020 and 022
 in one build folder, each stage started from the database the one before it left, flow
 of commit 692105e up to routing, then the routed ECOs: SLVT swap, key read-clock move,
-second SLVT swap, and the skew ECO in two rounds of the commit that records run 022), and
+second SLVT swap, and the skew ECO in two rounds of commit 1834eaf, which records run 022), and
 `signoff run signoff/firenze_msu.toml` passed all 29 checks in func and shift at SS, TT
 and FF: setup +4.7 ps at SS, hold +2.2 ps at FF beyond the 8 ps uncertainty, static IR
 drop 2.43% on VDD and 2.91% on VSS. Our own checks all pass on that database. Still open
@@ -58,7 +58,7 @@ scan flops), a core of 170.100 x 136.080 um and a die of 174.420 x 140.400 um.
 
 ## Targets and results
 
-Revision A's figures are from run 022 (the commit that records it) and its sign-off run
+Revision A's figures are from run 022 (commit 1834eaf) and its sign-off run
 unless named otherwise. Revision B's are from its RTL bench on the patched sources (commit
 c9c1951) and from run 023 (its ECO, routing and sign-off on run 020's database, script as
 of a0ec599), which failed sign-off.
@@ -92,8 +92,8 @@ flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (15 minutes on 8 threads for a clean
-clone of 4df863c):
+The test command, which CI runs on every landing (18 minutes on 8 threads for a clean
+clone of 1834eaf):
 
     make ci
 
