@@ -135,6 +135,10 @@ checks all pass. Hold cells: 11,221, as in run 017 (the ECOs add none).
      - 0
      - +2.2 ps
 
+``make views_a`` then wrote revision A's hand-off views from this database to
+``build/views/revA`` (GDS, LEF abstract, netlists, Liberty and SPEF at SS, TT and FF, SDC by
+mode and corner), in about 7 minutes.
+
 Not done
 --------
 
