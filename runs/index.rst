@@ -254,17 +254,6 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
      - \-
-   * - :doc:`023-revb-routed-on-020`
-     - 2026-12-23
-     - a0ec599 (main ddb89ff) on run 020's final database
-     - revision B ECO, routing (two iterations), GDS and sign-off (SIGNOFF FAIL)
-     - -100.4 ps
-     - -12.29 ns
-     - +4.4 ps at FF
-     - \-
-     - 2,825 router markers; sign-off routing, drc and lvs (104 shorts) fail
-     - 12,476 um2 (sign-off's cell area)
-     - \-
    * - :doc:`022-skew-eco`
      - 2026-12-23
      - 1834eaf, on run 020's 5_6_eco.odb
@@ -276,3 +265,14 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - sign-off drc and routing pass (2,067 router markers)
      - 12,374 um2 (sign-off's cell area)
      - 64.3%
+   * - :doc:`023-revb-routed-on-020`
+     - 2026-12-23
+     - a0ec599 (main ddb89ff) on run 020's final database
+     - revision B ECO, routing (two iterations), GDS and sign-off (SIGNOFF FAIL)
+     - -100.4 ps
+     - -12.29 ns
+     - +4.4 ps at FF
+     - \-
+     - 2,825 router markers; sign-off routing, drc and lvs (104 shorts) fail
+     - 12,476 um2 (sign-off's cell area)
+     - \-
