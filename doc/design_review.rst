@@ -77,9 +77,10 @@ Flow runs are recorded in runs/.
        on two offset-8 heads. The node takes the left head at once, then applies
        the resolver's late answer to the next pair, and a record leaves out of order.
      - serious
-     - The full-match shortcut applies only while no tie request is outstanding,
-       and it compares the whole 37-bit rank with zero, so a sentinel never
-       matches.
+     - The full-match shortcut applies only while no tie request is outstanding:
+       CONFIG is written only while the unit is idle, so the enable never changes
+       under a waiting tie, and with it set two zero ranks raise no request. It
+       compares the whole 37-bit rank with zero, so a sentinel never matches.
      - revision B bench, ties run: CONFIG writes that would flip SHORTCUT are made
        while ties wait, two of them on full-key-match ties, and must be refused
      - passes on the revision B RTL (the writes end with pslverr, CONFIG and TIES as

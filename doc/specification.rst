@@ -279,7 +279,7 @@ one more input, ``shortcut_enable``, driven by CONFIG.SHORTCUT, and with it set 
 node takes that outcome at once. The term and the two decision lines that use it
 are::
 
-   shortcut = shortcut_enable & decide & ~tie_done & ~absent_l & ~absent_r
+   shortcut = shortcut_enable & decide & ~absent_l & ~absent_r
             & ({head_l.end_mark, rank_l} == '0) & ({head_r.end_mark, rank_r} == '0);
    win_l    = decide & ~end_l & (end_r | less | shortcut);
    tie_req  = decide & ~end_l & ~end_r & same & ~shortcut;
@@ -287,13 +287,18 @@ are::
 Everything else in the node, win_r and send_end included, is as in revision A. The
 compare covers the whole 37-bit rank with its end bit, so a sentinel never
 matches, and an absent side never matches, whatever its head register holds. The
-shortcut is taken only while the node has no tie request outstanding, so it is
-masked in the answer cycle (tie_done = 1), where the node already pushes the
-resolver's winner. Because CONFIG changes only while the unit is idle, two zero
-ranks never raise a request in the first place, so the mask never removes a
-shortcut and only keeps two pushes out of one cycle. Every input of the term comes
-from registers or the resolver's done flag, so it is ready early and joins the
-loop only at the last gates of ``win_l`` and ``tie_req``.
+shortcut is taken only while the node has no tie request outstanding. CONFIG is
+written only while the unit is idle (a write at any other time is refused), so
+the enable never changes under a waiting tie; with the enable set two zero ranks
+raise no request, and while a tie waits the heads do not change. So an answer
+cycle never meets two zero ranks with the enable set, and the term needs no
+``tie_done`` mask. The term's inputs are the heads and the enable register, and it
+joins the loop only where the rank compare ends. The enable is written only while
+the unit is idle, so in the cycle after it changes no node decides between two
+records, and only such a decision reads the compare's results: revision B's
+constraints give the paths from ``config_shortcut_reg`` two cycles (its read-back
+into ``apb_rdata`` keeps one), and the revision B probe checks that cycle in every
+bench run.
 
 The output stream is the same with the bit set or clear. A shortcut pushes the
 record that the resolver would have pushed, with the same code (offset 8, value 0

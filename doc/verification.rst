@@ -459,11 +459,10 @@ run prints the difference as ``FIGURE shortcut_calls_saved``.
 Results
 ~~~~~~~
 
-From ``signoff run`` with ``--only bench,coverage,mutants`` on ``build/revb/tree``,
-started in that folder with a configuration that includes the locked limits and names
-the tree's design.json. The command takes the files of design.json from the folder it
-runs in, so the same configuration started from the repository root tests revision A's
-sources.
+From ``signoff run signoff/firenze_msu_eco.toml --only bench,coverage,mutants``, which
+reads ``build/revb/design.json`` (paths into the patched tree), run again in run 024 on
+the RTL whose shortcut term has no ``tie_done`` mask: every figure below came out as
+before the change, and the draw held the same two mutants of the new logic.
 
 .. list-table::
    :header-rows: 1
@@ -506,6 +505,43 @@ The new checks were seen to fail. On revision A's RTL the revision B bench fails
 ``random``, the TIES check (``ties``: 0x4FF read, 0x1D7 expected). With the R6 writes
 moved to a drained unit, the check fails on a write that ends without pslverr, and with
 a batch that holds no ties it fails on TIES not moving.
+
+Revision B probe
+~~~~~~~~~~~~~~~~
+
+Revision B's constraints give the paths from ``config_shortcut_reg`` two cycles
+(Firenze-MSU specification, msu_node). The probe ``eco/shortcut_probe.sv`` is bound to
+all fifteen tree nodes and counts each rising edge at which a node's
+``shortcut_enable`` differs from its value at the edge before; a decision between two
+records (``decide`` with neither ``end_l`` nor ``end_r``) in that cycle is a miss.
+``make revb_probe`` runs its self-test and then the twelve bench runs, both passes, with
+Verilator on the patched RTL (run 024):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - enable changes seen at the nodes
+     - misses
+   * - workload, batches, sparse, backpressure, apb_reset, errors, cases, random, portwait
+     - 15 each (the set in the second pass, at every node)
+     - 0
+   * - registers
+     - 30
+     - 0
+   * - ties
+     - 45
+     - 0
+   * - core_reset
+     - 75 (each core reset of the second pass clears the bit)
+     - 0
+
+The self-test (one change followed by a decision between two records) counts one miss,
+as it must. The probe's first form counted every ``decide``, and it then reported 11 to
+14 misses in batches, sparse, core_reset, registers and random, all at one edge of each
+run: nodes with an absent side, which decide while the unit is idle and whose end bit
+settles the decision without the compare. The probe judges decisions between two
+records since then, which are the only ones that read the compare's results.
 
 Not run on revision B: gate-level simulation of its netlists, the probe bench (tests
 ``clocks`` and ``wrap``, which run one pass only), and the sign-off design check, which

@@ -24,7 +24,18 @@ them.
    * - tb.patch
      - the revision B testbench and its cases
    * - constraints.patch
-     - only if revision B needs a constraint change
+     - func.sdc and flow.sdc: two cycles for the paths from ``config_shortcut_reg``
+       into the tree (its read-back keeps one), since CONFIG is written only while
+       the unit is idle
+
+The probe behind those two cycles is ``eco/shortcut_probe.sv``, bound to every tree
+node by ``eco/shortcut_probe_bind.sv``: in the cycle after a node's shortcut_enable
+changes, the node must not decide between two records (decide with neither side at its
+end bit or absent). ``make revb_probe`` (``scripts/revb_probe.sh``) first runs the
+probe's self-test on a bad input (``eco/shortcut_probe_selftest.sv``, one change followed
+by a decision, which must count as one miss), then every run of the revision B bench on
+the patched RTL, both passes, and fails unless every run passes, the enable changes at
+the nodes and no miss is counted. ``make revb_own_checks`` runs it.
 
 ``make revb_tree`` copies rtl, macros, model, tb, tests, constraints, design.json
 and doc into build/revb/tree and applies the patches with ``patch -p1`` in the
@@ -52,11 +63,17 @@ object by query and stops with an error where a query finds nothing:
   into ``apb_rdata[5]_reg``;
 - in each of the fifteen nodes, the rank compare (the cells fed only by the two heads' rank
   bits), found and evaluated from the cells' Liberty functions as if the right rank were
-  one; each net that leaves the compare is forced to that value while the shortcut holds;
-- the shortcut itself: both whole ranks zero (a tree of SLVT AND gates on the heads'
-  outputs), CONFIG.SHORTCUT, and no answer from either resolver, decoded beside the node.
-  Each resolver flop that the decode reads gets one new inverter or buffer beside it, and
-  the nodes load only those, so that revision A's paths out of the flops keep their load.
+  one; each net that leaves the compare is forced to that value while the shortcut holds.
+  The forcing goes into the compare cell that drives the net: the cell keeps its name and
+  place and takes a master of one more input whose function is the old one OR the shortcut
+  (for a value of one) or AND its complement (for zero), found by comparing truth tables
+  over every input vector (a NAND2 becomes a NAND3 or an AOI21, for example). Only where no
+  master has that function does a two-input gate follow the driver, at the driver's place;
+- the shortcut itself: both whole ranks zero and CONFIG.SHORTCUT. The zero test is a tree
+  of SLVT NAND and NOR gates by turns on the heads' outputs, grouped by place, so that the
+  shortcut and its complement come four gate delays after the heads; the enable, which
+  comes from afar, joins at the third level. The term has no answer mask (the
+  specification explains why an answer cycle never meets it).
 
 New cells are placed legally near their drivers while every other cell is locked, slew
 and hold are repaired on the new nets only, fill is taken out and put back, and every net
@@ -64,10 +81,14 @@ whose pins changed, and the nets of the cells beside each new cell, are routed a
 script counts added and moved instances against revision A's and stops above 800.
 
 ``make revb`` runs it on a copy of revision A's final database in build/revb/flow and the
-flow's finish stages after it (fill, final report, netlist, parasitics, GDS);
+flow's finish stages after it (fill, final report, netlist, parasitics, GDS), with revision
+A's SLVT swap (flow/scripts/eco_slvt.tcl on a fresh extraction, within 34% of the cells)
+between the ECO's routing and the finish;
 ``make revb_synth`` synthesizes the patched RTL with the flow's own script for the
 equivalence check; ``make revb_signoff`` runs ``signoff/firenze_msu_eco.toml``, which
 reads build/revb/design.json (written by ``make revb_tree`` with paths into the patched
 tree from the project's root); ``make revb_own_checks`` runs our own checks on revision B.
-A trial that stops before routing and reports the worst paths on the placement estimate:
-``REVB_TRIAL=1`` in the environment of the ECO stage.
+A trial that stops before routing: ``REVB_TRIAL=1`` in the environment of the ECO stage. It
+reads the worst 5,000 setup endpoints before and after the edit (revision A's parasitics
+where the start database has them, the placement estimate elsewhere), prints the worst
+thirty with both slacks and the largest loss, and writes its database.

@@ -1,9 +1,16 @@
 # Revision B layout ECO on revision A's routed database
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design reva_final.odb reva_final.sdc
-set ::clock_tree_built 1
+# A trial on a database from before the clock tree times with ideal clocks and the port
+# budgets of an unbuilt tree.
+set ideal_trial [expr {[info exists ::env(REVB_TRIAL)] && [llength [get_cells -quiet clkbuf_*]] == 0}]
+set ::clock_tree_built [expr {!$ideal_trial}]
 read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
+if {$ideal_trial} {
+  puts "Trial: no clock tree in the start database, ideal clocks"
+} else {
+  set_propagated_clock [all_clocks]
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -129,33 +136,124 @@ proc rewire {iterm net} {
   touch $net
 }
 
-# AND of many nets as a tree of AND5 and smaller gates, SLVT at double strength: the zero test
-# of the heads feeds the node's decision (trial on run 017: -27.7 ps through an LVT tree)
-set and_masters {2 AND2x2_ASAP7_75t_SL 3 AND3x2_ASAP7_75t_SL 4 AND4x2_ASAP7_75t_SL 5 AND5x2_ASAP7_75t_SL}
-set and_pins {A B C D E}
-
-proc and_tree {nets prefix} {
-  set level 0
-  while {[llength $nets] > 1} {
-    set next {}
-    set groups [expr {([llength $nets] + 4) / 5}]
-    set size [expr {int(ceil(double([llength $nets]) / $groups))}]
-    for {set g 0} {$g < $groups} {incr g} {
-      set group [lrange $nets [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
-      if {[llength $group] == 1} {
-        lappend next [lindex $group 0]
-        continue
-      }
-      set inputs {}
-      foreach net $group pin [lrange $::and_pins 0 [expr {[llength $group] - 1}]] {
-        lappend inputs $pin $net
-      }
-      lappend next [add_gate [dict get $::and_masters [llength $group]] ${prefix}_and${level}_$g $inputs]
+# Centre of the cell that drives a net, or of the net's port
+proc driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set nets $next
-    incr level
   }
-  return [lindex $nets 0]
+  utl::error FLW 814 "[$net getName] has no driving cell."
+}
+
+# Nets split into count groups of near equal size by halving along the wider spread of
+# their drivers, so that each gate of a tree gathers neighbours.
+proc near_groups {nets count} {
+  if {$count <= 1} {
+    return [list $nets]
+  }
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    lassign [driver_centre $net] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach net $nets x $xs y $ys {
+    lappend keyed [list [expr {$spread_x >= $spread_y ? $x : $y}] $net]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set first_count [expr {$count / 2}]
+  set first [expr {int(round(double([llength $nets]) * $first_count / $count))}]
+  return [concat [near_groups [lrange $sorted 0 [expr {$first - 1}]] $first_count] \
+    [near_groups [lrange $sorted $first end] [expr {$count - $first_count}]]]
+}
+
+# One level of a tree: NAND gates on high-true inputs, or NOR gates on low-true ones
+proc tree_level {nets kind prefix count} {
+  set masters [dict create \
+    nand {1 INVx2 2 NAND2x1 3 NAND3x1 4 NAND4xp75} \
+    nor {1 INVx2 2 NOR2x1 3 NOR3x1 4 NOR4xp75}]
+  set outputs {}
+  set g 0
+  foreach group [near_groups $nets $count] {
+    if {[llength $group] > 4} {
+      utl::error FLW 816 "$prefix: a group of [llength $group] nets."
+    }
+    set inputs {}
+    foreach net $group pin [lrange {A B C D} 0 [expr {[llength $group] - 1}]] {
+      lappend inputs $pin $net
+    }
+    lappend outputs [add_gate [dict get $masters $kind [llength $group]]_ASAP7_75t_SL ${prefix}_$g $inputs]
+    incr g
+  }
+  return $outputs
+}
+
+# The shortcut of a node, high-true and low-true: every net of high and the net late high.
+# Inverting gates, NAND and NOR by turns, give four gate delays from the heads (run 023's
+# AND5 tree and the AND4 and inverter after it had eight). The late net (the enable, which
+# comes from afar) joins at the third level beside eight second-level outputs, in a NAND3
+# (trial on run 024's placement: in a NAND4 there it cost 63 ps).
+proc centre_of {nets} {
+  set sum_x 0
+  set sum_y 0
+  foreach net $nets {
+    lassign [driver_centre $net] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $nets]}] [expr {$sum_y / [llength $nets]}]]
+}
+
+proc move_driver {net place} {
+  [[$net getFirstOutput] getInst] setLocation {*}$place
+}
+
+# The gate that takes the late net stays with its neighbours in the tree, and the last two
+# gates go to the compare cells that they drive (target), not halfway to the enable's
+# register.
+proc shortcut_tree {high late prefix target} {
+  # 24 first-level gates (threes and a few fours), 8 second-level ones, and three at the
+  # third level, where the late net makes nine inputs
+  if {[llength $high] > 96 || [llength $high] < 24} {
+    utl::error FLW 815 "$prefix: [llength $high] nets for a tree of 24 first-level gates."
+  }
+  set level_low [tree_level $high nand ${prefix}_l1 24]
+  set level_high [concat [tree_level $level_low nor ${prefix}_l2 8] [list $late]]
+  set last {}
+  set g 0
+  foreach group [near_groups $level_high 3] {
+    set inputs {}
+    foreach net $group pin [lrange {A B C D} 0 [expr {[llength $group] - 1}]] {
+      lappend inputs $pin $net
+    }
+    set kind [lindex {- INVx2 NAND2x1 NAND3x1 NAND4xp75} [llength $group]]
+    set output [add_gate ${kind}_ASAP7_75t_SL ${prefix}_l3_$g $inputs]
+    set near [lsearch -all -inline -not -exact $group $late]
+    if {[llength $near] < [llength $group] && [llength $near] > 0} {
+      move_driver $output [centre_of $near]
+    }
+    lappend last $output
+    incr g
+  }
+  set inputs {}
+  foreach net $last pin [lrange {A B C} 0 [expr {[llength $last] - 1}]] {
+    lappend inputs $pin $net
+  }
+  set count [llength $last]
+  set shortcut [add_gate [lindex {- INVx3 NOR2x2 NOR3x2} $count]_ASAP7_75t_SL ${prefix}_on $inputs]
+  set shortcut_n [add_gate [lindex {- BUFx3 OR2x2 OR3x2} $count]_ASAP7_75t_SL ${prefix}_off $inputs]
+  move_driver $shortcut $target
+  move_driver $shortcut_n $target
+  return [list $shortcut $shortcut_n]
 }
 
 # Logic function of a cell's output from its Liberty view, as a Tcl expression over its
@@ -191,6 +289,208 @@ proc evaluate {inst known} {
     }
   }
   return [expr [cell_function [[$inst getMaster] getName]]]
+}
+
+# Forcing in place. A net of the rank compare that must read value while the shortcut holds
+# is forced inside the cell that drives it: the cell becomes one of one more input whose
+# function is the old one OR shortcut (value 1) or AND NOT shortcut (value 0), so the compare's
+# paths gain a stack transistor, not a gate (run 023: an AND2 or OR2 after the driver cost
+# about 40 ps). The new cell is found by its Liberty function over every input vector.
+proc signal_pins {master direction} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq $direction && [$mterm getSigType] eq "SIGNAL"} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return $pins
+}
+
+# output for each input vector, the first pin the lowest bit
+proc truth_table {master_name pins} {
+  set expression [cell_function $master_name]
+  set table {}
+  for {set vector 0} {$vector < (1 << [llength $pins])} {incr vector} {
+    set bit 0
+    foreach pin $pins {
+      set value($pin) [expr {($vector >> $bit) & 1}]
+      incr bit
+    }
+    lappend table [expr $expression]
+  }
+  return $table
+}
+
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach tail [permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend result [concat [list $item] $tail]
+    }
+  }
+  return $result
+}
+
+# drive strength from a master's name: x2 is 2, x1p5 is 1.5, xp33 is 0.33
+proc drive_strength {master_name} {
+  if {![regexp {x(\d*)(?:p(\d+))?_ASAP7} $master_name -> whole part]} {
+    return 1.0
+  }
+  if {$whole eq ""} {
+    set whole 0
+  }
+  if {$part eq ""} {
+    set part 0
+  }
+  return [expr {double($whole) + double("0.$part")}]
+}
+
+# single-output combinational masters of the standard cells, by number of inputs
+set logic_masters [dict create]
+foreach lib [$db getLibs] {
+  foreach candidate [$lib getMasters] {
+    set name [$candidate getName]
+    if {![string match *_ASAP7_75t_* $name] || [$candidate isSequential]
+        || [regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|FILL|DECAP|TAP|HB|BUF|CKINV|INV|FA|HA)} $name]
+        || [llength [signal_pins $candidate OUTPUT]] != 1} {
+      continue
+    }
+    dict lappend logic_masters [llength [signal_pins $candidate INPUT]] $name
+  }
+}
+
+# The master, the source of each of its inputs (the old cell's input by index, or the
+# shortcut as the last index) and the shortcut's polarity (0 high-true, 1 low-true) that
+# force the old master's output to value; empty when none has the function. Preferred:
+# one stage, not the weakest sizes, the old drive strength, the Vt of the old cell.
+set forcing_choices [dict create]
+proc forcing_master {old_name value} {
+  if {[dict exists $::forcing_choices "$old_name $value"]} {
+    return [dict get $::forcing_choices "$old_name $value"]
+  }
+  set old [master $old_name]
+  set choice ""
+  set pins [signal_pins $old INPUT]
+  set count [llength $pins]
+  if {[llength [signal_pins $old OUTPUT]] == 1 && $count <= 4
+      && [regexp {(_ASAP7_75t_[A-Z]+)$} $old_name -> suffix]} {
+    set old_table [truth_table $old_name $pins]
+    set target {}
+    for {set vector 0} {$vector < (1 << ($count + 1))} {incr vector} {
+      if {($vector >> $count) & 1} {
+        lappend target $value
+      } else {
+        lappend target [lindex $old_table $vector]
+      }
+    }
+    set scored {}
+    set sources {}
+    for {set i 0} {$i <= $count} {incr i} {
+      lappend sources $i
+    }
+    set orders [permutations $sources]
+    set candidates {}
+    if {[dict exists $::logic_masters [expr {$count + 1}]]} {
+      set candidates [dict get $::logic_masters [expr {$count + 1}]]
+    }
+    foreach candidate $candidates {
+      if {![string match *$suffix $candidate]} {
+        continue
+      }
+      set candidate_pins [signal_pins [master $candidate] INPUT]
+      set table [truth_table $candidate $candidate_pins]
+      foreach order $orders {
+        foreach polarity {0 1} {
+          set match 1
+          for {set vector 0} {$vector < (1 << ($count + 1))} {incr vector} {
+            set index 0
+            set position 0
+            foreach source $order {
+              set bit [expr {($vector >> $source) & 1}]
+              if {$source == $count} {
+                set bit [expr {$bit ^ $polarity}]
+              }
+              set index [expr {$index | ($bit << $position)}]
+              incr position
+            }
+            if {[lindex $table $index] != [lindex $target $vector]} {
+              set match 0
+              break
+            }
+          }
+          if {$match} {
+            set stages [expr {[regexp {^(NAND|NOR|AOI|OAI|A2O1A1I|O2A1O1I|MAJI)} $candidate] ? 1 : 2}]
+            set weak [regexp {xp\d+_} $candidate]
+            set size_gap [expr {abs(log([drive_strength $candidate] / [drive_strength $old_name]))}]
+            lappend scored [list $stages $weak $size_gap $candidate $order $polarity]
+          }
+        }
+      }
+    }
+    if {[llength $scored] > 0} {
+      set best [lindex [lsort -command compare_choices $scored] 0]
+      set choice [list [lindex $best 3] [lindex $best 4] [lindex $best 5]]
+    }
+  }
+  dict set ::forcing_choices "$old_name $value" $choice
+  return $choice
+}
+
+proc compare_choices {a b} {
+  foreach i {0 1 2} {
+    if {[lindex $a $i] < [lindex $b $i]} {
+      return -1
+    }
+    if {[lindex $a $i] > [lindex $b $i]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The cell keeps its name, place and orientation under the new master, and the legalizer
+# moves it only if the wider cell overlaps a neighbour. Returns 0 where no master fits.
+set forced_in_place [dict create]
+proc force_in_place {inst value shortcut shortcut_n} {
+  set old_name [[$inst getMaster] getName]
+  set choice [forcing_master $old_name $value]
+  if {$choice eq ""} {
+    return 0
+  }
+  lassign $choice new_master order polarity
+  set sources {}
+  foreach pin [signal_pins [$inst getMaster] INPUT] {
+    lappend sources [pin_net $inst $pin]
+  }
+  lappend sources [expr {$polarity ? $shortcut_n : $shortcut}]
+  set output_net [pin_net $inst [lindex [signal_pins [$inst getMaster] OUTPUT] 0]]
+  set name [$inst getName]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  foreach net $sources {
+    touch $net
+  }
+  touch $output_net
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create $::block [master $new_master] $name]
+  set shortcut_pin ""
+  foreach pin [signal_pins [master $new_master] INPUT] source $order {
+    [$new findITerm $pin] connect [lindex $sources $source]
+    if {$source == [llength $sources] - 1} {
+      set shortcut_pin $pin
+    }
+  }
+  [$new findITerm [lindex [signal_pins [master $new_master] OUTPUT] 0]] connect $output_net
+  $new setOrient $orient
+  $new setLocation {*}$location
+  $new setPlacementStatus PLACED
+  lappend ::new_insts $new
+  dict set ::new_names $name 1
+  dict set ::forced_in_place $name [list $old_name $new_master $shortcut_pin]
+  return 1
 }
 
 # Scan stitching: the new flop takes the place of the chain link after pred, so the
@@ -250,7 +550,46 @@ foreach inst [$block getInsts] {
     lappend fill_records [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
 }
-global_route -start_incremental
+# Revision A's extracted parasitics, and the placement estimate for nets that they lack. A
+# trial on a database without them (REVB_TRIAL, a placed database) uses the estimate alone.
+proc start_parasitics {} {
+  estimate_parasitics -placement
+  set spef $::env(RESULTS_DIR)/reva_final.spef
+  if {[info exists ::env(REVB_TRIAL)] && ![file exists $spef]} {
+    puts "Trial: no reva_final.spef, placement estimate only"
+    return
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# setup slack of the worst endpoints, in ps, by endpoint pin
+proc endpoint_slacks {count} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+# worst setup slack through a net, in ps
+proc through_slack {net_name} {
+  set paths [find_timing_paths -path_delay max -through [get_nets $net_name]]
+  if {[llength $paths] == 0} {
+    return "none"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set trial_results [dict create]
+if {[info exists ::env(REVB_TRIAL)]} {
+  start_parasitics
+  set trial_before [endpoint_slacks 5000]
+  puts "Trial: worst setup slack before the ECO [lindex [lsort -real [dict values $trial_before]] 0] ps"
+} else {
+  global_route -start_incremental
+}
 remove_fillers
 puts "Fill taken out: [llength $fill_records] cells"
 
@@ -316,7 +655,8 @@ set enable_flop [add_flop config_shortcut_reg eco_config_shortcut_n $enable_pred
 scan_insert $enable_flop $enable_next
 puts "Scan: apb_wdata\[5\]_reg before [[$wdata5_next getInst] getName], config_shortcut_reg after [$enable_pred getName]"
 set enable_n [pin_net $enable_flop QN]
-set enable [add_gate INVx3_ASAP7_75t_SL eco_config_shortcut_on [list A $enable_n]]
+# the enable, high-true, for the fifteen nodes, apart from the read-back
+set enable_on [add_gate INVx4_ASAP7_75t_SL eco_config_shortcut_on [list A $enable_n]]
 
 # read-back of bit 5: ack_rdata[5] also takes ~write & (word == CONFIG) & enable
 set addr_n {}
@@ -336,31 +676,8 @@ set rdata5 [find_inst {apb_rdata[5]_reg}]
 set rdata5_d [add_gate OR2x2_ASAP7_75t_L eco_readback_merge [list A [pin_net $rdata5 D] B $readback]]
 rewire [$rdata5 findITerm D] $rdata5_d
 
-# "No answer" per node is decoded beside the node. A node is answered by resolver k when k is
-# serving with both keys held and its done_node equals the node's index. The resolver flops
-# drive revision A's tie loop, so each gets one new gate beside it for each value that the
-# nodes need (an inverter for Q, a buffer for QN), and the nodes load only those. Loading the
-# flops' outputs or revision A's copies of them directly slowed revision A's own paths (trial
-# on run 017's database: the worst path through a done_node flop went from -32.4 to -44.0 ps
-# on the placement estimate).
-set literal_drivers [dict create]
-proc literal {name value} {
-  if {[dict exists $::literal_drivers "$name $value"]} {
-    return [dict get $::literal_drivers "$name $value"]
-  }
-  set flop [find_inst $name]
-  set label eco_[string map {[ _ ] {} . _} $name]_$value
-  if {$value} {
-    set net [add_gate INVx3_ASAP7_75t_SL $label [list A [pin_net $flop QN]]]
-  } else {
-    set net [add_gate BUFx4_ASAP7_75t_SL $label [list A [pin_net $flop QN]]]
-  }
-  dict set ::literal_drivers "$name $value" $net
-  return $net
-}
-
-# The shortcut in each node. With the enable set, both heads at rank zero and no answer
-# arriving, the node must decide as if its left head were the smaller, so the rank compare's
+# The shortcut in each node. With the enable set and both heads at rank zero, the node must
+# decide as if its left head were the smaller, so the rank compare's
 # results are replaced by the values it gives for a right rank of one. The compare is found
 # as the cells fed only by the two heads' rank bits, and its results as those of its nets
 # that leave it. Forcing the results, not the right rank bit itself, keeps the shortcut off
@@ -445,35 +762,25 @@ foreach node $nodes {
     utl::error FLW 810 "$prefix: no rank compare found."
   }
 
-  # no answer for this node from either resolver
-  set quiet {}
-  foreach k {0 1} {
-    set resolver "resolver\[$k\].u_resolver"
-    set state {}
-    foreach flop {busy held_a held_b} {
-      lappend state [literal $resolver.${flop}_reg 1]
-    }
-    set match {}
-    foreach bit {0 1 2 3} {
-      lappend match [literal "$resolver.done_node\[$bit\]_reg" [expr {($index >> $bit) & 1}]]
-    }
-    set state_on [add_gate AND4x2_ASAP7_75t_SL eco_${label}_r${k}_state \
-      [list A [lindex $state 0] B [lindex $state 1] C [lindex $state 2] D [lindex $match 0]]]
-    set match_on [add_gate AND3x2_ASAP7_75t_SL eco_${label}_r${k}_match \
-      [list A [lindex $match 1] B [lindex $match 2] C [lindex $match 3]]]
-    lappend quiet [add_gate NAND2x2_ASAP7_75t_SL eco_${label}_r${k}_quiet [list A $state_on B $match_on]]
-  }
-  # The zero test comes last and the rest is ready before it, so each polarity of the
-  # shortcut is one two-input gate after the zero test. With one AND4 and an inverter after
-  # it, the shortcut reached the forced results up to 70 ps after revision A's compare did
-  # (run 023).
-  set zero [and_tree $zero_inputs eco_${label}_zero]
-  set ready [add_gate AND3x2_ASAP7_75t_SL eco_${label}_ready \
-    [list A [lindex $quiet 0] B [lindex $quiet 1] C $enable]]
-  set shortcut [add_gate AND2x2_ASAP7_75t_SL eco_${label}_shortcut [list A $zero B $ready]]
-  set shortcut_n [add_gate NAND2x2_ASAP7_75t_SL eco_${label}_shortcut_n [list A $zero B $ready]]
+  # The enable comes from afar and later than the heads' outputs, so it joins the zero test
+  # at its third level (trial on run 024's placement: at the second level it was the latest
+  # input of the shortcut, 70 ps behind the heads). The term has no answer mask (specification: an answer
+  # cycle never meets two zero ranks with the enable set); decide and the absent inputs are
+  # applied by revision A's own logic after the compare.
+  lassign [shortcut_tree $zero_inputs $enable_on eco_${label}_shortcut [centre_of $results]] shortcut shortcut_n
 
+  set in_place 0
   foreach net $results {
+    set driver [[$net getFirstOutput] getInst]
+    set value [dict get $known $net]
+    if {[info exists ::env(REVB_TRIAL)]} {
+      dict set trial_results [$net getName] [list [through_slack [$net getName]] [$net getName]]
+    }
+    if {[force_in_place $driver $value $shortcut $shortcut_n]} {
+      incr in_place
+      continue
+    }
+    # no master with the function: a gate after the driver, at the driver's place
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT" && ![dict exists $compare [[$iterm getInst] getName]]} {
@@ -481,18 +788,33 @@ foreach node $nodes {
       }
     }
     incr injected
-    if {[dict get $known $net]} {
+    if {$value} {
       set result [add_gate OR2x2_ASAP7_75t_SL eco_${label}_result$injected [list A $net B $shortcut]]
     } else {
       set result [add_gate AND2x2_ASAP7_75t_SL eco_${label}_result$injected [list A $net B $shortcut_n]]
+    }
+    [[$result getFirstOutput] getInst] setLocation {*}[$driver getLocation]
+    if {[info exists ::env(REVB_TRIAL)]} {
+      dict set trial_results [$net getName] [list [lindex [dict get $trial_results [$net getName]] 0] [$result getName]]
     }
     foreach iterm $loads {
       rewire $iterm $result
     }
   }
-  puts "Shortcut $prefix: [dict size $compare] compare cells, [llength $results] results forced"
+  puts "Shortcut $prefix: [dict size $compare] compare cells, [llength $results] results forced,\
+    $in_place of them in their driving cell"
 }
-puts "New cells before repair: [llength $new_insts]"
+puts "New cells before repair: [llength $new_insts], of them [dict size $forced_in_place] in place of a compare cell"
+dict for {name change} $forced_in_place {
+  puts "In place: $name [lindex $change 0] -> [lindex $change 1]"
+}
+
+# The constraints again, now that they find the new flops (revision B's two-cycle paths from
+# CONFIG.SHORTCUT name config_shortcut_reg).
+read_sdc $::env(PROJECT_SDC)
+if {!$ideal_trial} {
+  set_propagated_clock [all_clocks]
+}
 
 # legal places for the new cells only
 set locked {}
@@ -528,10 +850,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # only new cells free, repair_timing took 11 minutes over some 350 endpoints of revision A and
 # left the placement estimate worse. Revision A's extracted parasitics are read back for the
 # first report, and the resizer estimates from placement wherever it works.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/reva_final.spef
-}
+start_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design -slew_margin $::env(SLEW_MARGIN)
@@ -579,7 +898,8 @@ foreach inst [$block getInsts] {
 }
 set logic_spans [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $start_places [$inst getName]] && ![[$inst getMaster] isFiller]} {
+  set name [$inst getName]
+  if {(![dict exists $start_places $name] || [dict exists $new_names $name]) && ![[$inst getMaster] isFiller]} {
     set box [$inst getBBox]
     dict lappend logic_spans [$box yMin] [list [$box xMin] [$box xMax]]
   }
@@ -681,7 +1001,8 @@ foreach inst [$block getInsts] {
 }
 set reach 500
 foreach inst [$block getInsts] {
-  if {[dict exists $start_places [$inst getName]] || [[$inst getMaster] isFiller]} {
+  set name [$inst getName]
+  if {([dict exists $start_places $name] && ![dict exists $new_names $name]) || [[$inst getMaster] isFiller]} {
     continue
   }
   set box [$inst getBBox]
@@ -706,13 +1027,75 @@ foreach inst [$block getInsts] {
 # A trial (REVB_TRIAL set) stops here, before routing, with the worst paths on the placement
 # estimate, and writes its database for a look.
 if {[info exists ::env(REVB_TRIAL)]} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/reva_final.spef
-  }
+  start_parasitics
   report_worst_slack -max -digits 1
+  set trial_after [endpoint_slacks 5000]
+  # endpoints by slack after the ECO, with their slack before it
+  set rows {}
+  dict for {pin slack} $trial_after {
+    set before [expr {[dict exists $trial_before $pin] ? [dict get $trial_before $pin] : "above"}]
+    lappend rows [list $slack $before $pin]
+  }
+  set worst_loss 0.0
+  set losses 0
+  foreach row [lsort -real -index 0 $rows] {
+    lassign $row slack before pin
+    if {$before ne "above" && $slack < $before - 0.5} {
+      incr losses
+      set worst_loss [expr {min($worst_loss, $slack - $before)}]
+    }
+  }
+  foreach row [lrange [lsort -real -index 0 $rows] 0 29] {
+    lassign $row slack before pin
+    puts [format "Trial endpoint %-60s after %8.1f before %s" $pin $slack $before]
+  }
+  puts [format "Trial: %d of the worst endpoints lost slack, the most %.1f ps" $losses $worst_loss]
+  # each cell forced in place: the shortcut's arrival at it against the compare's
+  proc latest_ps {pin} {
+    set latest -1e9
+    foreach rf {rise fall} {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf max]
+      if {$path ne "NULL"} {
+        set latest [expr {max($latest, 1e12 * [$path arrival])}]
+      }
+    }
+    return $latest
+  }
+  set gaps {}
+  dict for {name change} $forced_in_place {
+    lassign $change old_master new_master shortcut_pin
+    set compare -1e9
+    foreach pin [signal_pins [master $new_master] INPUT] {
+      set arrival [latest_ps [get_pins [string map {\\ {}} $name]/$pin]]
+      if {$pin eq $shortcut_pin} {
+        set shortcut $arrival
+      } else {
+        set compare [expr {max($compare, $arrival)}]
+      }
+    }
+    lappend gaps [expr {$shortcut - $compare}]
+    puts [format "Trial in place %-12s %-24s shortcut at %6.1f, compare at %6.1f ps" $name $new_master $shortcut $compare]
+  }
+  if {[llength $gaps] > 0} {
+    puts [format "Trial: the shortcut comes %.1f to %.1f ps after the compare at the cells forced in place" \
+      [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+  }
+  # each forced compare result: the worst slack through it before and after
+  set result_losses {}
+  dict for {name record} $trial_results {
+    lassign $record before now
+    set after [through_slack $now]
+    puts "Trial result $name: before $before after $after (through $now)"
+    if {[string is double -strict $before] && [string is double -strict $after]} {
+      lappend result_losses [expr {$after - $before}]
+    }
+  }
+  if {[llength $result_losses] > 0} {
+    puts [format "Trial: %d forced results, slack change from %.1f to %.1f ps" [llength $result_losses] \
+      [tcl::mathfunc::min {*}$result_losses] [tcl::mathfunc::max {*}$result_losses]]
+  }
   report_checks -path_delay max -digits 1 -fields {fanout cap slew} -format full_clock_expanded
-  report_checks -path_delay max -digits 1 -through [get_nets eco_*_shortcut_out] -format full_clock_expanded
+  report_checks -path_delay max -digits 1 -through [get_nets eco_*_shortcut_on_out] -format full_clock_expanded
   orfs_write_db $::env(RESULTS_DIR)/5_5_revb_trial.odb
   exit
 }
@@ -735,4 +1118,4 @@ if {![design_is_routed]} {
   utl::error FLW 813 "The ECO left unrouted nets."
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_revb.odb

@@ -61,15 +61,15 @@
    assign same   = order[0];
  
 +  // Both heads equal the previous output when their whole ranks, end bit included,
-+  // are zero, so the left head is what a resolver would pick. Not taken in an answer
-+  // cycle, which already pushes the resolver's winner.
++  // are zero, so the left head is what a resolver would pick. No answer cycle has two
++  // zero ranks while the enable is set, since they then raise no request.
 +  logic full_match_l;
 +  logic full_match_r;
 +  logic shortcut;
 +
 +  assign full_match_l = {head_l.end_mark, rank_l} == '0;
 +  assign full_match_r = {head_r.end_mark, rank_r} == '0;
-+  assign shortcut     = shortcut_enable & decide & ~tie_done & ~absent_l & ~absent_r
++  assign shortcut     = shortcut_enable & decide & ~absent_l & ~absent_r
 +                      & full_match_l & full_match_r;
 +
    // decision

@@ -18,7 +18,9 @@ orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-ORFS_REVB = $(call orfs_in,$(REVB_WORK))
+# Revision B's stages read the patched tree's flow constraints (eco/constraints.patch).
+REVB_FLOW_SDC := $(CURDIR)/$(REVB_TREE)/constraints/flow.sdc
+ORFS_REVB = $(call orfs_in,$(REVB_WORK)) PROJECT_SDC=$(REVB_FLOW_SDC)
 
 .PHONY: revb revb_synth revb_signoff revb_own_checks
 
@@ -36,10 +38,25 @@ $(REVB_RESULTS)/reva_final.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc
 	cp $(RESULTS)/6_final.spef $(REVB_RESULTS)/reva_final.spef
 	cp $(RESULTS)/6_final.odb $@
 
-# The ECO writes the routed database that the flow's finish stages start from.
-$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/reva_final.odb eco/revb.tcl
+# The ECO and its incremental routing, then revision A's SLVT swap on the paths that the
+# extraction shows failing (a swap keeps footprint and pins, so the wires stay), within 34%
+# of the cells, below the specification's 35%. The swap's result is the routed database
+# that the flow's finish stages start from.
+REVB_SWAP_SHARE := 0.34
+
+$(REVB_FLOW_SDC): $(REVB_PATCHES) $(wildcard constraints/*.sdc)
+	$(MAKE) --no-print-directory revb_tree
+
+$(REVB_RESULTS)/5_5_revb.odb: $(REVB_RESULTS)/reva_final.odb eco/revb.tcl $(REVB_FLOW_SDC)
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=5_5_revb
+
+$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_5_revb.odb flow/scripts/eco_slvt.tcl flow/scripts/vt_swap.tcl
+	cp $(REVB_RESULTS)/5_5_revb.odb $(REVB_RESULTS)/5_route.odb
 	cp $(REVB_RESULTS)/reva_final.sdc $(REVB_RESULTS)/5_route.sdc
+	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_revb_extract
+	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_6_revb_slvt \
+	  ECO_SLVT_OUTPUT=5_6_revb_slvt.odb ECO_SWAP_SHARE=$(REVB_SWAP_SHARE)
+	cp $(REVB_RESULTS)/5_6_revb_slvt.odb $(REVB_RESULTS)/5_route.odb
 
 # fill, final report, netlist and parasitics, then the merged GDS, as the flow's finish makes them
 $(REVB_ODB): $(REVB_RESULTS)/5_route.odb
@@ -67,8 +84,32 @@ revb_signoff: revb
 	signoff run $(REVB_SIGNOFF_CONFIG) --out build/signoff/firenze_msu_eco
 
 # our own checks on revision B: revision A's synthesis and floorplan, which sized and drew the
-# outline that the ECO keeps, and the patched tree for the identity with the new bit off
-revb_own_checks: revb
+# outline that the ECO keeps, and the patched tree for the identity with the new bit off; and
+# the probe behind the two-cycle paths from CONFIG.SHORTCUT
+revb_own_checks: revb revb_probe
 	RESULTS=$(REVB_RESULTS) SYNTH_ODB=$(RESULTS)/1_synth.odb \
 	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb IDENTITY_TREE=$(REVB_TREE) OWN_CHECKS_LOG=build/own_checks_revb \
 	  IDENTITY_REFERENCE=$(IDENTITY_REFERENCE) bash scripts/own_checks.sh
+
+# A trial of the ECO on any database of revision A (TRIAL_ODB, with its .sdc beside it and
+# TRIAL_SPEF if it has extracted parasitics): it stops before routing and compares the worst
+# setup endpoints before and after the edit (eco/README.rst). Its own folder, so a trial runs
+# beside the main flow.
+TRIAL_WORK := $(CURDIR)/build/revb_trial
+TRIAL_RESULTS := $(TRIAL_WORK)/results/asap7/firenze_msu/base
+
+.PHONY: revb_trial
+revb_trial: $(REVB_FLOW_SDC)
+	@test -n "$(TRIAL_ODB)" || { echo "revb_trial needs TRIAL_ODB"; exit 1; }
+	rm -rf $(TRIAL_WORK)
+	mkdir -p $(TRIAL_RESULTS)
+	cp $(TRIAL_ODB) $(TRIAL_RESULTS)/reva_final.odb
+	cp $(basename $(TRIAL_ODB)).sdc $(TRIAL_RESULTS)/reva_final.sdc
+	$(if $(TRIAL_SPEF),cp $(TRIAL_SPEF) $(TRIAL_RESULTS)/reva_final.spef)
+	REVB_TRIAL=1 $(call orfs_in,$(TRIAL_WORK)) PROJECT_SDC=$(REVB_FLOW_SDC) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl \
+	  RUN_LOG_NAME_STEM=5_5_revb_trial
+
+# The probe behind revision B's two-cycle paths from CONFIG.SHORTCUT (scripts/revb_probe.sh)
+.PHONY: revb_probe
+revb_probe: $(REVB_FLOW_SDC)
+	bash scripts/revb_probe.sh $(REVB_TREE) build/revb_probe

@@ -276,3 +276,14 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - 2,825 router markers; sign-off routing, drc and lvs (104 shorts) fail
      - 12,476 um2 (sign-off's cell area)
      - \-
+   * - :doc:`024-revb-rework-trials`
+     - 2026-12-23
+     - this commit's eco/revb.tcl on the 3_place and 4_cts databases of a clean make signoff of eb46fa6
+     - revision B ECO trials before routing (placement estimate)
+     - -38.4 ps on placement, -39.6 ps before and after on the tree (revision A's own)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

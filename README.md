@@ -30,13 +30,16 @@ two skew rounds, and the 11,221 hold cells were not halved.
 **Revision B is not signed off.** It is specified, patched, and passes its bench, coverage,
 mutants and the bit-off identity check on RTL. Its layout ECO on run 020's database (run
 023: 520 instances added, 0 moved, of at most 800; frozen and equivalence checks pass)
-failed sign-off: setup -100.4 ps at SS on 249 endpoints, where the shortcut arrives up to
-70 ps after revision A's compare and its forcing gate adds about 40 ps on paths that have
-only revision A's few ps; and LVS (104 shorts), routing and DRC, because its detailed
-routing stopped after two iterations. The ECO script now builds the shortcut in one gate
-less and routes four iterations; that version has not run. Revision B was not rebuilt on
-run 022's database. `make signoff` runs both revisions and their views, but has not run in
-one piece; release 1.0 is not made.
+failed sign-off: setup -100.4 ps at SS, through the shortcut, and LVS (104 shorts), routing
+and DRC, because its detailed routing stopped after two iterations. Run 024 reworked the
+ECO: each compare result is forced inside its own driving cell, the zero test is four
+inverting gate levels, the shortcut term has no answer mask (RTL), and the enable's paths
+have two cycles (constraints, checked by a bench probe); on the placement and clock-tree
+databases of a fresh build it moved revision A's worst slack by nothing and took at most
+20 ps from the tightest forced results (576 instances added, 60 moved). It has not been
+routed, and its equivalence is not yet proved. This machine's build folder was lost, so
+revision A is being rebuilt from a clean clone by `make signoff`, which takes longer than a
+working session; release 1.0 is not made.
 
 ## RTL freeze
 
