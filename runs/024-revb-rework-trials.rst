@@ -83,9 +83,11 @@ Trials
 
 On 4_cts.odb (propagated clocks, trial 7's script): the worst setup slack is -39.6 ps
 before and after the ECO, on revision A's own node-head paths. Of the worst 5,000
-endpoints, 406 lost slack, at most 39.0 ps. The forced results with the least slack lost
-15.7 ps (30.1 to 14.4 ps) and 19.8 ps (47.2 to 27.4 ps); at the cells forced in place the
-shortcut arrived from 133.7 ps before to 130.4 ps after the compare. The ECO added 576
+endpoints, 406 lost slack, at most 39.0 ps. Through the 82 forced results the worst slack
+changed by -48.9 to +9.0 ps; the five results with the least slack went from 10.4 to -2.2,
+28.8 to 3.6, 11.5 to 5.8, 17.7 to 11.8 and 30.1 to 14.4 ps (losses of 5.7 to 25.2 ps). At
+the cells forced in place the shortcut arrived from 133.7 ps before to 130.4 ps after the
+compare. The ECO added 576
 instances and moved 60 (the cells forced in place that the legalizer moved), of at most 800.
 
 Probe and bench on the changed RTL
@@ -107,5 +109,5 @@ Open
 - These are placement estimates on databases before revision A's closure. Revision B has
   not been routed with this script, and equivalence of the cells forced in place with the
   patched RTL has not been proved; both wait for a closed revision A database.
-- On revision A's closed database the forced results have a few ps; a loss of 15 to 20 ps
+- On revision A's closed database the forced results have a few ps; a loss of 6 to 25 ps
   there leaves the SLVT swap stage to recover it, which is not measured.
