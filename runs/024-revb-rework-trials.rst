@@ -90,6 +90,17 @@ the cells forced in place the shortcut arrived from 133.7 ps before to 130.4 ps 
 compare. The ECO added 576
 instances and moved 60 (the cells forced in place that the legalizer moved), of at most 800.
 
+Equivalence and frozen check on the trial
+-----------------------------------------
+
+``signoff run signoff/firenze_msu_eco.toml --only equiv,frozen -D revb=...`` on a folder
+holding the clock-tree trial's database as the final one, its start (4_cts.odb) as
+``reva_final.odb``, and the patched RTL synthesized by ``make revb_synth``: equiv passes
+(430 of 430 outputs, 12,732 of 12,732 registers' next states, 1,752 of 1,752 macro inputs,
+in 74 s; compared with scan_en and test_mode at 0), frozen passes (ports, clock tree with
+the two new flops, pins, pin order, outline), with cells_added 576, cells_resized 74 (the
+cells forced in place), cells_moved 60, cells_removed 0.
+
 Probe and bench on the changed RTL
 ----------------------------------
 
@@ -107,7 +118,6 @@ Open
 ----
 
 - These are placement estimates on databases before revision A's closure. Revision B has
-  not been routed with this script, and equivalence of the cells forced in place with the
-  patched RTL has not been proved; both wait for a closed revision A database.
+  not been routed with this script; that waits for a closed revision A database.
 - On revision A's closed database the forced results have a few ps; a loss of 6 to 25 ps
   there leaves the SLVT swap stage to recover it, which is not measured.
