@@ -347,4 +347,7 @@ Revision B is an ECO on revision A's routed database, so its floorplan, pins and
 clock tree are revision A's. The chip can therefore swap one revision for the
 other without changes to its floorplan or grid. The timing models, SPEF and SDC
 numbers must still come from the revision's own views, because the ECO adds and
-moves cells near the nodes.
+moves cells near the nodes. Revision B's func SDC also gives the paths from
+``config_shortcut_reg`` two cycles, since the bit changes only while the unit is
+idle; its views are written from the patched constraints, so a chip-level timing
+run that reads them keeps that exception.

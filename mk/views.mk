@@ -4,6 +4,8 @@
 VIEW_ODB ?= $(RESULTS)/6_final.odb
 VIEW_GDS ?= $(RESULTS)/6_final.gds
 VIEW_NAME ?= revA
+# the mode constraints: revision B's are those of its patched tree (eco/constraints.patch)
+VIEW_CONSTRAINTS ?= constraints
 
 VIEW_DIR := build/views/$(VIEW_NAME)
 VIEW_STEM := $(VIEW_DIR)/firenze_msu
@@ -45,7 +47,9 @@ views_a:
 views_b:
 	@test -n "$(REVB_ODB)" -a -n "$(REVB_GDS)" || \
 	  { echo "views_b: REVB_ODB and REVB_GDS must name revision B's final database and GDS"; exit 1; }
-	$(MAKE) --no-print-directory views VIEW_NAME=revB VIEW_ODB=$(REVB_ODB) VIEW_GDS=$(REVB_GDS)
+	$(MAKE) --no-print-directory revb_tree
+	$(MAKE) --no-print-directory views VIEW_NAME=revB VIEW_ODB=$(REVB_ODB) VIEW_GDS=$(REVB_GDS) \
+	  VIEW_CONSTRAINTS=$(REVB_TREE)/constraints
 
 $(VIEW_DIR)/logs:
 	mkdir -p $@
@@ -73,6 +77,6 @@ $(VIEW_STEM)_%.lib: $(VIEW_STEM)_%.spef flow/views/liberty.tcl flow/views/corner
 	VIEW_CORNER=$* $(VIEW_OPENROAD) -log $(VIEW_DIR)/logs/liberty_$*.log flow/views/liberty.tcl
 
 # mode constraints, one session a mode and corner (the stem is MODE_CORNER)
-$(VIEW_STEM)_%.sdc: $(VIEW_SPEFS) flow/views/sdc.tcl flow/views/corner.tcl $(wildcard constraints/*.sdc)
-	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+$(VIEW_STEM)_%.sdc: $(VIEW_SPEFS) flow/views/sdc.tcl flow/views/corner.tcl $(wildcard $(VIEW_CONSTRAINTS)/*.sdc)
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_CONSTRAINTS=$(VIEW_CONSTRAINTS) \
 	  $(VIEW_OPENROAD) -log $(VIEW_DIR)/logs/sdc_$*.log flow/views/sdc.tcl

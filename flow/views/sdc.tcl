@@ -9,7 +9,8 @@ set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set odb $::env(VIEW_ODB)
 set spef $::env(VIEW_STEM)_$corner.spef
-set project_sdc [file normalize constraints/$mode.sdc]
+set view_constraints [expr {[info exists ::env(VIEW_CONSTRAINTS)] ? $::env(VIEW_CONSTRAINTS) : "constraints"}]
+set project_sdc [file normalize $view_constraints/$mode.sdc]
 source [file join [file dirname [file normalize [info script]]] corner.tcl]
 load_corner "sdc $mode $corner" $corner $odb $spef $project_sdc
 
@@ -34,11 +35,11 @@ file delete $raw
 
 set database [string map [list [pwd]/ ""] $odb]
 set out [open $::env(VIEW_STEM)_${mode}_$corner.sdc w]
-puts $out "# firenze_msu, mode $mode, corner [string toupper $corner], written by flow/views/sdc.tcl from constraints/$mode.sdc"
+puts $out "# firenze_msu, mode $mode, corner [string toupper $corner], written by flow/views/sdc.tcl from $view_constraints/$mode.sdc"
 puts $out "# Port budgets count from the mean arrival of their clock at the registers, which is added to"
 puts $out "# each input delay and taken from each output delay:"
 puts $out "# clk [format %.1f $arrival(clk)] ps, pclk [format %.1f $arrival(pclk)] ps, measured on $database"
-puts $out "# with the parasitics of [file tail $spef]. The reasons for the exceptions are in constraints/."
+puts $out "# with the parasitics of [file tail $spef]. The reasons for the exceptions are in $view_constraints/."
 foreach line [split [string trimright $text] \n] {
   if {[regexp {^(set_(?:input|output)_delay) (\S+) (.*-clock \[get_clocks \{(\w+)\}\].*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
          $line -> command delay middle clock rest]} {
