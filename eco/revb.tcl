@@ -201,7 +201,8 @@ proc tree_level {nets kind prefix count} {
 # Inverting gates, NAND and NOR by turns, give four gate delays from the heads (run 023's
 # AND5 tree and the AND4 and inverter after it had eight). The late net (the enable, which
 # comes from afar) joins at the third level beside eight second-level outputs, in a NAND3
-# (trial on run 024's placement: in a NAND4 there it cost 63 ps).
+# (trial on run 024's placement: in a NAND4 there it cost 63 ps). The third level drives
+# the wire to the last two gates, which stand at the forced cells, so it is of double size.
 proc centre_of {nets} {
   set sum_x 0
   set sum_y 0
@@ -235,7 +236,7 @@ proc shortcut_tree {high late prefix target} {
     foreach net $group pin [lrange {A B C D} 0 [expr {[llength $group] - 1}]] {
       lappend inputs $pin $net
     }
-    set kind [lindex {- INVx2 NAND2x1 NAND3x1 NAND4xp75} [llength $group]]
+    set kind [lindex {- INVx3 NAND2x2 NAND3x2 NAND4xp75} [llength $group]]
     set output [add_gate ${kind}_ASAP7_75t_SL ${prefix}_l3_$g $inputs]
     set near [lsearch -all -inline -not -exact $group $late]
     if {[llength $near] < [llength $group] && [llength $near] > 0} {

@@ -87,14 +87,21 @@ endpoints, 406 lost slack, at most 39.0 ps. Through the 82 forced results the wo
 changed by -48.9 to +9.0 ps; the five results with the least slack went from 10.4 to -2.2,
 28.8 to 3.6, 11.5 to 5.8, 17.7 to 11.8 and 30.1 to 14.4 ps (losses of 5.7 to 25.2 ps). At
 the cells forced in place the shortcut arrived from 133.7 ps before to 130.4 ps after the
-compare. The ECO added 576
-instances and moved 60 (the cells forced in place that the legalizer moved), of at most 800.
+compare. The ECO added 576 instances and moved 60 (the cells forced in place that the
+legalizer moved), of at most 800.
+
+A second trial on 4_cts.odb with the third-level gates at double size (they drive the wire
+to the last two gates, which stand at the forced cells): the worst setup slack again -39.6
+ps before and after, 391 of the worst 5,000 endpoints lost slack (at most 39.0 ps), and
+through the forced results -43.7 to +9.0 ps. The five tightest results went from 10.4 to
+5.0, 28.8 to 3.8, 11.5 to 9.0, 17.7 to 14.5 and 30.1 to 14.6 ps (losses of 2.5 to 25.0
+ps); none is negative. 577 instances added, 61 moved. This is the committed script.
 
 Equivalence and frozen check on the trial
 -----------------------------------------
 
 ``signoff run signoff/firenze_msu_eco.toml --only equiv,frozen -D revb=...`` on a folder
-holding the clock-tree trial's database as the final one, its start (4_cts.odb) as
+holding the first clock-tree trial's database as the final one, its start (4_cts.odb) as
 ``reva_final.odb``, and the patched RTL synthesized by ``make revb_synth``: equiv passes
 (430 of 430 outputs, 12,732 of 12,732 registers' next states, 1,752 of 1,752 macro inputs,
 in 74 s; compared with scan_en and test_mode at 0), frozen passes (ports, clock tree with
@@ -119,5 +126,7 @@ Open
 
 - These are placement estimates on databases before revision A's closure. Revision B has
   not been routed with this script; that waits for a closed revision A database.
-- On revision A's closed database the forced results have a few ps; a loss of 6 to 25 ps
+- On revision A's closed database the forced results have a few ps; a loss of 2.5 to 25 ps
   there leaves the SLVT swap stage to recover it, which is not measured.
+- The second clock-tree trial's netlist differs from the first only in the size of 45
+  third-level gates; equiv and frozen were run on the first.

@@ -35,9 +35,9 @@ and DRC, because its detailed routing stopped after two iterations. Run 024 rewo
 ECO: each compare result is forced inside its own driving cell, the zero test is four
 inverting gate levels, the shortcut term has no answer mask (RTL), and the enable's paths
 have two cycles (constraints, checked by a bench probe); on the placement and clock-tree
-databases of a fresh build it left revision A's worst slack as it was and took 6 to 25 ps
-from the five tightest forced results (576 instances added, 60 moved); sign-off's equiv
-and frozen checks pass on that trial's netlist. It has not been routed. This machine's build folder was lost, so
+databases of a fresh build it left revision A's worst slack as it was and took 2.5 to 25 ps
+from the five tightest forced results, none going negative (577 instances added, 61
+moved); sign-off's equiv and frozen checks pass on such a trial's netlist. It has not been routed. This machine's build folder was lost, so
 revision A is being rebuilt from a clean clone by `make signoff`, which takes longer than a
 working session; release 1.0 is not made.
 
