@@ -278,12 +278,23 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
    * - :doc:`024-revb-rework-trials`
      - 2026-12-23
-     - this commit's eco/revb.tcl on the 3_place and 4_cts databases of a clean make signoff of eb46fa6
+     - 3c5ed31 to 1f5f20c (eco/revb.tcl) on the 3_place and 4_cts databases of run 025
      - revision B ECO trials before routing (placement estimate)
      - -38.4 ps on placement, -39.6 ps before and after on the tree (revision A's own)
      - \-
      - \-
      - \-
      - \-
+     - \-
+     - \-
+   * - :doc:`025-release-clean-clone`
+     - 2026-12-23
+     - eb46fa6, clean clone, make signoff at 8 threads
+     - detailed routing (stopped)
+     - -62.4 ps after global-route repair (as run 017)
+     - -55.74 ns
+     - +4.4 ps
+     - \-
+     - 18,831 router markers after iteration 0
      - \-
      - \-

@@ -25,7 +25,9 @@ second SLVT swap, and the skew ECO in two rounds of commit 1834eaf, which record
 and FF: setup +4.7 ps at SS, hold +2.2 ps at FF beyond the 8 ps uncertainty, static IR
 drop 2.43% on VDD and 2.91% on VSS. Our own checks all pass on that database. Still open
 for revision A: `make final` from an empty build folder has not run in one piece with the
-two skew rounds, and the 11,221 hold cells were not halved.
+two skew rounds, and the 11,221 hold cells were not halved. Run 025, `make signoff` from a
+clean clone on a new machine, repeated run 017's figures stage for stage up to detailed
+routing and was stopped there; revision A alone takes about seven hours at 8 threads.
 
 **Revision B is not signed off.** It is specified, patched, and passes its bench, coverage,
 mutants and the bit-off identity check on RTL. Its layout ECO on run 020's database (run
@@ -37,9 +39,9 @@ inverting gate levels, the shortcut term has no answer mask (RTL), and the enabl
 have two cycles (constraints, checked by a bench probe); on the placement and clock-tree
 databases of a fresh build it left revision A's worst slack as it was and took 2.5 to 25 ps
 from the five tightest forced results, none going negative (577 instances added, 61
-moved); sign-off's equiv and frozen checks pass on such a trial's netlist. It has not been routed. This machine's build folder was lost, so
-revision A is being rebuilt from a clean clone by `make signoff`, which takes longer than a
-working session; release 1.0 is not made.
+moved); sign-off's equiv and frozen checks pass on such a trial's netlist. It has not
+been routed, because no closed revision A database existed on this machine (run 025
+stopped before one); release 1.0 is not made.
 
 ## RTL freeze
 
