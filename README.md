@@ -65,8 +65,9 @@ scan flops), a core of 170.100 x 136.080 um and a die of 174.420 x 140.400 um.
 
 Revision A's figures are from run 022 (commit 1834eaf) and its sign-off run
 unless named otherwise. Revision B's are from its RTL bench on the patched sources (commit
-c9c1951) and from run 023 (its ECO, routing and sign-off on run 020's database, script as
-of a0ec599), which failed sign-off.
+c9c1951, run again in run 024 on the RTL of 3c5ed31 with the same figures) and from run 023
+(its ECO, routing and sign-off on run 020's database, script as of a0ec599), which failed
+sign-off. Run 024's reworked ECO has only trial figures before routing (Status above).
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
