@@ -1,5 +1,5 @@
-025 make signoff from a clean clone of eb46fa6 (stopped in detailed routing)
-==========================================================================
+025 make signoff from a clean clone of eb46fa6 (resumed, stopped in the read-clock ECO)
+====================================================================================
 
 The machine was replaced, and the build folder of runs 017 to 023 went with it. A clean
 clone of eb46fa6 (flow, RTL and constraints as at 1834eaf, the commit of run 022; the
@@ -32,3 +32,38 @@ The placement (3_place.odb) and clock-tree (4_cts.odb) databases of this run wer
 start databases of revision B's trials (run 024). The remaining stages of revision A
 (routing, SLVT swap, read-clock ECO, second swap, two skew rounds, finish), its sign-off
 and our checks, revision B and the views were not reached.
+
+Resumed on 2026-12-24
+---------------------
+
+The build folder survived on the same machine. The clone was
+brought to 1759344 with ``git pull`` (the commits after eb46fa6 change documents and
+revision B only; no input of revision A's stages changed) and ``make signoff`` was started
+again in it at 02:48 UTC. Make found every database up to 5_1_grt.odb and began again at
+detailed routing, which the stop had killed.
+
+.. code-block:: text
+
+   5_2_route   [INFO DRT-0199]   Number of violations = 18831, 2142, 1496, 64, 2, 2, 0
+   5_2_route   elapsed time = 03:21:48, peak = 28405.95 (MB)
+   5_4_eco     Extracted, slow: setup -84.9 ps, TNS -89117.2 ps, hold 6.4 ps
+   5_4_eco     Extracted, fast: setup 265.5 ps, TNS 0.0 ps, hold 5.1 ps
+   5_4_eco     SLVT swap pass 1: 13102 cells on failing paths, 1215 swapped, SLVT 21213 of 83270 cells (25.5%)
+   5_4_eco     Round 6, slow: setup -32.4 ps, TNS -339.9 ps, hold 6.4 ps
+   5_4_eco     Slew: 0 drivers of pins over the limit, 0 moved to SLVT
+   5_4_eco     47 minutes with its extraction
+
+The router's count after each iteration, its end at zero, and every figure of the first
+SLVT swap equal run 017's, so the repeat holds through the first routed ECO. Detailed
+routing took 3 h 22 min against run 017's 1 h 38 min at the same 8 threads and the same
+peak memory, so this machine (15 cores at 2.0 GHz) routes at about half the speed of the
+one that made runs 017 to 023.
+
+The read-clock ECO (5_5_clock) began at 07:08 and was in its detailed routing when the
+session's work landed; it was stopped there, and the rest of revision A's chain (second
+SLVT swap, two skew rounds, finish), its sign-off and our checks, revision B and the views
+were not reached. If the ECO routings slow down by the same factor, the chain from 5_5_clock to the end of
+revision A takes about six hours here, and revision B with its sign-off about three more.
+
+The routed database 5_4_eco.odb of this run, with the extraction that its swap timed
+with, was the start database of revision B's routed trial (run 026).

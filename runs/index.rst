@@ -288,13 +288,25 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
    * - :doc:`025-release-clean-clone`
-     - 2026-12-23
-     - eb46fa6, clean clone, make signoff at 8 threads
-     - detailed routing (stopped)
-     - -62.4 ps after global-route repair (as run 017)
-     - -55.74 ns
-     - +4.4 ps
+     - 2026-12-23 and 24
+     - eb46fa6, clean clone, make signoff at 8 threads (pulled to 1759344 when resumed; no
+       revision A input changed)
+     - first routed SLVT swap (stopped in the read-clock ECO)
+     - -32.4 ps extracted, after the swap (as run 017)
+     - -0.34 ns
+     - +5.1 ps
      - \-
-     - 18,831 router markers after iteration 0
+     - 0 router markers after 7 iterations
+     - \-
+     - \-
+   * - :doc:`026-revb-routed-trial`
+     - 2026-12-24
+     - 1759344 (eco/revb.tcl as at 1f5f20c) on run 025's 5_4_eco.odb and its SPEF
+     - revision B ECO trial before routing, on extracted wires
+     - -32.4 ps before and after (revision A's own, before its clock ECOs)
+     - \-
+     - +5.2 ps
+     - \-
+     - \-
      - \-
      - \-
