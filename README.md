@@ -26,7 +26,7 @@ and FF: setup +4.7 ps at SS, hold +2.2 ps at FF beyond the 8 ps uncertainty, sta
 drop 2.43% on VDD and 2.91% on VSS. Our own checks all pass on that database. Still open
 for revision A: `make final` from an empty build folder has not run in one piece with the
 two skew rounds, and the 11,221 hold cells were not halved. Run 025, `make signoff` from a
-clean clone on a new machine, repeated run 017's figures stage for stage through detailed
+clean clone of eb46fa6 on a new machine (pulled to 1759344 when resumed, no revision A input changed), repeated run 017's figures stage for stage through detailed
 routing and the first routed SLVT swap (-32.4 ps extracted, as run 017), resumed once in
 the same build folder, and was stopped in the read-clock ECO. On this machine
 detailed routing alone takes 3 h 22 min at 8 threads, so revision A's chain takes more
@@ -44,7 +44,7 @@ databases of a fresh build it left revision A's worst slack as it was and took 2
 from the five tightest forced results, none going negative (577 instances added, 61
 moved); sign-off's equiv and frozen checks pass on such a trial's netlist. It has not
 been routed, because no closed revision A database existed on this machine (run 025
-stopped before one); release 1.0 is not made. Run 026 tried it on run 025's routed and
+stopped before one); release 1.0 is not made. Run 026 (the script of commit 1f5f20c) tried it on run 025's routed and
 extracted database after the first SLVT swap: revision A's worst slack stayed as it was
 (-32.4 ps, before the clock ECOs) and the 82 forced compare results changed by -29.6 to +28.1 ps, the least
 keeping 9.3 ps (577 instances added, 53 moved).
