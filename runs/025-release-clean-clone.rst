@@ -1,5 +1,5 @@
-025 make signoff from a clean clone of eb46fa6 (resumed, stopped in the read-clock ECO)
-====================================================================================
+025 make signoff from a clean clone of eb46fa6 (resumed twice, stopped in the last skew round's routing)
+========================================================================================================
 
 The machine was replaced, and the build folder of runs 017 to 023 went with it. A clean
 clone of eb46fa6 (flow, RTL and constraints as at 1834eaf, the commit of run 022; the
@@ -67,3 +67,47 @@ revision A takes about six hours here, and revision B with its sign-off about th
 
 The routed database 5_4_eco.odb of this run, with the extraction that its swap timed
 with, was the start database of revision B's routed trial (run 026).
+
+Resumed again on 2026-12-24
+---------------------------
+
+The build folder survived again. The clone was brought to 70e4771 with ``git pull``
+(records and the README only since 1759344) and ``make signoff`` was started again at
+09:13 UTC. Make found every database up to 5_4_eco.odb and began again at the read-clock
+ECO, whose routing the last stop had killed.
+
+.. code-block:: text
+
+   5_5_clock   Key macro group[0].lane[0].u_key.u_macro: request 84.2 ps, answer -32.4 ps, half the difference 58.3 ps
+   5_5_clock   Read gates moved: 7
+   5_5_clock   [INFO DRT-0199]   Number of violations = 2673, 2658 (iterations 0 and 1, 52 and 56 min)
+   5_5_clock   peak = 30975.52 (MB); stage 09:13 to 11:18
+   5_6_eco     Extracted, slow: setup -16.5 ps, TNS -91.9 ps, hold 6.4 ps
+   5_6_eco     Extracted, fast: setup 265.6 ps, TNS 0.0 ps, hold 4.9 ps
+   5_6_eco     Round 5, slow: setup -16.5 ps, TNS -81.1 ps, hold 6.4 ps
+   5_6_eco     SLVT 21727 of 83270 cells (26.1%); Slew: 0 drivers of pins over the limit
+   5_6_eco     11:19 to 11:34
+   5_7_skew    Setup endpoints under 3 ps at the slow corner: 14
+   5_7_skew    Launch resolver[0].u_resolver.slot_a_held[4]_reg: worst -16.5 ps, needs 19.5 ps
+   5_7_skew    Launch group[0].lane[0].u_key.u_macro (its read gate): worst -4.3 ps, needs 7.3 ps
+   5_7_skew    Launch clocks moved: 2; worst slack max 4.4, worst slack min 5.1 (before routing)
+   5_7_skew    [INFO DRT-0199]   Number of violations = 2153, 2067; stage 11:34 to 13:28
+   5_8_skew    Setup endpoints under 3 ps at the slow corner: 2
+   5_8_skew    Launch resolver[0].u_resolver.slot_b_held[4]_reg: worst -2.0 ps, needs 5.0 ps
+   5_8_skew    Launch clocks moved: 1; worst slack max 4.7, worst slack min 2.2 (before routing)
+   5_8_skew    detailed routing began at 13:40, at 60% of its first iteration at 14:14
+
+Every line above equals the same line of runs 020 and 022 (the read-clock move, the
+second SLVT swap, and the skew ECO's first round and the start of its second), and the
+router's counts after each iteration are theirs too. So far the clean clone repeats the
+build folder of runs 017, 020 and 022 stage for stage. The last skew round's detailed
+routing was stopped in its first iteration when the session's work landed, about an hour
+before it would have ended. Left: that routing (about 1 h 50 min here, the recipe runs the
+round's extraction and skew move again first), the finish stages, then revision A's
+sign-off and our checks, revision B's ECO, its sign-off and checks, and the views.
+
+Beside the chain, ``make revb_synth revb_probe`` (4 threads) synthesized revision B's
+patched RTL for its equivalence check (09:24 to 09:26) and passed the probe behind the
+two-cycle paths (``PROBE PASS``, 15 enable changes seen at the nodes, 0 decisions between
+two records in the cycle after one, in both probe runs), so that revision B's stages in
+this folder start from its layout ECO.

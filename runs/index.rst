@@ -289,14 +289,16 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
    * - :doc:`025-release-clean-clone`
      - 2026-12-23 and 24
-     - eb46fa6, clean clone, make signoff at 8 threads (pulled to 1759344 when resumed; no
-       revision A input changed)
-     - first routed SLVT swap (stopped in the read-clock ECO)
-     - -32.4 ps extracted, after the swap (as run 017)
-     - -0.34 ns
-     - +5.1 ps
+     - eb46fa6, clean clone, make signoff at 8 threads (pulled to 1759344, then 70e4771,
+       when resumed; no revision A input changed)
+     - read-clock ECO, second SLVT swap, first skew round (stopped in the second round's
+       detailed routing)
+     - +4.7 ps before the last routing (as run 022); -16.5 ps extracted after the second
+       swap (as run 020)
+     - -0.08 ns after the second swap
+     - +2.2 ps before the last routing (as run 022)
      - \-
-     - 0 router markers after 7 iterations
+     - 2,067 router markers after the first skew round (as run 022)
      - \-
      - \-
    * - :doc:`026-revb-routed-trial`

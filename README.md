@@ -26,11 +26,13 @@ and FF: setup +4.7 ps at SS, hold +2.2 ps at FF beyond the 8 ps uncertainty, sta
 drop 2.43% on VDD and 2.91% on VSS. Our own checks all pass on that database. Still open
 for revision A: `make final` from an empty build folder has not run in one piece with the
 two skew rounds, and the 11,221 hold cells were not halved. Run 025, `make signoff` from a
-clean clone of eb46fa6 on a new machine (pulled to 1759344 when resumed, no revision A input changed), repeated run 017's figures stage for stage through detailed
-routing and the first routed SLVT swap (-32.4 ps extracted, as run 017), resumed once in
-the same build folder, and was stopped in the read-clock ECO. On this machine
-detailed routing alone takes 3 h 22 min at 8 threads, so revision A's chain takes more
-than eight hours here.
+clean clone of eb46fa6 on a new machine (pulled to 1759344 and then 70e4771 when resumed;
+no revision A input changed), has repeated runs 017, 020 and 022 line for line through
+detailed routing, both routed SLVT swaps, the read-clock move and the first skew round,
+and the second skew round's clock move (+4.7 ps before its routing, as run 022); it was
+resumed twice in the same build folder and stopped in that round's detailed routing. On
+this machine detailed routing alone takes 3 h 22 min at 8 threads, and each routed ECO
+about two hours, so revision A's chain takes more than eight hours here.
 
 **Revision B is not signed off.** It is specified, patched, and passes its bench, coverage,
 mutants and the bit-off identity check on RTL. Its layout ECO on run 020's database (run
