@@ -312,3 +312,15 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
      - \-
+   * - :doc:`027-revb-trial-after-clock-move`
+     - 2026-12-24
+     - 70e4771 (eco/revb.tcl as at 1f5f20c) on run 025's 5_6_eco.odb and its SPEF
+     - revision B ECO trial before routing, on extracted wires
+     - -15.9 ps before and after (revision A's own, before its skew rounds); forced results
+       9.3 ps at least
+     - \-
+     - +2.2 ps
+     - \-
+     - \-
+     - \-
+     - \-
