@@ -95,14 +95,15 @@ ECO, whose routing the last stop had killed.
    5_8_skew    Setup endpoints under 3 ps at the slow corner: 2
    5_8_skew    Launch resolver[0].u_resolver.slot_b_held[4]_reg: worst -2.0 ps, needs 5.0 ps
    5_8_skew    Launch clocks moved: 1; worst slack max 4.7, worst slack min 2.2 (before routing)
-   5_8_skew    detailed routing began at 13:40, at 60% of its first iteration at 14:14
+   5_8_skew    [INFO DRT-0199]   Number of violations = 2098 (iteration 0, as run 022);
+               stopped at 20% of iteration 1 at 14:43
 
 Every line above equals the same line of runs 020 and 022 (the read-clock move, the
 second SLVT swap, and the skew ECO's first round and the start of its second), and the
 router's counts after each iteration are theirs too. So far the clean clone repeats the
 build folder of runs 017, 020 and 022 stage for stage. The last skew round's detailed
-routing was stopped in its first iteration when the session's work landed, about an hour
-before it would have ended. Left: that routing (about 1 h 50 min here, the recipe runs the
+routing was stopped in its second iteration when the session's work landed, about 40
+minutes before it would have ended. Left: that routing (about 1 h 50 min here, the recipe runs the
 round's extraction and skew move again first), the finish stages, then revision A's
 sign-off and our checks, revision B's ECO, its sign-off and checks, and the views.
 
