@@ -49,7 +49,7 @@ been routed, because no closed revision A database existed on this machine (run 
 stopped before one); release 1.0 is not made. Run 026 (the script of commit 1f5f20c) tried it on run 025's routed and
 extracted database after the first SLVT swap: revision A's worst slack stayed as it was
 (-32.4 ps, before the clock ECOs) and the 82 forced compare results changed by -29.6 to +28.1 ps, the least
-keeping 9.3 ps (577 instances added, 53 moved). Run 027 tried it again on run 025's database
+keeping 9.3 ps (577 instances added, 53 moved). Run 027 (the same script, on the clone of 70e4771) tried it again on run 025's database
 after the read-clock move and the second SLVT swap: revision A's worst slack stayed -15.9 ps,
 and the forced results' figures were run 026's within 0.1 ps (9.3 ps the least).
 
