@@ -10,17 +10,21 @@ REVB_SYNTH_WORK := $(CURDIR)/build/revb/synth
 REVB_SYNTH := $(REVB_SYNTH_WORK)/results/asap7/firenze_msu/base/1_2_yosys.v
 REVB_SIGNOFF_CONFIG := signoff/firenze_msu_eco.toml
 
-# ORFS stages in revision B's own work folders, so nothing is written under build/flow
+# ORFS stages in revision B's own work folders, so nothing is written under build/flow;
+# the second argument, when given, is the thread count
 orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(1) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(or $(2),$(NUM_CORES)) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 # Revision B's stages read the patched tree's flow constraints (eco/constraints.patch).
 REVB_FLOW_SDC := $(CURDIR)/$(REVB_TREE)/constraints/flow.sdc
-ORFS_REVB = $(call orfs_in,$(REVB_WORK)) PROJECT_SDC=$(REVB_FLOW_SDC)
+# Revision B's layout stages run alone, after revision A's, and are pinned at 14 threads
+# (of 15 cores), so that they repeat exactly; its detailed routing is most of their time.
+REVB_NUM_CORES := 14
+ORFS_REVB = $(call orfs_in,$(REVB_WORK),$(REVB_NUM_CORES)) PROJECT_SDC=$(REVB_FLOW_SDC)
 
 .PHONY: revb revb_synth revb_signoff revb_own_checks
 
