@@ -1,5 +1,5 @@
-025 make signoff from a clean clone of eb46fa6 (resumed twice, stopped in the last skew round's routing)
-========================================================================================================
+025 make signoff from a clean clone of eb46fa6: revision A to SIGNOFF PASS, resumed three times
+==============================================================================================
 
 The machine was replaced, and the build folder of runs 017 to 023 went with it. A clean
 clone of eb46fa6 (flow, RTL and constraints as at 1834eaf, the commit of run 022; the
@@ -112,3 +112,41 @@ patched RTL for its equivalence check (09:24 to 09:26) and passed the probe behi
 two-cycle paths (``PROBE PASS``, 15 enable changes seen at the nodes, 0 decisions between
 two records in the cycle after one, in both probe runs), so that revision B's stages in
 this folder start from its layout ECO.
+
+Resumed a third time on 2026-12-24: revision A to sign-off
+----------------------------------------------------------
+
+The build folder survived again. The clone was brought to c6a3dfc with ``git pull``
+(records and the README only since 70e4771) and ``make signoff`` was started again at
+15:14 UTC; at 15:16 it was pulled to 98d23fc, which pins revision B's layout stages at 14
+threads (``mk/revb.mk``; no input of revision A changed, and the make that was running had
+read its rules already). Make found every database up to 5_7_skew.odb and began again with
+the last skew round, whose routing the last stop had killed.
+
+.. code-block:: text
+
+   5_8_skew    Setup endpoints under 3 ps at the slow corner: 2 (as before the stop)
+   5_8_skew    Launch clocks moved: 1; worst slack max 4.7, worst slack min 2.2 (before routing)
+   5_8_skew    [INFO DRT-0199]   Number of violations = 2098, 2067 (53 min and 1 h 50 min in all)
+   5_8_skew    peak = 31202.21 (MB); stage 15:14 to 17:16 with its extraction
+   6_report    slow  setup WNS 4.7 ps, TNS 0.0 ps; hold WNS 6.4 ps
+   6_report    fast  setup WNS 295.3 ps, TNS 0.0 ps; hold WNS 0.9 ps
+   finish      fill, final report and merged GDS, 17:16 to 17:22
+   signoff     SIGNOFF PASS firenze_msu: 29 passed; not applicable: lock, frozen, antenna,
+               rebuilt, levels (17:26 to 18:01; excerpt 025-signoff-excerpt.txt)
+   own_checks  scan shift, four-state reset check, idle power 7.7% with 99.8% of flops
+               gated, SLVT 21,727 of 83,270 cells (26.1%), utilization 64.3%, identity
+               (20,000 cycles), floorplan: all PASS
+
+The router's counts, the final report and every figure of sign-off equal run 022's: setup
++4.7 ps (SS), +199.3 ps (TT), +293.9 ps (FF) in func and +487.0, +681.3, +785.6 ps in shift;
+hold +6.4, +8.3, +2.2 ps at SS, TT and FF in both modes; removal in shift +68.9, +42.2,
++23.1 ps; static IR drop VDD 2.43%, VSS 2.91%; power 79.1 mW. The routed picture that
+``make routed_picture`` draws from this run's 6_final.def is byte for byte the one committed
+from run 022. So revision A's whole chain, from an empty build folder through both skew
+rounds, repeats at 8 threads from a clean clone, and ``make signoff`` gives SIGNOFF PASS for
+revision A. The lock check read N/A here only because the clone's folder has no locked files
+beside it; CI's ``signoff run`` compares them on every landing.
+
+Sign-off used up to 22.5 GB (sampled every 30 s), so it does not run beside a detailed
+routing (31 GB) on this machine's 47 GB.

@@ -289,18 +289,16 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
    * - :doc:`025-release-clean-clone`
      - 2026-12-23 and 24
-     - eb46fa6, clean clone, make signoff at 8 threads (pulled to 1759344, then 70e4771,
-       when resumed; no revision A input changed)
-     - read-clock ECO, second SLVT swap, first skew round (stopped in the second round's
-       detailed routing)
-     - +4.7 ps before the last routing (as run 022); -16.5 ps extracted after the second
-       swap (as run 020)
-     - -0.08 ns after the second swap
-     - +2.2 ps before the last routing (as run 022)
+     - eb46fa6, clean clone, make signoff at 8 threads (pulled to 1759344, 70e4771,
+       c6a3dfc and 98d23fc when resumed; no revision A input changed)
+     - revision A's whole chain, finish, SIGNOFF PASS and our own checks
+     - +4.7 ps (sign-off, as run 022)
+     - 0
+     - +2.2 ps at FF (sign-off, as run 022)
      - \-
-     - 2,067 router markers after the first skew round (as run 022)
-     - \-
-     - \-
+     - sign-off's routing and DRC pass; 2,067 router markers (as run 022)
+     - 12,374 um2 (sign-off's cell area)
+     - 64.3%
    * - :doc:`026-revb-routed-trial`
      - 2026-12-24
      - 1759344 (eco/revb.tcl as at 1f5f20c) on run 025's 5_4_eco.odb and its SPEF

@@ -10,48 +10,34 @@ OpenROAD-flow-scripts and our own Tcl stages.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed revision A (run 022), drawn by `make routed_picture` with M2 to
-M7 in colour and the macro band along the north edge. `doc/floorplan.rst` has the
-placement by unit.
+The picture is the routed revision A of run 025, drawn by `make routed_picture` with M2 to
+M7 in colour and the macro band along the north edge (byte for byte the picture of run 022).
+`doc/floorplan.rst` has the placement by unit.
 
 ## Status
 
-**Revision A is signed off: SIGNOFF PASS** (run 022). The RTL of commit 2ef1baf was built
-to a routed database and GDS by the make rules of this repository (runs 017, 020 and 022
-in one build folder, each stage started from the database the one before it left, flow
-of commit 692105e up to routing, then the routed ECOs: SLVT swap, key read-clock move,
-second SLVT swap, and the skew ECO in two rounds of commit 1834eaf, which records run 022), and
-`signoff run signoff/firenze_msu.toml` passed all 29 checks in func and shift at SS, TT
-and FF: setup +4.7 ps at SS, hold +2.2 ps at FF beyond the 8 ps uncertainty, static IR
-drop 2.43% on VDD and 2.91% on VSS. Our own checks all pass on that database. Still open
-for revision A: `make final` from an empty build folder has not run in one piece with the
-two skew rounds, and the 11,221 hold cells were not halved. Run 025, `make signoff` from a
-clean clone of eb46fa6 on a new machine (pulled to 1759344 and then 70e4771 when resumed;
-no revision A input changed), has repeated runs 017, 020 and 022 line for line through
-detailed routing, both routed SLVT swaps, the read-clock move and the first skew round,
-and the second skew round's clock move (+4.7 ps before its routing, as run 022); it was
-resumed twice in the same build folder and stopped in that round's detailed routing. On
-this machine detailed routing alone takes 3 h 22 min at 8 threads, and each routed ECO
-about two hours, so revision A's chain takes more than eight hours here.
+**Revision A is signed off: SIGNOFF PASS** (run 025). `make signoff` in a clean clone
+(eb46fa6, pulled to 98d23fc while it ran; revision A's flow, RTL and constraints are those of
+1834eaf) built revision A from an empty build folder at 8 threads: synthesis, placement,
+tree, routing, then the routed ECOs (SLVT swap, key read-clock move, second SLVT swap, skew
+ECO in two rounds) and the finish stages. `signoff run signoff/firenze_msu.toml` passed all
+29 checks in func and shift at SS, TT and FF, and our own checks all pass on that database.
+Every figure equals run 022's, which was built stage by stage in one folder, so the chain
+repeats at a fixed thread count. The build was stopped three times and resumed in its
+folder (make restarts at the stage that was killed); on this machine revision A with its
+sign-off takes about 13.5 hours. Still open for revision A: the 11,221 hold cells were not
+halved (run 018's scan reorder saved 13% and is not wired in).
 
 **Revision B is not signed off.** It is specified, patched, and passes its bench, coverage,
-mutants and the bit-off identity check on RTL. Its layout ECO on run 020's database (run
-023: 520 instances added, 0 moved, of at most 800; frozen and equivalence checks pass)
-failed sign-off: setup -100.4 ps at SS, through the shortcut, and LVS (104 shorts), routing
-and DRC, because its detailed routing stopped after two iterations. Run 024 reworked the
-ECO: each compare result is forced inside its own driving cell, the zero test is four
-inverting gate levels, the shortcut term has no answer mask (RTL), and the enable's paths
-have two cycles (constraints, checked by a bench probe); on the placement and clock-tree
-databases of a fresh build it left revision A's worst slack as it was and took 2.5 to 25 ps
-from the five tightest forced results, none going negative (577 instances added, 61
-moved); sign-off's equiv and frozen checks pass on such a trial's netlist. It has not
-been routed, because no closed revision A database existed on this machine (run 025
-stopped before one); release 1.0 is not made. Run 026 (the script of commit 1f5f20c) tried it on run 025's routed and
-extracted database after the first SLVT swap: revision A's worst slack stayed as it was
-(-32.4 ps, before the clock ECOs) and the 82 forced compare results changed by -29.6 to +28.1 ps, the least
-keeping 9.3 ps (577 instances added, 53 moved). Run 027 (the same script, on the clone of 70e4771) tried it again on run 025's database
-after the read-clock move and the second SLVT swap: revision A's worst slack stayed -15.9 ps,
-and the forced results' figures were run 026's within 0.1 ps (9.3 ps the least).
+mutants and the bit-off identity check on RTL. Its first routed ECO (run 023, on run 020's
+database: 520 instances added, 0 moved, of at most 800; frozen and equivalence pass) failed
+sign-off on setup (-100.4 ps through the shortcut) and on LVS, routing and DRC, because its
+detailed routing stopped after two iterations. The reworked ECO (run 024: each compare result
+forced inside its own driving cell, a four-level zero test, two-cycle paths from the enable
+with a bench probe behind them) was tried on run 025's routed and extracted databases (runs
+026 and 027): revision A's worst slack stayed as it was, and the forced compare results kept
+9.3 ps at least (577 instances added, 53 moved). It has not yet been routed and signed off on
+the closed revision A, so release 1.0 is not made.
 
 ## RTL freeze
 
@@ -73,8 +59,8 @@ scan flops), a core of 170.100 x 136.080 um and a die of 174.420 x 140.400 um.
 
 ## Targets and results
 
-Revision A's figures are from run 022 (commit 1834eaf) and its sign-off run
-unless named otherwise. Revision B's are from its RTL bench on the patched sources (commit
+Revision A's figures are from run 025 (`make signoff` in a clean clone pulled to 98d23fc)
+and equal run 022's (commit 1834eaf), unless named otherwise. Revision B's are from its RTL bench on the patched sources (commit
 c9c1951, run again in run 024 on the RTL of 3c5ed31 with the same figures) and from run 023
 (its ECO, routing and sign-off on run 020's database, script as of a0ec599), which failed
 sign-off. Run 024's reworked ECO has only trial figures before routing (Status above).
@@ -101,15 +87,15 @@ sign-off. Run 024's reworked ECO has only trial figures before routing (Status a
 | resolver calls saved | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run | as revision A |
 | full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift not run |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (run 022) | SIGNOFF FAIL: slack, lvs, routing, drc, record (run 023) |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: slack, lvs, routing, drc, record (run 023) |
 
 The design is one level, so the sign-off command's timing is the flat timing, and no own
 flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (18 minutes on 8 threads for a clean
-clone of 1834eaf):
+The test command, which CI runs on every landing (about 30 minutes on 8 threads on the
+machine of run 025):
 
     make ci
 
@@ -119,16 +105,17 @@ STATUS write meeting a drop), the port-level cycle-identity check against the fi
 passing RTL revision, synthesis through placement, `signoff run --early` on the placed
 database, and our placement and floorplan checks.
 
-`make` builds revision A's routed database and GDS from a clean checkout (about 3.5 h on
-8 threads and 28 GB of memory up to the first routing, half of it in detailed routing),
-with the ECOs on the routed database as a stage of their own (`make eco`: SLVT swap, the
-key read-clock move, a second SLVT swap, then the skew ECO in two rounds; each clock move
-routes again for about 50 minutes and 31 GB, so the ECOs add about three hours;
-`make clock_eco` stops after the read-clock move). `make signoff` then runs the whole
-sign-off and our own checks (`make own_checks`) on revision A, builds revision B by its ECO
-(`make revb`), runs its sign-off and our checks on it (`make revb_signoff`,
-`make revb_own_checks`) and writes both
-revisions' views; it has not yet run in one piece. Single stages:
+`make` builds revision A's routed database and GDS from a clean checkout, at 8 threads and
+up to 31 GB of memory. On the machine of run 025 (15 cores at 2.0 GHz) the flow up to the
+first routing took about 6 hours, 3 h 22 min of it in detailed routing, and the ECOs on the
+routed database, a stage of their own (`make eco`: SLVT swap, the key read-clock move, a
+second SLVT swap, then the skew ECO in two rounds; each clock move routes again), about 7
+more; `make clock_eco` stops after the read-clock move. `make signoff` then runs the whole
+sign-off and our own checks (`make own_checks`) on revision A (about 50 minutes), builds
+revision B by its ECO (`make revb`, 14 threads), runs its sign-off and our checks on it
+(`make revb_signoff`, `make revb_own_checks`) and writes both revisions' views. Run 025
+has run it through revision A's sign-off and checks; revision B's part and the views have
+not yet run in it. Single stages:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make clock_report` (insertion delay and skew, `CLOCK_STAGE=4_cts` or `6_final`),
 `make routed_picture`, `make placement_picture` (cells by unit and the worst setup path)
