@@ -150,3 +150,7 @@ beside it; CI's ``signoff run`` compares them on every landing.
 
 Sign-off used up to 22.5 GB (sampled every 30 s), so it does not run beside a detailed
 routing (31 GB) on this machine's 47 GB.
+
+``make signoff`` then went on into revision B; its layout ECO's routing stopped on a router
+error at 20:09, and make with it (run 028). Revision B's finish, sign-off and checks and the
+views of both revisions were not reached in this run.

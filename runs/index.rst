@@ -322,3 +322,14 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
      - \-
+   * - :doc:`028-revb-on-closed-reva`
+     - 2026-12-24
+     - 98d23fc (eco/revb.tcl as at 1f5f20c) in run 025's clone, on its final database, 14 threads
+     - revision B's ECO and detailed routing, stopped in iteration 2 on DRT-1231
+     - +4.7 ps before routing (revision A's worst, unchanged)
+     - \-
+     - +2.2 ps before routing
+     - \-
+     - 13,995 and 2,585 router markers after iterations 0 and 1
+     - \-
+     - \-

@@ -36,8 +36,11 @@ detailed routing stopped after two iterations. The reworked ECO (run 024: each c
 forced inside its own driving cell, a four-level zero test, two-cycle paths from the enable
 with a bench probe behind them) was tried on run 025's routed and extracted databases (runs
 026 and 027): revision A's worst slack stayed as it was, and the forced compare results kept
-9.3 ps at least (577 instances added, 53 moved). It has not yet been routed and signed off on
-the closed revision A, so release 1.0 is not made.
+9.3 ps at least (577 instances added, 53 moved). Run 028 ran it on run 025's closed revision
+A: before routing revision A's worst setup stayed +4.7 ps and hold +2.2 ps (577 added, 53
+moved), but its detailed routing stopped in the third of four iterations on the router's
+DRT-1231 (the pin of a net that the ECO kept had no access point), so revision B has no
+routed database yet; its sign-off, both revisions' views and release 1.0 are not made.
 
 ## RTL freeze
 
@@ -114,8 +117,8 @@ more; `make clock_eco` stops after the read-clock move. `make signoff` then runs
 sign-off and our own checks (`make own_checks`) on revision A (about 50 minutes), builds
 revision B by its ECO (`make revb`, 14 threads), runs its sign-off and our checks on it
 (`make revb_signoff`, `make revb_own_checks`) and writes both revisions' views. Run 025
-has run it through revision A's sign-off and checks; revision B's part and the views have
-not yet run in it. Single stages:
+has run it through revision A's sign-off and checks; it stopped in revision B's ECO routing
+(run 028), and the views have not yet run in it. Single stages:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make clock_report` (insertion delay and skew, `CLOCK_STAGE=4_cts` or `6_final`),
 `make routed_picture`, `make placement_picture` (cells by unit and the worst setup path)
