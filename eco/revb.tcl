@@ -873,109 +873,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# New fill goes into every gap, and wherever it comes out as before it takes back its old
-# name. Old fill that no new cell overlaps is then put back in place of the new fill that
-# covers it, so new fill stays in the gaps beside new cells.
-set old_fill [dict create]
-foreach record $fill_records {
-  lassign $record name master_name x y orient
-  dict set old_fill "$master_name $x $y $orient" $name
-}
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
-set kept_fill [dict create]
-set new_fill [dict create]
-foreach inst [$block getInsts] {
-  if {![string match ECO_FILL_* [$inst getName]]} {
-    continue
-  }
-  set key "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-  if {[dict exists $old_fill $key]} {
-    $inst rename [dict get $old_fill $key]
-    dict set kept_fill [dict get $old_fill $key] 1
-  } else {
-    set box [$inst getBBox]
-    dict lappend new_fill [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-set logic_spans [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {(![dict exists $start_places $name] || [dict exists $new_names $name]) && ![[$inst getMaster] isFiller]} {
-    set box [$inst getBBox]
-    dict lappend logic_spans [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-proc overlaps {spans x0 x1} {
-  foreach span $spans {
-    if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} {
-      return 1
-    }
-  }
-  return 0
-}
-set put_back 0
-foreach record $fill_records {
-  lassign $record name master_name x y orient
-  if {[dict exists $kept_fill $name]} {
-    continue
-  }
-  set x_end [expr {$x + [[master $master_name] getWidth]}]
-  if {[dict exists $logic_spans $y] && [overlaps [dict get $logic_spans $y] $x $x_end]} {
-    continue
-  }
-  # only where the new fill lies wholly inside the old cell, so no gap is left
-  set inside {}
-  set remaining {}
-  set whole 1
-  if {[dict exists $new_fill $y]} {
-    foreach span [dict get $new_fill $y] {
-      if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} {
-        if {[lindex $span 0] < $x || [lindex $span 1] > $x_end} {
-          set whole 0
-        }
-        lappend inside [lindex $span 2]
-      } else {
-        lappend remaining $span
-      }
-    }
-  }
-  if {!$whole} {
-    continue
-  }
-  foreach inst $inside {
-    odb::dbInst_destroy $inst
-  }
-  dict set new_fill $y $remaining
-  set filler [odb::dbInst_create $block [master $master_name] $name]
-  $filler setOrient $orient
-  $filler setLocation $x $y
-  $filler setPlacementStatus PLACED
-  incr put_back
-}
-puts "Fill: [dict size $kept_fill] cells placed as before, $put_back put back"
-check_placement -verbose
-global_connect
-
-# Counts against revision A. Fill is counted apart: the specification's limit is on the
-# cells of the change, and fill only follows the gaps that they leave.
+# Counts against revision A. Fill is out here and counted apart after the routing: the
+# specification's limit is on the cells of the change, and fill only follows the gaps that
+# they leave.
 set added 0
 set moved 0
-set fill_added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] isFiller]} {
-    if {![dict exists $start_places $name]} {
-      incr fill_added
-    }
-  } elseif {![dict exists $start_places $name]} {
+  if {![dict exists $start_places $name]} {
     incr added
   } elseif {[dict get $start_places $name] ne "[$inst getLocation] [$inst getOrient]"} {
     incr moved
   }
 }
-set fill_removed [expr {[llength $fill_records] - [dict size $kept_fill] - $put_back}]
 puts "ECO_COUNT added=$added moved=$moved"
-puts "ECO_FILL added=$fill_added removed=$fill_removed"
 if {$added + $moved > $eco_limit} {
   utl::error FLW 811 "$added added and $moved moved instances exceed $eco_limit."
 }
@@ -991,8 +902,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Cells beside a new cell can lose the access points of their routed pins (DRT-1231 in
-# detailed routing), so their signal nets are routed again too. Clock nets keep their wires.
+# Cells beside a new cell lose routing room at their pins, so their signal nets are routed
+# again too, from guides rather than by the repair of markers. Clock nets keep their wires.
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $start_places [$inst getName]] && ![[$inst getMaster] isFiller]} {
@@ -1024,6 +935,98 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A kept wire that the router once cut at a routing-window edge can end on a gcell line
+# inside a pin of its net, away from the pin's access point. A later window whose edge is
+# that line then finds the pin through the wire's end but no access point inside it, and
+# detailed routing stops (DRT-1231; run 028, at n1[6].u_node.u_fifo_r.body[0][145]_reg/D,
+# whose M2 wire ended at x = 29.070 um on a gcell line and whose access point is at 29.097).
+# Such nets are routed again from their guides. Macro pins are left out: their access points
+# are not kept in the database, and their wires end on the macro's edge.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  utl::error FLW 814 "No gcell grid in the database, so cut wire ends cannot be found."
+}
+set grid_x [dict create]
+set grid_y [dict create]
+foreach x [$grid getGridX] {
+  dict set grid_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set grid_y $y 1
+}
+# a box of a cell's master, in the design, by the cell's orientation
+proc design_box {inst x_min y_min x_max y_max} {
+  lassign [$inst getLocation] x0 y0
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  switch [$inst getOrient] {
+    R0 {}
+    MX {lassign [list [expr {$height - $y_max}] [expr {$height - $y_min}]] y_min y_max}
+    MY {lassign [list [expr {$width - $x_max}] [expr {$width - $x_min}]] x_min x_max}
+    R180 {
+      lassign [list [expr {$width - $x_max}] [expr {$width - $x_min}]] x_min x_max
+      lassign [list [expr {$height - $y_max}] [expr {$height - $y_min}]] y_min y_max
+    }
+    default {utl::error FLW 815 "[$inst getName]: orientation [$inst getOrient] not handled."}
+  }
+  return [list [expr {$x0 + $x_min}] [expr {$y0 + $y_min}] [expr {$x0 + $x_max}] [expr {$y0 + $y_max}]]
+}
+set cut_ends 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [dict exists $touched_nets $net]} {
+    continue
+  }
+  set ends {}
+  $decoder begin [$net getWire]
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y ext
+      if {$ext == 0 && ([dict exists $grid_x $x] || [dict exists $grid_y $y])} {
+        lappend ends [list [[$decoder getLayer] getName] $x $y]
+      }
+    }
+  }
+  if {[llength $ends] == 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set access {}
+    foreach point [$iterm getPrefAccessPoints] {
+      lassign [$point getPoint] x y
+      lappend access [lrange [design_box $inst $x $y $x $y] 0 1]
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq "NULL"} {
+          continue
+        }
+        lassign [design_box $inst [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        foreach end $ends {
+          lassign $end layer x y
+          if {$layer eq [[$shape getTechLayer] getName] && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 \
+              && [lsearch -exact $access [list $x $y]] < 0} {
+            if {![dict exists $touched_nets $net]} {
+              incr cut_ends
+              puts "Cut wire end in a pin: [$net getName] at $x $y on $layer, [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            touch $net
+          }
+        }
+      }
+    }
+  }
+}
+puts "Nets with a cut wire end in a pin, routed again: $cut_ends"
 
 # A trial (REVB_TRIAL set) stops here, before routing, with the worst paths on the placement
 # estimate, and writes its database for a look.
@@ -1118,5 +1121,99 @@ detailed_route {*}$route_args
 if {![design_is_routed]} {
   utl::error FLW 813 "The ECO left unrouted nets."
 }
+
+# Fill goes back after the routing, as in revision A's flow, where detailed routing runs
+# with the fill out: with fill in place it met 13,995 markers after its first iteration
+# (run 028), as revision A's clock ECO had met 2,687 M1 and M2 spacing markers, and both
+# stopped on DRT-1231. New fill goes into every gap, and wherever it comes out as before it
+# takes back its old name. Old fill that no new cell overlaps is then put back in place of
+# the new fill that covers it, so new fill stays in the gaps beside new cells.
+set old_fill [dict create]
+foreach record $fill_records {
+  lassign $record name master_name x y orient
+  dict set old_fill "$master_name $x $y $orient" $name
+}
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+set kept_fill [dict create]
+set new_fill [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ECO_FILL_* [$inst getName]]} {
+    continue
+  }
+  set key "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  if {[dict exists $old_fill $key]} {
+    $inst rename [dict get $old_fill $key]
+    dict set kept_fill [dict get $old_fill $key] 1
+  } else {
+    set box [$inst getBBox]
+    dict lappend new_fill [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set logic_spans [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {(![dict exists $start_places $name] || [dict exists $new_names $name]) && ![[$inst getMaster] isFiller]} {
+    set box [$inst getBBox]
+    dict lappend logic_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc overlaps {spans x0 x1} {
+  foreach span $spans {
+    if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} {
+      return 1
+    }
+  }
+  return 0
+}
+set put_back 0
+foreach record $fill_records {
+  lassign $record name master_name x y orient
+  if {[dict exists $kept_fill $name]} {
+    continue
+  }
+  set x_end [expr {$x + [[master $master_name] getWidth]}]
+  if {[dict exists $logic_spans $y] && [overlaps [dict get $logic_spans $y] $x $x_end]} {
+    continue
+  }
+  # only where the new fill lies wholly inside the old cell, so no gap is left
+  set inside {}
+  set remaining {}
+  set whole 1
+  if {[dict exists $new_fill $y]} {
+    foreach span [dict get $new_fill $y] {
+      if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} {
+        if {[lindex $span 0] < $x || [lindex $span 1] > $x_end} {
+          set whole 0
+        }
+        lappend inside [lindex $span 2]
+      } else {
+        lappend remaining $span
+      }
+    }
+  }
+  if {!$whole} {
+    continue
+  }
+  foreach inst $inside {
+    odb::dbInst_destroy $inst
+  }
+  dict set new_fill $y $remaining
+  set filler [odb::dbInst_create $block [master $master_name] $name]
+  $filler setOrient $orient
+  $filler setLocation $x $y
+  $filler setPlacementStatus PLACED
+  incr put_back
+}
+puts "Fill: [dict size $kept_fill] cells placed as before, $put_back put back"
+check_placement -verbose
+global_connect
+set fill_added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] && ![dict exists $start_places [$inst getName]]} {
+    incr fill_added
+  }
+}
+set fill_removed [expr {[llength $fill_records] - [dict size $kept_fill] - $put_back}]
+puts "ECO_FILL added=$fill_added removed=$fill_removed"
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_revb.odb
