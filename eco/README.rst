@@ -76,9 +76,14 @@ object by query and stops with an error where a query finds nothing:
   specification explains why an answer cycle never meets it).
 
 New cells are placed legally near their drivers while every other cell is locked, slew
-and hold are repaired on the new nets only, fill is taken out and put back, and every net
-whose pins changed, and the nets of the cells beside each new cell, are routed again. The
-script counts added and moved instances against revision A's and stops above 800.
+and hold are repaired on the new nets only, and every net whose pins changed, and the nets
+of the cells beside each new cell, are routed again, with the fill out as in revision A's
+flow; the fill goes back after the routing, each old fill cell where no new cell took its
+place. Nets whose kept wire ends on a gcell line inside one of their pins, away from the
+pin's access point (wire cut there by an earlier routing), are routed again too: a routing
+window with its edge on that line finds the pin but no access point in it and stops the
+router (DRT-1231, run 028). The script counts added and moved instances against revision
+A's and stops above 800.
 
 ``make revb`` runs it on a copy of revision A's final database in build/revb/flow and the
 flow's finish stages after it (fill, final report, netlist, parasitics, GDS), with revision
