@@ -45,7 +45,9 @@ $(REVB_RESULTS)/reva_final.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc
 # The ECO and its incremental routing, then revision A's SLVT swap on the paths that the
 # extraction shows failing (a swap keeps footprint and pins, so the wires stay), within 34%
 # of the cells, below the specification's 35%. The swap's result is the routed database
-# that the flow's finish stages start from.
+# that the flow's finish stages start from. Those read the SDC beside it, which is revision
+# B's flow constraints (with the two-cycle paths from CONFIG.SHORTCUT): with revision A's
+# there, the finish report read -51.9 ps at SS on such a path (run 029).
 REVB_SWAP_SHARE := 0.34
 
 $(REVB_FLOW_SDC): $(REVB_PATCHES) $(wildcard constraints/*.sdc)
@@ -56,7 +58,7 @@ $(REVB_RESULTS)/5_5_revb.odb: $(REVB_RESULTS)/reva_final.odb eco/revb.tcl $(REVB
 
 $(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_5_revb.odb flow/scripts/eco_slvt.tcl flow/scripts/vt_swap.tcl
 	cp $(REVB_RESULTS)/5_5_revb.odb $(REVB_RESULTS)/5_route.odb
-	cp $(REVB_RESULTS)/reva_final.sdc $(REVB_RESULTS)/5_route.sdc
+	cp $(REVB_FLOW_SDC) $(REVB_RESULTS)/5_route.sdc
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_revb_extract
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_6_revb_slvt \
 	  ECO_SLVT_OUTPUT=5_6_revb_slvt.odb ECO_SWAP_SHARE=$(REVB_SWAP_SHARE)
