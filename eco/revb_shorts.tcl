@@ -1,0 +1,95 @@
+# Revision B: the shorts that the ECO's detailed routing left, mended on its routed database.
+#
+# The router's report of the ECO stage (5_revb_drc.rpt) lists its last markers. Each signal
+# net in a Short marker has its wires destroyed and is routed again, global then detailed,
+# with the fill out; nothing else changes. The fill comes back afterwards cell for cell,
+# with its old names and places, since no cell moves here. Run 029's ECO routing left one
+# short of a signal net to VDD on M3, which sign-off's LVS confirmed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_revb.odb reva_final.sdc
+
+set block [ord::get_db_block]
+
+# The router's markers in a report, and the signal nets in its Short markers. Names keep
+# their backslashes, as the database has them.
+proc read_markers {report} {
+  if {![file exists $report]} {
+    utl::error FLW 831 "No router report at $report."
+  }
+  set shorted [dict create]
+  set markers 0
+  set kind ""
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> kind]} {
+      incr markers
+      continue
+    }
+    if {$kind eq "Short" && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        if {![regexp {^net:(.*)$} $source -> name]} {
+          continue
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+          utl::error FLW 832 "Net $name of a Short marker is not in the database."
+        }
+        if {[$net getSigType] eq "SIGNAL"} {
+          dict set shorted $net 1
+        }
+      }
+    }
+  }
+  close $handle
+  return [list $markers $shorted]
+}
+
+lassign [read_markers $::env(REPORTS_DIR)/5_revb_drc.rpt] markers shorted
+if {$markers == 0} {
+  utl::error FLW 833 "No marker read from the ECO's router report."
+}
+puts "Router markers read: $markers; signal nets in Short markers: [dict size $shorted]"
+foreach net [dict keys $shorted] {
+  puts "Short: [$net getName]"
+}
+
+if {[dict size $shorted] > 0} {
+  set fill_records {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      lappend fill_records [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  global_route -start_incremental
+  remove_fillers
+  foreach net [dict keys $shorted] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_revb_shorts.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_revb_shorts_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+  if {![design_is_routed]} {
+    utl::error FLW 834 "The short repair left unrouted nets."
+  }
+  foreach record $fill_records {
+    lassign $record name master x y orient
+    set fill [odb::dbInst_create $block $master $name]
+    $fill setOrient $orient
+    $fill setLocation $x $y
+    $fill setPlacementStatus PLACED
+  }
+  # the router writes no report when it ends without markers
+  if {[file exists $::env(REPORTS_DIR)/5_revb_shorts_drc.rpt]} {
+    lassign [read_markers $::env(REPORTS_DIR)/5_revb_shorts_drc.rpt] markers_after shorted_after
+    puts "Router markers after the repair: $markers_after; signal nets in Short markers: [dict size $shorted_after]"
+  } else {
+    puts "Router markers after the repair: no report written"
+  }
+  puts "Fill put back: [llength $fill_records] cells"
+  check_placement -verbose
+  global_connect
+}
+orfs_write_db $::env(RESULTS_DIR)/5_5_revb_shorts.odb
