@@ -56,12 +56,12 @@ $(REVB_FLOW_SDC): $(REVB_PATCHES) $(wildcard constraints/*.sdc)
 $(REVB_RESULTS)/5_5_revb.odb: $(REVB_RESULTS)/reva_final.odb eco/revb.tcl $(REVB_FLOW_SDC)
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=5_5_revb
 
-# the signal nets that the ECO's routing left in shorts, routed again (eco/revb_shorts.tcl)
-$(REVB_RESULTS)/5_5_revb_shorts.odb: $(REVB_RESULTS)/5_5_revb.odb eco/revb_shorts.tcl
-	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/eco/revb_shorts.tcl RUN_LOG_NAME_STEM=5_5_revb_shorts
+# the signal nets in the markers that the ECO's routing left, routed again (eco/revb_markers.tcl)
+$(REVB_RESULTS)/5_5_revb_markers.odb: $(REVB_RESULTS)/5_5_revb.odb eco/revb_markers.tcl
+	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/eco/revb_markers.tcl RUN_LOG_NAME_STEM=5_5_revb_markers
 
-$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_5_revb_shorts.odb flow/scripts/eco_slvt.tcl flow/scripts/vt_swap.tcl
-	cp $(REVB_RESULTS)/5_5_revb_shorts.odb $(REVB_RESULTS)/5_route.odb
+$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_5_revb_markers.odb flow/scripts/eco_slvt.tcl flow/scripts/vt_swap.tcl
+	cp $(REVB_RESULTS)/5_5_revb_markers.odb $(REVB_RESULTS)/5_route.odb
 	cp $(REVB_FLOW_SDC) $(REVB_RESULTS)/5_route.sdc
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_revb_extract
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_6_revb_slvt \

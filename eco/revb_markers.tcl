@@ -1,22 +1,24 @@
-# Revision B: the shorts that the ECO's detailed routing left, mended on its routed database.
+# Revision B: the markers that the ECO's detailed routing left, mended on its routed database.
 #
 # The router's report of the ECO stage (5_revb_drc.rpt) lists its last markers. Each signal
-# net in a Short marker has its wires destroyed and is routed again, global then detailed,
-# with the fill out; nothing else changes. The fill comes back afterwards cell for cell,
-# with its old names and places, since no cell moves here. Run 029's ECO routing left one
-# short of a signal net to VDD on M3, which sign-off's LVS confirmed.
+# net in a marker has its wires destroyed and is routed again, global then detailed, with
+# the fill out; clock and supply nets keep theirs, and nothing else changes. The fill comes
+# back afterwards cell for cell, with its old names and places, since no cell moves here.
+# Run 029's ECO routing left 26 markers after its four iterations, and sign-off confirmed
+# ten of them (a short of a signal net to VDD on M3, end-of-line and spacing rules on M2
+# and M3), on six of the ten signal nets that the markers name.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_revb.odb reva_final.sdc
 
 set block [ord::get_db_block]
 
-# The router's markers in a report, and the signal nets in its Short markers. Names keep
+# The router's markers in a report, and the signal nets that they name. Names keep
 # their backslashes, as the database has them.
 proc read_markers {report} {
   if {![file exists $report]} {
     utl::error FLW 831 "No router report at $report."
   }
-  set shorted [dict create]
+  set touched [dict create]
   set markers 0
   set kind ""
   set handle [open $report]
@@ -25,35 +27,35 @@ proc read_markers {report} {
       incr markers
       continue
     }
-    if {$kind eq "Short" && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       foreach source [split [string trim $sources] " "] {
         if {![regexp {^net:(.*)$} $source -> name]} {
           continue
         }
         set net [[ord::get_db_block] findNet $name]
         if {$net eq "NULL"} {
-          utl::error FLW 832 "Net $name of a Short marker is not in the database."
+          utl::error FLW 832 "Net $name of a router marker is not in the database."
         }
         if {[$net getSigType] eq "SIGNAL"} {
-          dict set shorted $net 1
+          dict set touched $net 1
         }
       }
     }
   }
   close $handle
-  return [list $markers $shorted]
+  return [list $markers $touched]
 }
 
-lassign [read_markers $::env(REPORTS_DIR)/5_revb_drc.rpt] markers shorted
+lassign [read_markers $::env(REPORTS_DIR)/5_revb_drc.rpt] markers touched
 if {$markers == 0} {
   utl::error FLW 833 "No marker read from the ECO's router report."
 }
-puts "Router markers read: $markers; signal nets in Short markers: [dict size $shorted]"
-foreach net [dict keys $shorted] {
-  puts "Short: [$net getName]"
+puts "Router markers read: $markers; signal nets in markers: [dict size $touched]"
+foreach net [dict keys $touched] {
+  puts "Routed again: [$net getName]"
 }
 
-if {[dict size $shorted] > 0} {
+if {[dict size $touched] > 0} {
   set fill_records {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} {
@@ -62,17 +64,17 @@ if {[dict size $shorted] > 0} {
   }
   global_route -start_incremental
   remove_fillers
-  foreach net [dict keys $shorted] {
+  foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_revb_shorts.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_revb_shorts_drc.rpt -verbose 1 \
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_revb_markers.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_revb_markers_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
   if {![design_is_routed]} {
-    utl::error FLW 834 "The short repair left unrouted nets."
+    utl::error FLW 834 "The marker repair left unrouted nets."
   }
   foreach record $fill_records {
     lassign $record name master x y orient
@@ -82,9 +84,9 @@ if {[dict size $shorted] > 0} {
     $fill setPlacementStatus PLACED
   }
   # the router writes no report when it ends without markers
-  if {[file exists $::env(REPORTS_DIR)/5_revb_shorts_drc.rpt]} {
-    lassign [read_markers $::env(REPORTS_DIR)/5_revb_shorts_drc.rpt] markers_after shorted_after
-    puts "Router markers after the repair: $markers_after; signal nets in Short markers: [dict size $shorted_after]"
+  if {[file exists $::env(REPORTS_DIR)/5_revb_markers_drc.rpt]} {
+    lassign [read_markers $::env(REPORTS_DIR)/5_revb_markers_drc.rpt] markers_after touched_after
+    puts "Router markers after the repair: $markers_after; signal nets in markers: [dict size $touched_after]"
   } else {
     puts "Router markers after the repair: no report written"
   }
@@ -92,4 +94,4 @@ if {[dict size $shorted] > 0} {
   check_placement -verbose
   global_connect
 }
-orfs_write_db $::env(RESULTS_DIR)/5_5_revb_shorts.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_revb_markers.odb
