@@ -1,44 +1,57 @@
 # Revision B: the markers that the ECO's detailed routing left, mended on its routed database.
 #
-# The router's report of the ECO stage (5_revb_drc.rpt) lists its last markers. Each signal
-# net in a marker has its wires destroyed and is routed again, global then detailed, with
-# the fill out; clock and supply nets keep theirs, and nothing else changes. The fill comes
+# The router's report of the ECO stage (5_revb_drc.rpt) lists its last markers. The nets
+# that read_markers below picks have their wires destroyed and are routed again, global
+# then detailed, with the fill out; nothing else changes. The fill comes
 # back afterwards cell for cell, with its old names and places, since no cell moves here.
 # Run 029's ECO routing left 26 markers after its four iterations, and sign-off confirmed
 # ten of them (a short of a signal net to VDD on M3, end-of-line and spacing rules on M2
-# and M3), on six of the ten signal nets that the markers name.
+# and M3), on six signal nets and on two clock nets against each other (_058384_ and
+# _058386_, end of line on M2).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_revb.odb reva_final.sdc
 
 set block [ord::get_db_block]
 
-# The router's markers in a report, and the signal nets that they name. Names keep
-# their backslashes, as the database has them.
+# The router's markers in a report, and the nets to route again: every signal net that a
+# marker names, and the clock nets of a marker that names only clock nets. A clock net in a
+# marker with a signal net is left, since the signal net moves; one against a supply net
+# keeps its wires, since those markers are the tree's non-default spacing, which sign-off
+# holds to the LEF's spacing and passes (run 029: six such markers on root nets of the
+# tree). Names keep their backslashes, as the database has them.
 proc read_markers {report} {
   if {![file exists $report]} {
     utl::error FLW 831 "No router report at $report."
   }
   set touched [dict create]
   set markers 0
-  set kind ""
   set handle [open $report]
   while {[gets $handle line] >= 0} {
-    if {[regexp {^violation type: (.*)$} $line -> kind]} {
+    if {[regexp {^violation type: } $line]} {
       incr markers
       continue
     }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [split [string trim $sources] " "] {
-        if {![regexp {^net:(.*)$} $source -> name]} {
-          continue
-        }
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} {
-          utl::error FLW 832 "Net $name of a router marker is not in the database."
-        }
-        if {[$net getSigType] eq "SIGNAL"} {
-          dict set touched $net 1
-        }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set kinds [dict create]
+    foreach source [split [string trim $sources] " "] {
+      if {![regexp {^net:(.*)$} $source -> name]} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 832 "Net $name of a router marker is not in the database."
+      }
+      dict lappend kinds [$net getSigType] $net
+    }
+    foreach net [expr {[dict exists $kinds SIGNAL] ? [dict get $kinds SIGNAL] : {}}] {
+      dict set touched $net 1
+    }
+    if {![dict exists $kinds SIGNAL] && ![dict exists $kinds POWER] && ![dict exists $kinds GROUND] \
+        && [dict exists $kinds CLOCK]} {
+      foreach net [dict get $kinds CLOCK] {
+        dict set touched $net 1
       }
     }
   }
@@ -50,7 +63,7 @@ lassign [read_markers $::env(REPORTS_DIR)/5_revb_drc.rpt] markers touched
 if {$markers == 0} {
   utl::error FLW 833 "No marker read from the ECO's router report."
 }
-puts "Router markers read: $markers; signal nets in markers: [dict size $touched]"
+puts "Router markers read: $markers; nets to route again: [dict size $touched]"
 foreach net [dict keys $touched] {
   puts "Routed again: [$net getName]"
 }
@@ -86,7 +99,7 @@ if {[dict size $touched] > 0} {
   # the router writes no report when it ends without markers
   if {[file exists $::env(REPORTS_DIR)/5_revb_markers_drc.rpt]} {
     lassign [read_markers $::env(REPORTS_DIR)/5_revb_markers_drc.rpt] markers_after touched_after
-    puts "Router markers after the repair: $markers_after; signal nets in markers: [dict size $touched_after]"
+    puts "Router markers after the repair: $markers_after; nets to route again: [dict size $touched_after]"
   } else {
     puts "Router markers after the repair: no report written"
   }

@@ -98,8 +98,8 @@ passed; frozen, antenna, rebuilt, levels and record not applicable (excerpt:
      - removal SS / TT / FF
    * - func
      - +4.7 / +6.4
-     - +199.3 / +8.3
-     - +293.9 / +2.2
+     - +198.4 / +8.3 (first written +199.3, read from a path that is not the worst)
+     - +274.4 / +2.2 (first written +293.9, a clock arrival misread as a slack)
      - \-
    * - shift
      - +487.0 / +6.4

@@ -139,7 +139,7 @@ the last skew round, whose routing the last stop had killed.
                (20,000 cycles), floorplan: all PASS
 
 The router's counts, the final report and every figure of sign-off equal run 022's: setup
-+4.7 ps (SS), +199.3 ps (TT), +293.9 ps (FF) in func and +487.0, +681.3, +785.6 ps in shift;
++4.7 ps (SS), +198.4 ps (TT), +274.4 ps (FF) in func (sign-off's own figures setup_slack_func_TT_ns and _FF_ns; this record first gave +199.3 and +293.9, read by hand from its path report) and +487.0, +681.3, +785.6 ps in shift;
 hold +6.4, +8.3, +2.2 ps at SS, TT and FF in both modes; removal in shift +68.9, +42.2,
 +23.1 ps; static IR drop VDD 2.43%, VSS 2.91%; power 79.1 mW. The routed picture that
 ``make routed_picture`` draws from this run's 6_final.def is byte for byte the one committed
