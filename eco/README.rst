@@ -85,10 +85,17 @@ window with its edge on that line finds the pin but no access point in it and st
 router (DRT-1231, run 028). The script counts added and moved instances against revision
 A's and stops above 800.
 
-``make revb`` runs it on a copy of revision A's final database in build/revb/flow and the
-flow's finish stages after it (fill, final report, netlist, parasitics, GDS), with revision
+A second scripted stage on the ECO's routed database (``eco/revb_markers.tcl``, make stage
+5_5_revb_markers) reads the router's last report and routes again, global then detailed,
+with the fill out and then back cell for cell under its old names, every signal net that
+a marker names and the clock nets of a marker that names only clock nets; clock nets
+against a supply net keep their wires. It stops on a marker net that is not in the
+database and on a report without markers. No cell is added or moved there.
+
+``make revb`` runs it on a copy of revision A's final database in build/revb/flow, then the
+marker repair, and the flow's finish stages after them (fill, final report, netlist, parasitics, GDS), with revision
 A's SLVT swap (flow/scripts/eco_slvt.tcl on a fresh extraction, within 34% of the cells)
-between the ECO's routing and the finish;
+between the marker repair and the finish;
 ``make revb_synth`` synthesizes the patched RTL with the flow's own script for the
 equivalence check; ``make revb_signoff`` runs ``signoff/firenze_msu_eco.toml``, which
 reads build/revb/design.json (written by ``make revb_tree`` with paths into the patched
