@@ -1116,10 +1116,20 @@ puts "Nets to route again: $rerouted"
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_revb.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_revb_drc.rpt -verbose 1 -droute_end_iter $::env(REVB_ROUTE_END_ITERATION)]
+# The marker repair stage reads the router's report. The router writes none when it ends
+# without markers, so a report of an earlier run goes first, and a routing that ends clean
+# says so in a report of its own words, which the repair stage tells apart from a missing one.
+set drc_report $::env(REPORTS_DIR)/5_revb_drc.rpt
+file delete -force $drc_report
+set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(REVB_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
 if {![design_is_routed]} {
   utl::error FLW 813 "The ECO left unrouted nets."
+}
+if {![file exists $drc_report] || [file size $drc_report] == 0} {
+  set handle [open $drc_report w]
+  puts $handle "no markers: detailed routing ended without violations"
+  close $handle
 }
 
 # Fill goes back after the routing, as in revision A's flow, where detailed routing runs

@@ -13,56 +13,11 @@ load_design 5_5_revb.odb reva_final.sdc
 
 set block [ord::get_db_block]
 
-# The router's markers in a report, and the nets to route again: every signal net that a
-# marker names, and the clock nets of a marker that names only clock nets. A clock net in a
-# marker with a signal net is left, since the signal net moves; one against a supply net
-# keeps its wires, since those markers are the tree's non-default spacing, which sign-off
-# holds to the LEF's spacing and passes (run 029: six such markers on root nets of the
-# tree). Names keep their backslashes, as the database has them.
-proc read_markers {report} {
-  if {![file exists $report]} {
-    utl::error FLW 831 "No router report at $report."
-  }
-  set touched [dict create]
-  set markers 0
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^violation type: } $line]} {
-      incr markers
-      continue
-    }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    set kinds [dict create]
-    foreach source [split [string trim $sources] " "] {
-      if {![regexp {^net:(.*)$} $source -> name]} {
-        continue
-      }
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} {
-        utl::error FLW 832 "Net $name of a router marker is not in the database."
-      }
-      dict lappend kinds [$net getSigType] $net
-    }
-    foreach net [expr {[dict exists $kinds SIGNAL] ? [dict get $kinds SIGNAL] : {}}] {
-      dict set touched $net 1
-    }
-    if {![dict exists $kinds SIGNAL] && ![dict exists $kinds POWER] && ![dict exists $kinds GROUND] \
-        && [dict exists $kinds CLOCK]} {
-      foreach net [dict get $kinds CLOCK] {
-        dict set touched $net 1
-      }
-    }
-  }
-  close $handle
-  return [list $markers $touched]
-}
+source [file join [file dirname [info script]] revb_markers_read.tcl]
 
+# The ECO stage writes its own line in the report when its routing ended without markers
+# (eco/revb.tcl); then nothing is routed again and the database is written as it is.
 lassign [read_markers $::env(REPORTS_DIR)/5_revb_drc.rpt] markers touched
-if {$markers == 0} {
-  utl::error FLW 833 "No marker read from the ECO's router report."
-}
 puts "Router markers read: $markers; nets to route again: [dict size $touched]"
 foreach net [dict keys $touched] {
   puts "Routed again: [$net getName]"
@@ -84,6 +39,7 @@ if {[dict size $touched] > 0} {
   }
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_revb_markers.rpt
+  file delete -force $::env(REPORTS_DIR)/5_revb_markers_drc.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/5_revb_markers_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
   if {![design_is_routed]} {

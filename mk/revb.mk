@@ -56,8 +56,8 @@ $(REVB_FLOW_SDC): $(REVB_PATCHES) $(wildcard constraints/*.sdc)
 $(REVB_RESULTS)/5_5_revb.odb: $(REVB_RESULTS)/reva_final.odb eco/revb.tcl $(REVB_FLOW_SDC)
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=5_5_revb
 
-# the signal nets in the markers that the ECO's routing left, routed again (eco/revb_markers.tcl)
-$(REVB_RESULTS)/5_5_revb_markers.odb: $(REVB_RESULTS)/5_5_revb.odb eco/revb_markers.tcl
+# the nets in the markers that the ECO's routing left, routed again (eco/revb_markers.tcl)
+$(REVB_RESULTS)/5_5_revb_markers.odb: $(REVB_RESULTS)/5_5_revb.odb eco/revb_markers.tcl eco/revb_markers_read.tcl
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/eco/revb_markers.tcl RUN_LOG_NAME_STEM=5_5_revb_markers
 
 $(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_5_revb_markers.odb flow/scripts/eco_slvt.tcl flow/scripts/vt_swap.tcl
@@ -123,3 +123,11 @@ revb_trial: $(REVB_FLOW_SDC)
 .PHONY: revb_probe
 revb_probe: $(REVB_FLOW_SDC)
 	bash scripts/revb_probe.sh $(REVB_TREE) build/revb_probe
+
+# the marker reader of the repair stage on the reports in tests/cases/markers
+.PHONY: revb_markers_test
+revb_markers_test:
+	mkdir -p build
+	openroad -exit -no_init -no_splash -threads 1 tests/eco/read_markers_test.tcl > build/revb_markers_test.log 2>&1 \
+	  || { tail -20 build/revb_markers_test.log; exit 1; }
+	grep -q "TEST PASS read_markers" build/revb_markers_test.log
