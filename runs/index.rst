@@ -333,3 +333,25 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - 13,995 and 2,585 router markers after iterations 0 and 1
      - \-
      - \-
+   * - :doc:`029-revb-routed-and-signed`
+     - 2026-12-24
+     - 34c1ddc (ECO), bade2ff (sign-off), e02930f (marker repair) in run 025's clone, on its final database, 14 threads
+     - revision B routed, first sign-off (SIGNOFF FAIL: routing, lvs), marker repair; stopped in the finish stages after it
+     - +5.0 ps (sign-off)
+     - 0.0 ns
+     - +3.0 ps (sign-off, FF)
+     - \-
+     - 26 router markers after the ECO's four iterations; sign-off DRC passes
+     - \-
+     - 64.8%
+   * - :doc:`030-rebuild-on-new-machine`
+     - 2026-12-25
+     - e02930f, clean clone, 8 threads (revision A)
+     - in progress: make signoff from an empty build folder
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -29,18 +29,23 @@ sign-off takes about 13.5 hours. Still open for revision A: the 11,221 hold cell
 halved (run 018's scan reorder saved 13% and is not wired in).
 
 **Revision B is not signed off.** It is specified, patched, and passes its bench, coverage,
-mutants and the bit-off identity check on RTL. Its first routed ECO (run 023, on run 020's
-database: 520 instances added, 0 moved, of at most 800; frozen and equivalence pass) failed
-sign-off on setup (-100.4 ps through the shortcut) and on LVS, routing and DRC, because its
-detailed routing stopped after two iterations. The reworked ECO (run 024: each compare result
-forced inside its own driving cell, a four-level zero test, two-cycle paths from the enable
-with a bench probe behind them) was tried on run 025's routed and extracted databases (runs
-026 and 027): revision A's worst slack stayed as it was, and the forced compare results kept
-9.3 ps at least (577 instances added, 53 moved). Run 028 ran it on run 025's closed revision
-A: before routing revision A's worst setup stayed +4.7 ps and hold +2.2 ps (577 added, 53
-moved), but its detailed routing stopped in the third of four iterations on the router's
-DRT-1231 (the pin of a net that the ECO kept had no access point), so revision B has no
-routed database yet; its sign-off, both revisions' views and release 1.0 are not made.
+mutants and the bit-off identity check on RTL. Its ECO (eco/revb.tcl as at 34c1ddc) ran on
+run 025's closed revision A in run 029: 577 instances added and 53 moved (630 of at most
+800), revision A's worst setup (+4.7 ps) and hold (+2.2 ps) kept before routing, and four
+routing iterations that left 26 router markers. Its first sign-off (commit bade2ff) read
+SIGNOFF FAIL on routing and lvs only: ten of those markers (one short of a signal net to
+VDD, end-of-line and spacing rules on M2 and M3); slack, frozen, equivalence, gate-level
+simulation, DRC, IR and the instance goal passed, and our own checks all passed on it. A
+scripted repair stage (eco/revb_markers.tcl, at e02930f) routed the nine nets of those
+markers again; the machine was shut down in the finish stages after it, before the second
+sign-off, and its build folder was lost. Revision B's routing, lvs and record rows stand in
+signoff/pending. Release 1.0 is not named yet: it needs both revisions signed off from one
+clean run.
+
+**Rebuild in progress (run 030).** The replacement machine started with an empty build
+folder, so `make signoff` runs again from a clean clone of e02930f at 8 threads: revision A's
+chain takes about 13 hours here, revision B's about 3.5 more, so it spans more than one
+working day and resumes in its folder at the stage that was stopped.
 
 ## RTL freeze
 
@@ -63,34 +68,35 @@ scan flops), a core of 170.100 x 136.080 um and a die of 174.420 x 140.400 um.
 ## Targets and results
 
 Revision A's figures are from run 025 (`make signoff` in a clean clone pulled to 98d23fc)
-and equal run 022's (commit 1834eaf), unless named otherwise. Revision B's are from its RTL bench on the patched sources (commit
-c9c1951, run again in run 024 on the RTL of 3c5ed31 with the same figures) and from run 023
-(its ECO, routing and sign-off on run 020's database, script as of a0ec599), which failed
-sign-off. Run 024's reworked ECO has only trial figures before routing (Status above).
+and equal run 022's (commit 1834eaf), unless named otherwise. Revision B's are from its RTL
+bench on the patched sources (commit c9c1951, run again in run 024 on the RTL of 3c5ed31
+with the same figures) and from run 029: its ECO on run 025's closed revision A
+(eco/revb.tcl as at 34c1ddc), the first sign-off of that database (commit bade2ff, which
+failed on routing and lvs) and our own checks on it.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | met: +4.7 ps at SS, +199.3 ps TT, +293.9 ps FF | -100.4 ps at SS on 249 endpoints (TNS -12.29 ns), through the shortcut (run 023) |
-| hold, every corner | 8 ps uncertainty | met in func and shift: +6.4 ps SS, +8.3 ps TT, +2.2 ps FF; 11,221 hold cells | met: +6.8 ps SS, +8.7 ps TT, +4.4 ps FF (run 023) |
-| removal, shift | not negative | met: +68.9 ps SS, +42.2 ps TT, +23.1 ps FF | met: +68.8 ps SS, +42.1 ps TT, +23.0 ps FF (run 023) |
-| APB, scan shift | 100 MHz | setup +487.0 ps at SS, hold as above | setup +463.9 ps at SS (run 023) |
-| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | met; constraints pass | constraints pass (run 023) |
-| cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 520 instances added, 0 moved, of at most 800 (run 023) |
-| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | outline, pins, pin order and clock tree kept (sign-off frozen, run 023) |
-| pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan`) | as revision A (frozen, run 023) |
-| routing layers | signals M1 to M7, M8 and M9 for power | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 104 shorts in LVS, 22 routing rule items, 14 DRC markers (run 023) |
-| slew | 0.32 ns | met at every corner | met at every corner (run 023) |
-| SLVT | at most 35% of cells | 26.1% (21,727 of 83,270) | not measured |
-| clock gating | at least 90% of flops behind gates | 99.8% | not measured |
-| idle power | at most 15% of full load | 7.7% (standard cells, extracted, TT) | not measured |
-| power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW (run 023) |
-| static IR drop | within 3% per rail | VDD 2.43%, VSS 2.91% | VDD 2.43%, VSS 2.83% (run 023) |
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | met: +4.7 ps at SS, +198.4 ps TT, +274.4 ps FF | +5.0 ps at SS, +197.8 ps TT, +274.0 ps FF (run 029) |
+| hold, every corner | 8 ps uncertainty | met in func and shift: +6.4 ps SS, +8.3 ps TT, +2.2 ps FF; 11,221 hold cells | +7.3 ps SS, +9.2 ps TT, +3.0 ps FF in func and shift (run 029) |
+| removal, shift | not negative | met: +68.9 ps SS, +42.2 ps TT, +23.1 ps FF | +68.6 ps SS, +42.0 ps TT, +22.9 ps FF (run 029) |
+| APB, scan shift | 100 MHz | setup +487.0 ps at SS, hold as above | setup +465.4 ps at SS, hold as above (run 029) |
+| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | met; constraints pass | constraints pass (run 029) |
+| cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 577 instances added, 53 moved: 630 of at most 800 (run 029) |
+| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | outline, pins, pin order and clock tree kept (sign-off frozen, run 029); 64.8% final |
+| pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan`) | as revision A (frozen, run 029) |
+| routing layers | signals M1 to M7, M8 and M9 for power | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes (run 029); the repair's sign-off not reached |
+| slew | 0.32 ns | met at every corner | met at every corner (run 029) |
+| SLVT | at most 35% of cells | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) (run 029) |
+| clock gating | at least 90% of flops behind gates | 99.8% | 99.8% (run 029) |
+| idle power | at most 15% of full load | 7.7% (standard cells, extracted, TT) | 7.8% (run 029) |
+| power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW (run 029) |
+| static IR drop | within 3% per rail | VDD 2.43%, VSS 2.91% | VDD 2.43% (17.0 mV), VSS 2.91% (20.4 mV) (run 029) |
 | throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) | 1.0 with the bit off and on |
 | throughput, ties | at least 0.8 below one tie in 32 decisions | 0.8258 at a tie share of 0.0297 | 0.8258 with the bit off and on |
 | resolver calls saved | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run | as revision A |
-| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift not run |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: slack, lvs, routing, drc, record (run 023) |
+| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist (run 029) |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: routing, lvs (run 029, first sign-off); the repaired database's sign-off not reached |
 
 The design is one level, so the sign-off command's timing is the flat timing, and no own
 flat-timing script runs.
@@ -102,7 +108,7 @@ machine of run 025):
 
     make ci
 
-It runs the reference model's self-test, `signoff run` on the lock, design, bench,
+It runs the reference model's self-test, the test of revision B's marker reader, `signoff run` on the lock, design, bench,
 coverage and mutant checks, the probe bench on RTL (clock-gate activity, counter wrap, a
 STATUS write meeting a drop), the port-level cycle-identity check against the first
 passing RTL revision, synthesis through placement, `signoff run --early` on the placed
@@ -116,9 +122,12 @@ second SLVT swap, then the skew ECO in two rounds; each clock move routes again)
 more; `make clock_eco` stops after the read-clock move. `make signoff` then runs the whole
 sign-off and our own checks (`make own_checks`) on revision A (about 50 minutes), builds
 revision B by its ECO (`make revb`, 14 threads), runs its sign-off and our checks on it
-(`make revb_signoff`, `make revb_own_checks`) and writes both revisions' views. Run 025
-has run it through revision A's sign-off and checks; it stopped in revision B's ECO routing
-(run 028), and the views have not yet run in it. Single stages:
+(`make revb_signoff`, `make revb_own_checks`) and writes both revisions' views. `make revb`
+runs revision B's stages: the ECO with its routing, the marker repair, extraction and SLVT
+swap, the finish stages and the GDS. Run 025 has run `make signoff` through revision A's
+sign-off and checks, and run 029 revision B's ECO, its first sign-off, our checks and both
+revisions' views in the same folder; the second sign-off after the marker repair was not
+reached. Single stages:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make clock_report` (insertion delay and skew, `CLOCK_STAGE=4_cts` or `6_final`),
 `make routed_picture`, `make placement_picture` (cells by unit and the worst setup path)
