@@ -85,8 +85,9 @@ Flow runs are recorded in runs/.
        while ties wait, two of them on full-key-match ties, and must be refused
      - passes on the revision B RTL (the writes end with pslverr, CONFIG and TIES as
        expected). The specification lets software write CONFIG only while the unit
-       is idle, so the enable cannot change under a waiting tie. Gate-level runs of
-       revision B not run yet
+       is idle, so the enable cannot change under a waiting tie. Sign-off's gate-level
+       simulation ran revision B's bench, the ties run among its runs, on revision B's
+       synthesized and ECO netlists and passed (run 029, first sign-off of revision B)
    * - R7
      - Run 3 sends sixteen records with offset 9. None returns a credit, so the
        writer can never send run 3's tlast and the merge stops. A core reset with
