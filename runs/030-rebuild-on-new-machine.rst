@@ -3,8 +3,7 @@
 
 The machine of runs 025 to 029 was replaced, and its build folder went with it, so no
 routed database of either revision exists. A clean clone of e02930f (revision A's flow,
-RTL and constraints as at 1834eaf, the commit of run 022; revision B's ECO, marker repair
-and finish stages as at e02930f) runs ``make signoff`` at 8 threads in a folder of its own,
+RTL and constraints as at 1834eaf, the commit of run 022) runs ``make signoff`` at 8 threads in a folder of its own,
 with build/ linked to an empty folder, from 03:04 UTC on 2026-12-25. The machine is of the
 same kind (15 cores, 47 GB).
 
@@ -17,10 +16,23 @@ Stage times and figures from the flow's logs (slow corner):
    3_4         worst slack max -76.2   worst slack min -82.5   tns max -168636.4
    4_1_cts     29 min 41 s (run 025: 56 min 16 s); 813 and 821 hold buffers in two rounds shown in its log
    4_1_cts     worst slack max -12.7   worst slack min -3.2   tns max -52.5
-   5_1_grt     from 03:44
+   5_1_grt     54 min 42 s (run 025: 1 h 17 min 54 s)
+   5_1_grt     worst slack max -46.7   worst slack min -18.7  (before repair; run 025: -51.1, -18.8)
+   5_1_grt     worst slack max -68.0   worst slack min 6.0   tns max -78183.7
+               (run 025: -62.4, 4.4, -55741.9)
+   5_2_route   from 04:40
 
-The placement's and the tree's figures equal run 025's, so the repeat at 8 threads holds on
-this machine so far; synthesis and the tree ran in about half of run 025's time.
+The placement's and the tree's figures equal run 025's, and synthesis and the tree ran in
+about half of run 025's time. Global routing did not repeat: already its routing, before
+any repair, gave other slacks (-46.7 ps against -51.1 ps), and after its repair the worst
+setup is 5.6 ps worse and the total 22.4 ns worse than run 025's. The OpenROAD build (26Q2),
+the commit of every input and the thread count are those of run 025; what in the global
+router depends on the machine was not found. From here on the run is a new build of
+revision A, not a repeat of run 025: its routed ECOs (SLVT swaps, read-clock move, skew
+rounds) find their paths by query, and whether they close it is what the rest of the run
+shows.
 
-The run was in global routing when this record was last written; the stages after it,
-revision A's sign-off and checks, revision B and the views follow in the same make.
+The clone was pulled to 4578c4a at 03:30 (revision B's marker reader and its test, records
+and the README; no input of revision A). The run was in detailed routing when this record
+was last written; the stages after it, revision A's sign-off and checks, revision B and the
+views follow in the same make.

@@ -23,8 +23,9 @@ tree, routing, then the routed ECOs (SLVT swap, key read-clock move, second SLVT
 ECO in two rounds) and the finish stages. `signoff run signoff/firenze_msu.toml` passed all
 29 checks in func and shift at SS, TT and FF, and our own checks all pass on that database.
 Every figure equals run 022's, which was built stage by stage in one folder, so the chain
-repeats at a fixed thread count. The build was stopped three times and resumed in its
-folder (make restarts at the stage that was killed); on this machine revision A with its
+repeats at a fixed thread count on one machine (on the replacement machine run 030's
+figures equal run 025's through the clock tree and differ from global routing on). The build was stopped three times and resumed in its
+folder (make restarts at the stage that was killed); on that machine revision A with its
 sign-off takes about 13.5 hours. Still open for revision A: the 11,221 hold cells were not
 halved (run 018's scan reorder saved 13% and is not wired in).
 
@@ -43,9 +44,13 @@ signoff/pending. Release 1.0 is not named yet: it needs both revisions signed of
 clean run.
 
 **Rebuild in progress (run 030).** The replacement machine started with an empty build
-folder, so `make signoff` runs again from a clean clone of e02930f at 8 threads: revision A's
-chain takes about 13 hours here, revision B's about 3.5 more, so it spans more than one
-working day and resumes in its folder at the stage that was stopped.
+folder, so `make signoff` runs again from a clean clone at 8 threads (e02930f, pulled to
+4578c4a before revision B's stages). This machine runs the flow in about half of run 025's
+time, so revision A's chain takes about 7 hours here and revision B's about 2 more; make
+resumes in its folder at the stage that was stopped. Its synthesis, placement and clock tree
+gave run 025's figures, but its global routing did not (worst setup -68.0 ps after repair,
+against -62.4 ps), so its revision A is a new build whose closure and sign-off are still to
+be seen; run 025's signed-off database itself was lost with the old machine.
 
 ## RTL freeze
 
