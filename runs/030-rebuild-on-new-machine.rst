@@ -20,14 +20,18 @@ Stage times and figures from the flow's logs (slow corner):
    5_1_grt     worst slack max -46.7   worst slack min -18.7  (before repair; run 025: -51.1, -18.8)
    5_1_grt     worst slack max -68.0   worst slack min 6.0   tns max -78183.7
                (run 025: -62.4, 4.4, -55741.9)
-   5_2_route   from 04:40
+   5_2_route   [INFO DRT-0199]   Number of violations = 19448 (iteration 0, by 05:40; run 025: 18831)
 
 The placement's and the tree's figures equal run 025's, and synthesis and the tree ran in
 about half of run 025's time. Global routing did not repeat: already its routing, before
 any repair, gave other slacks (-46.7 ps against -51.1 ps), and after its repair the worst
 setup is 5.6 ps worse and the total 22.4 ns worse than run 025's. The OpenROAD build (26Q2),
-the commit of every input and the thread count are those of run 025; what in the global
-router depends on the machine was not found. From here on the run is a new build of
+the commit of every input and the thread count are those of run 025. On this machine the
+stage repeats: run again at 8 threads in a folder of its own from this run's 4_cts.odb and
+its objects (04:43 to 05:38, beside the detailed routing), it gave the same figures to the
+tenth of a picosecond before and after repair (the two databases differ in their bytes,
+which name their folders). So the global routing depends on the machine; what in it does
+was not found. From here on the run is a new build of
 revision A, not a repeat of run 025: its routed ECOs (SLVT swaps, read-clock move, skew
 rounds) find their paths by query, and whether they close it is what the rest of the run
 shows.
