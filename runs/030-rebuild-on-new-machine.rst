@@ -29,9 +29,10 @@ setup is 5.6 ps worse and the total 22.4 ns worse than run 025's. The OpenROAD b
 the commit of every input and the thread count are those of run 025. On this machine the
 stage repeats: run again at 8 threads in a folder of its own from this run's 4_cts.odb and
 its objects (04:43 to 05:38, beside the detailed routing), it gave the same figures to the
-tenth of a picosecond before and after repair (the two databases differ in their bytes,
-which name their folders). So the global routing depends on the machine; what in it does
-was not found. From here on the run is a new build of
+tenth of a picosecond before and after repair. The two databases are not equal byte for
+byte (36 bytes apart in size, no text among the differences; what differs was not read).
+So the global routing's timing repeats on one machine and depends on the machine; what in
+it does was not found. From here on the run is a new build of
 revision A, not a repeat of run 025: its routed ECOs (SLVT swaps, read-clock move, skew
 rounds) find their paths by query, and whether they close it is what the rest of the run
 shows.
