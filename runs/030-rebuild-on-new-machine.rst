@@ -20,7 +20,16 @@ Stage times and figures from the flow's logs (slow corner):
    5_1_grt     worst slack max -46.7   worst slack min -18.7  (before repair; run 025: -51.1, -18.8)
    5_1_grt     worst slack max -68.0   worst slack min 6.0   tns max -78183.7
                (run 025: -62.4, 4.4, -55741.9)
-   5_2_route   [INFO DRT-0199]   Number of violations = 19448 (iteration 0, by 05:40; run 025: 18831)
+   5_2_route   [INFO DRT-0199]   Number of violations = 19448, 2165, 1316, 36, 4, 4, 0
+               (run 025: 18831, 2142, 1496, 64, 2, 2, 0)
+   5_2_route   elapsed time = 01:33:38, peak = 28202.27 (MB) (run 025: 03:21:48)
+   5_4_eco     Extracted, slow: setup -88.6 ps, TNS -124543.0 ps, hold 9.5 ps  (run 025: -84.9, -89117.2, 6.4)
+   5_4_eco     Extracted, fast: setup 272.2 ps, TNS 0.0 ps, hold 2.4 ps       (run 025: 265.5, 0.0, 5.1)
+   5_4_eco     SLVT swap pass 1: 13491 cells on failing paths, 1226 swapped, SLVT 21224 of 83266 cells (25.5%)
+   5_4_eco     Round 6, slow: setup -32.1 ps, TNS -438.0 ps, hold 9.5 ps       (run 025: -32.4, -339.9, 6.4)
+   5_4_eco     SLVT 21956 of 83266 cells (26.4%); Slew: 0 drivers of pins over the limit
+   5_4_eco     06:19 to 06:45 with its extraction
+   5_5_clock   from 06:45
 
 The placement's and the tree's figures equal run 025's, and synthesis and the tree ran in
 about half of run 025's time. Global routing did not repeat: already its routing, before
@@ -38,6 +47,11 @@ rounds) find their paths by query, and whether they close it is what the rest of
 shows.
 
 The clone was pulled to 4578c4a at 03:30 (revision B's marker reader and its test, records
-and the README; no input of revision A). The run was in detailed routing when this record
-was last written; the stages after it, revision A's sign-off and checks, revision B and the
+and the README; no input of revision A).
+
+Detailed routing ended with no marker, in less than half of run 025's time. The first
+routed ECO came out within 0.3 ps of run 025's worst slack after its six rounds (TNS 98 ps
+worse), with 3.1 ps more hold at SS and 2.7 ps less at FF than run 025 at that point.
+
+The run was in the read-clock ECO when this record was last written; the stages after it, revision A's sign-off and checks, revision B and the
 views follow in the same make.
