@@ -29,7 +29,20 @@ Stage times and figures from the flow's logs (slow corner):
    5_4_eco     Round 6, slow: setup -32.1 ps, TNS -438.0 ps, hold 9.5 ps       (run 025: -32.4, -339.9, 6.4)
    5_4_eco     SLVT 21956 of 83266 cells (26.4%); Slew: 0 drivers of pins over the limit
    5_4_eco     06:19 to 06:45 with its extraction
-   5_5_clock   from 06:45
+   5_5_clock   Read gates moved: 6 (run 025: 7)
+   5_5_clock   [INFO DRT-0199]   Number of violations = 2641, 2634 (run 025: 2673, 2658)
+   5_5_clock   peak = 30023.86 (MB); stage 06:45 to 07:41
+   5_6_eco     Extracted, slow: setup -20.8 ps, TNS -176.8 ps, hold 9.5 ps   (run 025: -16.5, -91.9, 6.4)
+   5_6_eco     Extracted, fast: setup 272.2 ps, TNS 0.0 ps, hold 2.4 ps      (run 025: 265.6, 0.0, 4.9)
+   5_6_eco     Round 6, slow: setup -21.0 ps, TNS -140.5 ps, hold 9.5 ps      (run 025: round 5, -16.5, -81.1)
+   5_6_eco     SLVT 22050 of 83266 cells (26.5%); Slew: 0 drivers of pins over the limit
+   5_6_eco     07:42 to 07:53
+   5_7_skew    Setup endpoints under 3 ps at the slow corner: 40 (run 025: 14)
+   5_7_skew    Launch resolver[0].u_resolver.slot_a_held[4]_reg: worst -21.0 ps, needs 24.0 ps
+   5_7_skew    Launch group[0].lane[0].u_key.u_macro (its read gate): worst -7.3 ps, needs 10.3 ps
+   5_7_skew    Launch clocks moved: 2; worst slack max -9.6, worst slack min 2.4 (before routing)
+               (run 025: the same two launches, -16.5 and -4.3 ps; +4.4 and 5.1 after)
+   5_7_skew    detailed routing from about 08:05
 
 The placement's and the tree's figures equal run 025's, and synthesis and the tree ran in
 about half of run 025's time. Global routing did not repeat: already its routing, before
@@ -53,5 +66,14 @@ Detailed routing ended with no marker, in less than half of run 025's time. The 
 routed ECO came out within 0.3 ps of run 025's worst slack after its six rounds (TNS 98 ps
 worse), with 3.1 ps more hold at SS and 2.7 ps less at FF than run 025 at that point.
 
-The run was in the read-clock ECO when this record was last written; the stages after it, revision A's sign-off and checks, revision B and the
+The read-clock move and the second SLVT swap left 4.5 ps more to mend than in run 025
+(-21.0 ps against -16.5 ps at SS). The skew ECO's first round moved the same two launch
+clocks as in run 025, but it leaves -9.6 ps at SS before routing where run 025's had +4.4
+ps: 40 endpoints lay under 3 ps here against 14, so two launch moves no longer cover them.
+The second skew round works from what the first leaves after its routing and extraction;
+whether it closes revision A of this build was not seen. If it ends short, the skew ECO's
+rounds need to cover more endpoints, which is to be decided from this run's paths.
+
+The run was in the first skew round's detailed routing when this record was last written,
+at 08:10 UTC; the stages after it, revision A's sign-off and checks, revision B and the
 views follow in the same make.

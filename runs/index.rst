@@ -346,11 +346,11 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - 64.8%
    * - :doc:`030-rebuild-on-new-machine`
      - 2026-12-25
-     - e02930f, clean clone, 8 threads (revision A)
-     - in progress: make signoff from an empty build folder
+     - e02930f (pulled to 4578c4a), clean clone, 8 threads (revision A)
+     - in progress: make signoff from an empty build folder; first skew round's routing at 08:10
+     - -9.6 ps before the first skew round's routing
      - \-
-     - \-
-     - \-
+     - +2.4 ps (FF)
      - \-
      - \-
      - \-

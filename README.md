@@ -50,7 +50,11 @@ time, so revision A's chain takes about 7 hours here and revision B's about 2 mo
 resumes in its folder at the stage that was stopped. Its synthesis, placement and clock tree
 gave run 025's figures, but its global routing did not (worst setup -68.0 ps after repair,
 against -62.4 ps), so its revision A is a new build whose closure and sign-off are still to
-be seen; run 025's signed-off database itself was lost with the old machine.
+be seen; run 025's signed-off database itself was lost with the old machine. By 08:10 UTC
+its detailed routing had ended with no marker, and the routed ECOs left -21.0 ps at SS
+before the skew ECO (run 025: -16.5 ps) and -9.6 ps after the skew ECO's first round, before
+its routing (run 025: +4.4 ps); the second round, revision A's sign-off and everything of
+revision B had not run.
 
 ## RTL freeze
 
