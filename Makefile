@@ -5,8 +5,11 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/firenze_msu/base
 REPORTS := $(WORK_HOME)/reports/asap7/firenze_msu/base
 
-# Runs repeat exactly only at a fixed thread count.
-NUM_CORES := 8
+# Runs repeat exactly only at a fixed thread count. 14 of the machine's 15 cores: at 8, run 030
+# reached the first skew ECO's routing after 5 hours, with two routings, the finish and
+# sign-off of revision A still ahead, and detailed routing, which scales with threads, is the
+# largest part.
+NUM_CORES := 14
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the full list goes on
 # the command line.
