@@ -347,11 +347,22 @@ figure. Utilization counts standard cells, taps and macros against the core.
    * - :doc:`030-rebuild-on-new-machine`
      - 2026-12-25
      - e02930f (pulled to 4578c4a), clean clone, 8 threads (revision A)
-     - in progress: make signoff from an empty build folder; first skew round's routing at 08:10
+     - make signoff from an empty build folder; ended in the first skew round's routing (machine replaced)
      - -9.6 ps before the first skew round's routing
      - \-
      - +2.4 ps (FF)
      - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`031-rebuild-at-14-threads`
+     - 2026-12-25
+     - a8a1abb (pulled to 8f7626f), clean clone, 14 threads (revision A)
+     - in progress: make signoff from an empty build folder; detailed routing from 10:45
+     - -56.5 ps (global route)
+     - -37.3 ns (global route)
+     - +6.5 ps (global route)
+     - 0
      - \-
      - \-
      - \-

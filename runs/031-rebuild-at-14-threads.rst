@@ -1,0 +1,35 @@
+031 make signoff from a clean clone at 14 threads
+=================================================
+
+The machine of run 030 was replaced in turn, and its build folder went with it, so no
+routed database of either revision exists. At 8 threads, run 030 had needed 5 hours to
+reach revision A's first skew routing, with two routings, the finish stages and revision
+A's sign-off still ahead, and revision B's ECO and sign-off after those. The flow now runs
+at 14 threads (commit 8f7626f; nothing else changed). A clean clone of a8a1abb ran
+``make orfs-grt NUM_CORES=14`` from 08:49 UTC on 2026-12-25, in a folder of its own with
+build/ linked to an empty folder, and ``make signoff`` followed in the same folder once
+global routing had ended, on the clone pulled to 8f7626f. The machine is of the same kind
+(15 cores, 47 GB).
+
+Stage times and figures from the flow's logs (slow corner):
+
+.. code-block:: text
+
+   1_2_yosys   1 min 11 s
+   3_3..3_5    placement, 08:52 to 09:00
+   3_5         worst slack max -157.4 before place_repair.tcl, 0.8 after it
+   4_1_cts     32 min 1 s; 813 and 821 hold buffers in its last two rounds
+   4_1_cts     worst slack max -76.2   worst slack min -82.5   tns max -168636.4  (before repair)
+   4_1_cts     worst slack max -12.7   worst slack min -3.2    tns max -52.5
+   5_1_grt     1 h 8 min 3 s (run 030 at 8 threads: 54 min 42 s)
+   5_1_grt     worst slack max -53.9   worst slack min -18.8   tns max -27050.5  (before repair)
+               (run 030: -46.7, -18.7; run 025: -51.1, -18.8)
+   5_1_grt     647 hold buffers in its sixth round, hold rounds end at +4.8 ps
+   5_1_grt     worst slack max -56.5   worst slack min 6.5     tns max -37258.1
+               (run 030: -68.0, 6.0, -78183.7; run 025: -62.4, 4.4, -55741.9)
+   5_1_grt     no overflow on any layer; 660,123 um of wire
+
+Through the clock tree every figure equals runs 025 and 030, so the thread count does not
+change synthesis, placement or the tree. Global routing gives a third set of figures, the
+best of the three after repair: worst setup 11.5 ps better than run 030's and 5.9 ps better
+than run 025's, and half of run 030's total negative slack.

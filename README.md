@@ -43,18 +43,15 @@ sign-off, and its build folder was lost. Revision B's routing, lvs and record ro
 signoff/pending. Release 1.0 is not named yet: it needs both revisions signed off from one
 clean run.
 
-**Rebuild in progress (run 030).** The replacement machine started with an empty build
-folder, so `make signoff` runs again from a clean clone at 8 threads (e02930f, pulled to
-4578c4a before revision B's stages). This machine runs the flow in about half of run 025's
-time, so revision A's chain takes about 7 hours here and revision B's about 2 more; make
-resumes in its folder at the stage that was stopped. Its synthesis, placement and clock tree
-gave run 025's figures, but its global routing did not (worst setup -68.0 ps after repair,
-against -62.4 ps), so its revision A is a new build whose closure and sign-off are still to
-be seen; run 025's signed-off database itself was lost with the old machine. By 08:10 UTC
-its detailed routing had ended with no marker, and the routed ECOs left -21.0 ps at SS
-before the skew ECO (run 025: -16.5 ps) and -9.6 ps after the skew ECO's first round, before
-its routing (run 025: +4.4 ps); the second round, revision A's sign-off and everything of
-revision B had not run.
+**Rebuild in progress (run 031).** The machine of run 030 was replaced in its turn, with its
+build folder, before run 030's revision A was finished (run 030's record has what it
+reached). The flow now runs at 14 threads (commit 8f7626f), since at 8 the chain of revision
+A alone was longer than the time the machine stayed up. Run 031, `make signoff` from a clean
+clone of a8a1abb pulled to 8f7626f, started at 08:49 UTC on 2026-12-25. Its synthesis,
+placement and clock tree gave runs 025's and 030's figures; its global routing gave a third
+set, the best of the three (worst setup -56.5 ps after repair, against -62.4 ps in run 025
+and -68.0 ps in run 030, no overflow), so its revision A is a new build whose closure and
+sign-off are still to be seen.
 
 ## RTL freeze
 
