@@ -109,8 +109,8 @@ flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (about 30 minutes on 8 threads on the
-machine of run 025):
+The test command, which CI runs on every landing (37 minutes on a clean clone of 8f7626f
+at 14 threads on the machine of run 031, beside that run's clock tree stage):
 
     make ci
 
@@ -120,12 +120,12 @@ STATUS write meeting a drop), the port-level cycle-identity check against the fi
 passing RTL revision, synthesis through placement, `signoff run --early` on the placed
 database, and our placement and floorplan checks.
 
-`make` builds revision A's routed database and GDS from a clean checkout, at 8 threads and
-up to 31 GB of memory. On the machine of run 025 (15 cores at 2.0 GHz) the flow up to the
-first routing took about 6 hours, 3 h 22 min of it in detailed routing, and the ECOs on the
-routed database, a stage of their own (`make eco`: SLVT swap, the key read-clock move, a
-second SLVT swap, then the skew ECO in two rounds; each clock move routes again), about 7
-more; `make clock_eco` stops after the read-clock move. `make signoff` then runs the whole
+`make` builds revision A's routed database and GDS from a clean checkout, at 14 threads
+(runs up to 030 ran at 8) and up to 31 GB of memory at 8 threads. On the machine of run 031
+the flow up to detailed routing took 1 h 56 min (1 h 8 min of it in global routing with
+its repair), and the ECOs on the routed database are a stage of their own (`make eco`: SLVT
+swap, the key read-clock move, a second SLVT swap, then the skew ECO in two rounds; each
+clock move routes again); on the machine of run 025 at 8 threads they took about 7 hours; `make clock_eco` stops after the read-clock move. `make signoff` then runs the whole
 sign-off and our own checks (`make own_checks`) on revision A (about 50 minutes), builds
 revision B by its ECO (`make revb`, 14 threads), runs its sign-off and our checks on it
 (`make revb_signoff`, `make revb_own_checks`) and writes both revisions' views. `make revb`
