@@ -33,3 +33,26 @@ Through the clock tree every figure equals runs 025 and 030, so the thread count
 change synthesis, placement or the tree. Global routing gives a third set of figures, the
 best of the three after repair: worst setup 11.5 ps better than run 030's and 5.9 ps better
 than run 025's, and half of run 030's total negative slack.
+
+Routing and the routed ECOs:
+
+.. code-block:: text
+
+   5_2_route   10:45 to 11:50; [INFO DRT-0199] Number of violations = 19090, 2329, 1398, 27, 1, 1, 0
+               (run 030: 19448, 2165, 1316, 36, 4, 4, 0); elapsed 01:05:06, peak 30223.59 MB
+               (run 030 at 8 threads: 01:33:38, peak 28202.27 MB)
+   5_4_eco     Extracted, slow: setup -62.8 ps, TNS -25757.9 ps, hold 5.4 ps  (run 030: -88.6, -124543.0, 9.5)
+   5_4_eco     Extracted, fast: setup 264.0 ps, TNS 0.0 ps, hold 3.3 ps      (run 030: 272.2, 0.0, 2.4)
+   5_4_eco     SLVT swap pass 1: 11030 cells on failing paths, 1075 swapped, SLVT 21073 of 83253 cells (25.3%)
+   5_4_eco     Round 1, slow: setup -46.4 ps, TNS -1131.7 ps
+   5_4_eco     Round 6, slow: setup -38.6 ps, TNS -361.0 ps, hold 5.4 ps      (run 030: -32.1, -438.0, 9.5)
+   5_4_eco     SLVT 21467 of 83253 cells (25.8%) after round 5's swaps; Slew: 0 drivers of pins over the limit
+   5_4_eco     11:51 to 12:18 with its extraction
+   5_5_clock   key macro group[0].lane[0]: request 67.6 ps, answer -38.6 ps; its read gate moves 50.2 ps earlier
+               (estimate); group[0].lane[2] 23.4 ps, group[1].lane[1] 18.8 ps, group[1].lane[3] 42.0 ps
+   5_5_clock   Read gates moved: 4 (run 030: 6)
+
+The extracted database starts 25.8 ps better than run 030's and with a fifth of its total
+negative slack, but the SLVT rounds stall at -38.6 ps: after round 1 each round swaps fewer
+cells (170, 110, 65, 23, 26) for little gain, since the worst path is the answer half of
+group 0 lane 0's key macro, whose read clock the next stage moves.
