@@ -51,8 +51,29 @@ Routing and the routed ECOs:
    5_5_clock   key macro group[0].lane[0]: request 67.6 ps, answer -38.6 ps; its read gate moves 50.2 ps earlier
                (estimate); group[0].lane[2] 23.4 ps, group[1].lane[1] 18.8 ps, group[1].lane[3] 42.0 ps
    5_5_clock   Read gates moved: 4 (run 030: 6)
+   5_5_clock   [INFO DRT-0199] Number of violations = 2620, 2602 (run 030: 2641, 2634)
+   5_5_clock   12:18 to 12:57; detailed routing 32 min 33 s, peak 33123.38 MB
+   5_6_eco     Extracted, slow: setup -17.5 ps, TNS -234.1 ps, hold 5.4 ps   (run 030: -20.8, -176.8, 9.5)
+   5_6_eco     Extracted, fast: setup 264.0 ps, TNS 0.0 ps, hold 3.3 ps      (run 030: 272.2, 0.0, 2.4)
+   5_6_eco     Round 6, slow: setup -15.8 ps, TNS -24.8 ps, hold 5.4 ps      (run 030: -21.0, -140.5, 9.5)
+   5_6_eco     SLVT 21700 of 83253 cells (26.1%) after round 5's swaps; 12:57 to 13:10
+   5_7_skew    Setup endpoints under 3 ps at the slow corner: 4 (run 030: 40, run 025: 14)
+   5_7_skew    Launch resolver[0].u_resolver.fresh_a_reg: worst -15.8 ps, needs 18.8 ps; clock from
+               clknet_1_1__leaf_clk_resolver_regs to clknet_0_clk_resolver_regs, 22.9 ps earlier at slow,
+               13.8 ps at fast (estimate), 42.3 ps of hold room
+   5_7_skew    Launch group[0].lane[0].u_key.u_macro (its read gate): worst -8.8 ps, needs 11.8 ps;
+               clock from delaynet_26_clk to delaynet_30_clk, 27.9 ps earlier at slow, 16.3 ps at fast
+   5_7_skew    Launch clocks moved: 2; worst slack max 4.1, worst slack min 3.3 (before routing)
+               (run 030: -9.6 and 2.4; run 025: 4.4 and 5.1)
+   5_7_skew    detailed routing from 13:14
 
 The extracted database starts 25.8 ps better than run 030's and with a fifth of its total
 negative slack, but the SLVT rounds stall at -38.6 ps: after round 1 each round swaps fewer
 cells (170, 110, 65, 23, 26) for little gain, since the worst path is the answer half of
 group 0 lane 0's key macro, whose read clock the next stage moves.
+
+The read-clock move and the second SLVT swap leave -15.8 ps at SS with 24.8 ps of total
+negative slack, and only four endpoints under the skew ECO's 3 ps: the skew ECO's first
+round moves two launch clocks (a resolver register onto its branch's root net, and group 0
+lane 0's read gate once more) and reads +4.1 ps at SS before its routing, where run 030's
+first round read -9.6 ps and run 025's +4.4 ps.
