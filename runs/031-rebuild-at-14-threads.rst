@@ -65,7 +65,15 @@ Routing and the routed ECOs:
                clock from delaynet_26_clk to delaynet_30_clk, 27.9 ps earlier at slow, 16.3 ps at fast
    5_7_skew    Launch clocks moved: 2; worst slack max 4.1, worst slack min 3.3 (before routing)
                (run 030: -9.6 and 2.4; run 025: 4.4 and 5.1)
-   5_7_skew    detailed routing from 13:14
+   5_7_skew    [INFO DRT-0199] Number of violations = 2111, 2042; detailed routing 30 min 10 s,
+               peak 32806.53 MB; stage 13:10 to 13:45
+   5_8_skew    worst slack max 2.2   worst slack min 1.7 (extracted, after the first round's routing)
+   5_8_skew    Setup endpoints under 3 ps at the slow corner: 1
+   5_8_skew    Launch group[0].lane[1].u_key.u_macro (its read gate): worst 2.2 ps, needs 0.8 ps;
+               clock from clknet_leaf_14_clk to delaynet_26_clk, 46.1 ps earlier at slow, 29.0 ps at
+               fast (estimate; the first tap up its branch), 195.2 ps of hold room
+   5_8_skew    Launch clocks moved: 1; worst slack max 4.0, worst slack min 1.7 (before routing)
+   5_8_skew    detailed routing from 13:58
 
 The extracted database starts 25.8 ps better than run 030's and with a fifth of its total
 negative slack, but the SLVT rounds stall at -38.6 ps: after round 1 each round swaps fewer
@@ -77,3 +85,18 @@ negative slack, and only four endpoints under the skew ECO's 3 ps: the skew ECO'
 round moves two launch clocks (a resolver register onto its branch's root net, and group 0
 lane 0's read gate once more) and reads +4.1 ps at SS before its routing, where run 030's
 first round read -9.6 ps and run 025's +4.4 ps.
+
+After that round's routing the extraction reads +2.2 ps of setup and +1.7 ps of hold (the
+flow's slack, with the constraints' uncertainties), so every endpoint of this build meets
+timing at that point in the flow's own reading. One endpoint is still under the ECO's 3 ps
+target, and the second round moves its launch, a key macro's read gate, to the first tap up
+its branch (46.1 ps earlier on the estimate, where 0.8 ps was needed: the ECO takes the
+smallest tap that reaches the target, and the first one already does). Before its routing
+the timer reads +4.0 ps.
+
+The run was in the second skew round's detailed routing at 14:00 UTC, when this record was
+last written; the finish stages, revision A's sign-off and checks, revision B and the views
+follow in the same make. Its stage times at 14 threads on this machine: 3 h 1 min from the
+empty folder to the end of detailed routing, then 28 min for the first routed ECO, 38 min
+for the read-clock move, 13 min for the second SLVT swap and 35 min for the first skew
+round with its routing.

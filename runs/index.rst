@@ -358,10 +358,10 @@ figure. Utilization counts standard cells, taps and macros against the core.
    * - :doc:`031-rebuild-at-14-threads`
      - 2026-12-25
      - a8a1abb (pulled to 8f7626f), clean clone, 14 threads (revision A)
-     - in progress: make signoff from an empty build folder; detailed routing from 10:45
-     - -56.5 ps (global route)
-     - -37.3 ns (global route)
-     - +6.5 ps (global route)
+     - in progress: make signoff from an empty build folder; second skew round's routing from 13:58
+     - +2.2 ps (extracted, after the first skew round); +4.0 ps before the second round's routing
+     - 0.0 ns (extracted, after the first skew round)
+     - +1.7 ps (extracted, after the first skew round)
      - 0
      - \-
      - \-
