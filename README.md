@@ -50,8 +50,13 @@ A alone was longer than the time the machine stayed up. Run 031, `make signoff` 
 clone of a8a1abb pulled to 8f7626f, started at 08:49 UTC on 2026-12-25. Its synthesis,
 placement and clock tree gave runs 025's and 030's figures; its global routing gave a third
 set, the best of the three (worst setup -56.5 ps after repair, against -62.4 ps in run 025
-and -68.0 ps in run 030, no overflow), so its revision A is a new build whose closure and
-sign-off are still to be seen.
+and -68.0 ps in run 030, no overflow), so its revision A is a new build. Detailed routing
+ended at 0 markers after 1 h 5 min; the routed ECOs took it from -62.8 ps (extracted) to
++2.2 ps of setup and +1.7 ps of hold after the first skew round's routing, in the flow's own
+reading; the second skew round (one read gate, +4.0 ps before routing) was routing at 14:00
+UTC. The finish stages, revision A's sign-off and checks, revision B and the views were
+still ahead, so run 031's revision A is not signed off yet, and no routed database of either
+revision has completed sign-off on this machine.
 
 ## RTL freeze
 
