@@ -94,9 +94,29 @@ its branch (46.1 ps earlier on the estimate, where 0.8 ps was needed: the ECO ta
 smallest tap that reaches the target, and the first one already does). Before its routing
 the timer reads +4.0 ps.
 
-The run was in the second skew round's detailed routing at 14:00 UTC, when this record was
-last written; the finish stages, revision A's sign-off and checks, revision B and the views
-follow in the same make. Its stage times at 14 threads on this machine: 3 h 1 min from the
-empty folder to the end of detailed routing, then 28 min for the first routed ECO, 38 min
-for the read-clock move, 13 min for the second SLVT swap and 35 min for the first skew
-round with its routing.
+The second round's routing ended at 14:20 with 2,046 router markers (2,042 after the first
+round's; one of them a Short between VSS and clknet_0_clk_resolver_regs, the net that the
+first round moved resolver[0].u_resolver.fresh_a_reg's clock onto, left by the first round's
+routing and kept by the second). The finish stages ended at 14:28, and
+``signoff run signoff/firenze_msu.toml`` started on the final database:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 178 s
+   PASS  corners      11 of 11 items passed, 179 s
+   FAIL  lvs          6 of 7 items passed, 290 s
+           fail shorts: 1 shorts: VSS to clknet_0_clk_resolver_regs
+   PASS  gatesim      24 of 24 items passed, 296 s
+
+with placement, size, structure, grid, design, macros, bench, crossings, coverage, equiv,
+electrical and parasitics also passing, and the other checks still running at 14:35 UTC,
+when this record was last written; the run ends with it, before revision A's own checks and
+everything of revision B. So revision A of this build meets timing at sign-off at every
+corner and mode but is not signed off: the clock ECOs' routing, which stops after its first
+iteration, leaves a real short that its marker count hides among the router's other
+markers, and revision A has no marker repair stage as revision B has (signoff/pending).
+
+Stage times at 14 threads on this machine: 3 h 1 min from the empty folder to the end of
+detailed routing, then 28 min for the first routed ECO, 38 min for the read-clock move, 13
+min for the second SLVT swap, 35 min for each skew round with its routing, 8 min for the
+finish stages.

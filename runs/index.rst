@@ -358,8 +358,8 @@ figure. Utilization counts standard cells, taps and macros against the core.
    * - :doc:`031-rebuild-at-14-threads`
      - 2026-12-25
      - a8a1abb (pulled to 8f7626f), clean clone, 14 threads (revision A)
-     - in progress: make signoff from an empty build folder; second skew round's routing from 13:58
-     - +2.2 ps (extracted, after the first skew round); +4.0 ps before the second round's routing
+     - revision A to GDS; its sign-off: slack passes, lvs fails (1 short); ended in that sign-off
+     - slack passes at sign-off (45 of 45); +2.2 ps extracted after the first skew round
      - 0.0 ns (extracted, after the first skew round)
      - +1.7 ps (extracted, after the first skew round)
      - 0
