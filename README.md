@@ -52,11 +52,12 @@ placement and clock tree gave runs 025's and 030's figures; its global routing g
 set, the best of the three (worst setup -56.5 ps after repair, against -62.4 ps in run 025
 and -68.0 ps in run 030, no overflow), so its revision A is a new build. Detailed routing
 ended at 0 markers after 1 h 5 min; the routed ECOs took it from -62.8 ps (extracted) to
-+2.2 ps of setup and +1.7 ps of hold after the first skew round's routing, in the flow's own
-reading; the second skew round (one read gate, +4.0 ps before routing) was routing at 14:00
-UTC. The finish stages, revision A's sign-off and checks, revision B and the views were
-still ahead, so run 031's revision A is not signed off yet, and no routed database of either
-revision has completed sign-off on this machine.
++2.2 ps of setup and +1.7 ps of hold after the first skew round, and the finish stages
+ended at 14:28 UTC. Its sign-off then passed slack (45 of 45 items, every mode and corner)
+and failed lvs on one short, VSS to clknet_0_clk_resolver_regs, which the first skew
+round's routing left (signoff/pending); its other checks, revision A's own checks,
+revision B and the views had not run when the run ended. So this build of revision A is
+not signed off: revision A's clock ECOs need the marker repair that revision B's ECO has.
 
 ## RTL freeze
 
