@@ -58,13 +58,16 @@ route:
 # ECOs on the routed database, each from its own extraction, ahead of fill and GDS: SLVT on
 # the paths that fail, then earlier read clocks for the key macros whose answer half is
 # short, then SLVT again on what the clock move leaves, then clock skew for the endpoints
-# that are still short, in two rounds with an extraction between them. A swap keeps the wires, so the clock ECOs time the swapped database
-# on the extraction before the swap.
+# that are still short, in two rounds with an extraction between them, and last the marker
+# repair, which routes again the nets of the markers that the last routing left (a short
+# there fails sign-off's LVS). A swap keeps the wires, so the clock ECOs time the swapped
+# database on the extraction before the swap.
 ECO_ODB := $(RESULTS)/5_4_eco.odb
 CLOCK_ODB := $(RESULTS)/5_5_clock.odb
 SLVT2_ODB := $(RESULTS)/5_6_eco.odb
 SKEW1_ODB := $(RESULTS)/5_7_skew.odb
-FINAL_ECO_ODB := $(RESULTS)/5_8_skew.odb
+SKEW2_ODB := $(RESULTS)/5_8_skew.odb
+FINAL_ECO_ODB := $(RESULTS)/5_9_markers.odb
 
 eco: $(FINAL_ECO_ODB)
 
@@ -92,10 +95,16 @@ $(SKEW1_ODB): $(SLVT2_ODB)
 	cp $(SLVT2_ODB) $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_skew.tcl RUN_LOG_NAME_STEM=5_7_skew ECO_SKEW_OUTPUT=5_7_skew
 
-$(FINAL_ECO_ODB): $(SKEW1_ODB)
+$(SKEW2_ODB): $(SKEW1_ODB)
 	cp $(SKEW1_ODB) $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_skew_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_skew.tcl RUN_LOG_NAME_STEM=5_8_skew ECO_SKEW_OUTPUT=5_8_skew
+
+# the report of the last routing: a skew round that moved nothing routes nothing
+$(FINAL_ECO_ODB): $(SKEW2_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl RUN_LOG_NAME_STEM=5_9_markers \
+	  MARKERS_INPUT=5_8_skew.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_9_markers \
+	  MARKERS_REPORTS="5_8_skew_drc.rpt 5_7_skew_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt"
 	cp $(FINAL_ECO_ODB) $(RESULTS)/5_route.odb
 
 final: eco

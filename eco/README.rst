@@ -85,12 +85,15 @@ window with its edge on that line finds the pin but no access point in it and st
 router (DRT-1231, run 028). The script counts added and moved instances against revision
 A's and stops above 800.
 
-A second scripted stage on the ECO's routed database (``eco/revb_markers.tcl``, make stage
+A second scripted stage on the ECO's routed database (``flow/scripts/eco_markers.tcl``,
+the marker repair that revision A's flow also runs last, here as make stage
 5_5_revb_markers) reads the router's last report and routes again, global then detailed,
 with the fill out and then back cell for cell under its old names, every signal net that
-a marker names and the clock nets of a marker that names only clock nets; clock nets
-against a supply net keep their wires. It stops on a marker net that is not in the
-database and on a report without markers. No cell is added or moved there.
+a marker names, the clock nets of a marker that names only clock nets, and a clock net
+shorted to a supply net; clock nets in a spacing or end-of-line marker against a supply net
+keep their wires. It stops on a marker net that is not in the database, on a report
+without markers, and on a short between nets that its own routing leaves. No cell is
+added or moved there.
 
 ``make revb`` runs it on a copy of revision A's final database in build/revb/flow, then the
 marker repair, and the flow's finish stages after them (fill, final report, netlist, parasitics, GDS), with revision

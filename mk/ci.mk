@@ -8,7 +8,7 @@ IDENTITY_REFERENCE := e397ec6b91e9516bc26221b227dd46f69e216021
 
 .PHONY: ci model_check function probe_bench identity early check_placed
 
-ci: model_check revb_markers_test function probe_bench identity place early check_placed check_floorplan
+ci: model_check markers_test function probe_bench identity place early check_placed check_floorplan
 	@echo "CI PASS"
 
 model_check:

@@ -56,9 +56,11 @@ $(REVB_FLOW_SDC): $(REVB_PATCHES) $(wildcard constraints/*.sdc)
 $(REVB_RESULTS)/5_5_revb.odb: $(REVB_RESULTS)/reva_final.odb eco/revb.tcl $(REVB_FLOW_SDC)
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=5_5_revb
 
-# the nets in the markers that the ECO's routing left, routed again (eco/revb_markers.tcl)
-$(REVB_RESULTS)/5_5_revb_markers.odb: $(REVB_RESULTS)/5_5_revb.odb eco/revb_markers.tcl eco/revb_markers_read.tcl
-	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/eco/revb_markers.tcl RUN_LOG_NAME_STEM=5_5_revb_markers
+# the nets in the markers that the ECO's routing left, routed again (flow/scripts/eco_markers.tcl)
+$(REVB_RESULTS)/5_5_revb_markers.odb: $(REVB_RESULTS)/5_5_revb.odb flow/scripts/eco_markers.tcl flow/scripts/markers_read.tcl
+	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl RUN_LOG_NAME_STEM=5_5_revb_markers \
+	  MARKERS_INPUT=5_5_revb.odb MARKERS_SDC=reva_final.sdc MARKERS_OUTPUT=5_5_revb_markers \
+	  MARKERS_REPORTS=5_revb_drc.rpt
 
 $(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_5_revb_markers.odb flow/scripts/eco_slvt.tcl flow/scripts/vt_swap.tcl
 	cp $(REVB_RESULTS)/5_5_revb_markers.odb $(REVB_RESULTS)/5_route.odb
@@ -125,9 +127,9 @@ revb_probe: $(REVB_FLOW_SDC)
 	bash scripts/revb_probe.sh $(REVB_TREE) build/revb_probe
 
 # the marker reader of the repair stage on the reports in tests/cases/markers
-.PHONY: revb_markers_test
-revb_markers_test:
+.PHONY: markers_test
+markers_test:
 	mkdir -p build
-	openroad -exit -no_init -no_splash -threads 1 tests/eco/read_markers_test.tcl > build/revb_markers_test.log 2>&1 \
-	  || { tail -20 build/revb_markers_test.log; exit 1; }
-	grep -q "TEST PASS read_markers" build/revb_markers_test.log
+	openroad -exit -no_init -no_splash -threads 1 tests/eco/read_markers_test.tcl > build/markers_test.log 2>&1 \
+	  || { tail -20 build/markers_test.log; exit 1; }
+	grep -q "TEST PASS read_markers" build/markers_test.log

@@ -71,6 +71,8 @@ proc clock_edit_end {touched moves stem} {
   }
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
+  # a report from an earlier run in the same folder must not stand for this one
+  file delete -force $::env(REPORTS_DIR)/${stem}_drc.rpt
   if {$moves > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 \
       -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)

@@ -1,8 +1,8 @@
-# Test of the router marker reader of revision B's marker repair stage
-# (eco/revb_markers_read.tcl) on the reports in tests/cases/markers, in a small database
+# Test of the router marker reader of the marker repair stage
+# (flow/scripts/markers_read.tcl) on the reports in tests/cases/markers, in a small database
 # made here with the nets that the reports name. Run: openroad -exit -no_init THIS_FILE.
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-source [file join $root eco revb_markers_read.tcl]
+source [file join $root flow scripts markers_read.tcl]
 set cases [file join $root tests cases markers]
 
 set db [ord::get_db]
@@ -10,7 +10,7 @@ set tech [odb::dbTech_create $db tech]
 set chip [odb::dbChip_create $db $tech]
 set block [odb::dbBlock_create $chip top]
 foreach {name type} {VDD POWER VSS GROUND sig_a SIGNAL {sig\[3\]} SIGNAL
-                     clk_leaf_a CLOCK clk_leaf_b CLOCK clk_root CLOCK} {
+                     clk_leaf_a CLOCK clk_leaf_b CLOCK clk_root CLOCK clk_moved CLOCK} {
   [odb::dbNet_create $block $name] setSigType $type
 }
 
@@ -41,13 +41,23 @@ proc expect_error {label report code} {
 # five markers: a signal net against VDD (the signal net), two clock leaves against each
 # other (both), a clock net against VSS and against VDD (none), a clock leaf against a signal net (the
 # signal net only)
-lassign [read_markers [file join $cases run029_like.rpt]] markers touched
+lassign [read_markers [file join $cases run029_like.rpt]] markers touched shorts
 expect "markers read" $markers 5
 expect "nets to route again" [names $touched] [lsort {sig_a clk_leaf_a clk_leaf_b {sig\[3\]}}]
+expect "shorts between nets" $shorts 1
 
-lassign [read_markers [file join $cases clean.rpt]] markers touched
+# four markers: a short of a clock net to VSS (the clock net), a spacing marker of a clock net
+# against VDD (none), a cut spacing marker on one clock net alone (the clock net), a short
+# that names one net twice (the net, and no short between nets)
+lassign [read_markers [file join $cases run031_like.rpt]] markers touched shorts
+expect "run 031: markers read" $markers 4
+expect "run 031: nets to route again" [names $touched] [lsort {clk_moved clk_leaf_a sig_a}]
+expect "run 031: shorts between nets" $shorts 1
+
+lassign [read_markers [file join $cases clean.rpt]] markers touched shorts
 expect "clean routing: markers" $markers 0
 expect "clean routing: nets" [dict size $touched] 0
+expect "clean routing: shorts" $shorts 0
 
 expect_error "empty report" [file join $cases empty.rpt] 0833
 expect_error "missing report" [file join $cases no_such_report.rpt] 0831

@@ -1,0 +1,94 @@
+# Marker repair on a routed database, in both revisions: the markers that the last
+# routing left, mended.
+#
+#   MARKERS_INPUT    database in RESULTS_DIR (revision A: 5_8_skew.odb; B: 5_5_revb.odb)
+#   MARKERS_SDC      its constraints in RESULTS_DIR
+#   MARKERS_REPORTS  router reports in REPORTS_DIR, newest routing first; the first that
+#                    exists is read (a clock ECO that moved nothing writes none)
+#   MARKERS_OUTPUT   stem of the database written and of this stage's router report
+#
+# The nets that read_markers picks (markers_read.tcl) have their wires destroyed and are
+# routed again, global then detailed, with the fill out; nothing else changes. The fill
+# comes back afterwards cell for cell, with its old names and places, since no cell moves
+# here. The stage stops when a short between nets is left after the repair, since sign-off's
+# LVS fails on it.
+# Run 029's revision B ECO routing left 26 markers after its four iterations, and sign-off
+# confirmed ten of them (a short of a signal net to VDD on M3, end-of-line and spacing rules
+# on M2 and M3), on six signal nets and on two clock nets against each other. Run 031's
+# revision A left one short after its first skew round, VSS to clknet_0_clk_resolver_regs on
+# M4, the net that a resolver register's clock had moved onto; sign-off's LVS failed on it.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(MARKERS_INPUT) $::env(MARKERS_SDC)
+
+set block [ord::get_db_block]
+set stem $::env(MARKERS_OUTPUT)
+
+source [file join [file dirname [info script]] markers_read.tcl]
+
+set report ""
+foreach name $::env(MARKERS_REPORTS) {
+  if {[file exists $::env(REPORTS_DIR)/$name]} {
+    set report $::env(REPORTS_DIR)/$name
+    break
+  }
+}
+if {$report eq ""} {
+  utl::error FLW 836 "None of the router reports $::env(MARKERS_REPORTS) is in $::env(REPORTS_DIR)."
+}
+# An ECO stage writes its own line in the report when its routing ended without markers
+# (eco/revb.tcl); then nothing is routed again and the database is written as it is.
+lassign [read_markers $report] markers touched shorts
+puts "Router report read: [file tail $report]"
+puts "Router markers read: $markers; shorts between nets: $shorts; nets to route again: [dict size $touched]"
+foreach net [dict keys $touched] {
+  puts "Routed again: [$net getName]"
+}
+
+if {[dict size $touched] > 0} {
+  set fill_records {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      lappend fill_records [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  global_route -start_incremental
+  remove_fillers
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
+  set after_report $::env(REPORTS_DIR)/${stem}_drc.rpt
+  file delete -force $after_report
+  detailed_route -output_drc $after_report -verbose 1 \
+    -droute_end_iter $::env(MARKERS_ROUTE_END_ITERATION)
+  if {![design_is_routed]} {
+    utl::error FLW 834 "The marker repair left unrouted nets."
+  }
+  foreach record $fill_records {
+    lassign $record name master x y orient
+    set fill [odb::dbInst_create $block $master $name]
+    $fill setOrient $orient
+    $fill setLocation $x $y
+    $fill setPlacementStatus PLACED
+  }
+  puts "Fill put back: [llength $fill_records] cells"
+  # the router writes no report when it ends without markers
+  if {[file exists $after_report] && [file size $after_report] > 0} {
+    lassign [read_markers $after_report] markers_after touched_after shorts_after
+    puts "Router markers after the repair: $markers_after; shorts between nets: $shorts_after;\
+      nets to route again: [dict size $touched_after]"
+    if {$shorts_after > 0} {
+      utl::error FLW 835 "The marker repair left $shorts_after shorts between nets ($after_report)."
+    }
+  } else {
+    puts "Router markers after the repair: no report written"
+  }
+  check_placement -verbose
+  global_connect
+} elseif {$shorts > 0} {
+  utl::error FLW 837 "$shorts shorts between nets in $report and no net to route again."
+}
+orfs_write_db $::env(RESULTS_DIR)/$stem.odb

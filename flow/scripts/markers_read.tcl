@@ -1,0 +1,70 @@
+# The router's marker report read for the marker repair stage (eco_markers.tcl), in both
+# revisions, and for its test (tests/eco/read_markers_test.tcl).
+
+# The router's markers in a report, the nets to route again, and the shorts between nets.
+# Routed again are every signal net that a marker names, the clock nets of a marker that
+# names only clock nets, and the clock nets of a short against a supply net. A clock net in
+# a marker with a signal net is left, since the signal net moves. A clock net in a spacing
+# or end-of-line marker against a supply net keeps its wires, since those markers are the
+# tree's non-default spacing, which sign-off holds to the LEF's spacing and passes (run 029:
+# six such markers on root nets of the tree); a short against a supply net is a short in
+# sign-off's LVS (run 031: VSS to clknet_0_clk_resolver_regs on M4), so that clock net is
+# routed again. Names keep their backslashes, as the database has them.
+# Returns {markers touched shorts}: the marker count, a dict of the nets, and the count of
+# Short markers that name two nets or more.
+proc read_markers {report} {
+  if {![file exists $report]} {
+    utl::error FLW 831 "No router report at $report."
+  }
+  set touched [dict create]
+  set markers 0
+  set shorts 0
+  set clean 0
+  set type ""
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {$line eq "no markers: detailed routing ended without violations"} {
+      set clean 1
+      continue
+    }
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set type [string trim $type]
+      incr markers
+      continue
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set kinds [dict create]
+    set names [dict create]
+    foreach source [split [string trim $sources] " "] {
+      if {![regexp {^net:(.*)$} $source -> name]} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 832 "Net $name of a router marker is not in the database."
+      }
+      dict lappend kinds [$net getSigType] $net
+      dict set names $name 1
+    }
+    set supply [expr {[dict exists $kinds POWER] || [dict exists $kinds GROUND]}]
+    set short [expr {$type eq "Short" && [dict size $names] > 1}]
+    if {$short} {
+      incr shorts
+    }
+    foreach net [expr {[dict exists $kinds SIGNAL] ? [dict get $kinds SIGNAL] : {}}] {
+      dict set touched $net 1
+    }
+    if {![dict exists $kinds SIGNAL] && [dict exists $kinds CLOCK] && (!$supply || $short)} {
+      foreach net [dict get $kinds CLOCK] {
+        dict set touched $net 1
+      }
+    }
+  }
+  close $handle
+  if {$markers == 0 && !$clean} {
+    utl::error FLW 833 "No marker read from the router report $report."
+  }
+  return [list $markers $touched $shorts]
+}
