@@ -103,7 +103,7 @@ $(SKEW2_ODB): $(SKEW1_ODB)
 # the report of the last routing: a skew round that moved nothing routes nothing
 $(FINAL_ECO_ODB): $(SKEW2_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl RUN_LOG_NAME_STEM=5_9_markers \
-	  MARKERS_INPUT=5_8_skew.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_9_markers \
+	  MARKERS_INPUT=5_8_skew.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_9_markers MARKERS_SCOPE=shorts \
 	  MARKERS_REPORTS="5_8_skew_drc.rpt 5_7_skew_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt"
 	cp $(FINAL_ECO_ODB) $(RESULTS)/5_route.odb
 

@@ -6,6 +6,8 @@
 #   MARKERS_REPORTS  router reports in REPORTS_DIR, newest routing first; the first that
 #                    exists is read (a clock ECO that moved nothing writes none)
 #   MARKERS_OUTPUT   stem of the database written and of this stage's router report
+#   MARKERS_SCOPE    all: the nets of every marker that read_markers picks (revision B's
+#                    ECO routing); shorts: the nets of shorts between nets only (revision A)
 #
 # The nets that read_markers picks (markers_read.tcl) have their wires destroyed and are
 # routed again, global then detailed, with the fill out; nothing else changes. The fill
@@ -37,8 +39,9 @@ if {$report eq ""} {
 }
 # An ECO stage writes its own line in the report when its routing ended without markers
 # (eco/revb.tcl); then nothing is routed again and the database is written as it is.
-lassign [read_markers $report] markers touched shorts
+lassign [read_markers $report $::env(MARKERS_SCOPE)] markers touched shorts
 puts "Router report read: [file tail $report]"
+puts "Marker scope: $::env(MARKERS_SCOPE)"
 puts "Router markers read: $markers; shorts between nets: $shorts; nets to route again: [dict size $touched]"
 foreach net [dict keys $touched] {
   puts "Routed again: [$net getName]"

@@ -10,9 +10,17 @@
 # six such markers on root nets of the tree); a short against a supply net is a short in
 # sign-off's LVS (run 031: VSS to clknet_0_clk_resolver_regs on M4), so that clock net is
 # routed again. Names keep their backslashes, as the database has them.
+# With scope "shorts" only the nets of Short markers that name two nets or more are routed
+# again: revision A's own routing leaves about 2,000 spacing and end-of-line markers, most of
+# them on the clock tree's nets against the supply rails, that sign-off does not confirm
+# (runs 020, 022, 025), and routing those nets again after the last skew round would move
+# the tree's delays (run 031's reader picked 317 nets there, 60 of them clock nets).
 # Returns {markers touched shorts}: the marker count, a dict of the nets, and the count of
 # Short markers that name two nets or more.
-proc read_markers {report} {
+proc read_markers {report {scope all}} {
+  if {$scope ni {all shorts}} {
+    utl::error FLW 838 "Unknown marker scope $scope (all or shorts)."
+  }
   if {![file exists $report]} {
     utl::error FLW 831 "No router report at $report."
   }
@@ -52,6 +60,8 @@ proc read_markers {report} {
     set short [expr {$type eq "Short" && [dict size $names] > 1}]
     if {$short} {
       incr shorts
+    } elseif {$scope eq "shorts"} {
+      continue
     }
     foreach net [expr {[dict exists $kinds SIGNAL] ? [dict get $kinds SIGNAL] : {}}] {
       dict set touched $net 1

@@ -54,6 +54,12 @@ expect "run 031: markers read" $markers 4
 expect "run 031: nets to route again" [names $touched] [lsort {clk_moved clk_leaf_a sig_a}]
 expect "run 031: shorts between nets" $shorts 1
 
+# the same report with scope shorts: the clock net of the short alone
+lassign [read_markers [file join $cases run031_like.rpt] shorts] markers touched shorts
+expect "run 031, shorts only: markers read" $markers 4
+expect "run 031, shorts only: nets to route again" [names $touched] clk_moved
+expect "run 031, shorts only: shorts between nets" $shorts 1
+
 lassign [read_markers [file join $cases clean.rpt]] markers touched shorts
 expect "clean routing: markers" $markers 0
 expect "clean routing: nets" [dict size $touched] 0
@@ -61,6 +67,11 @@ expect "clean routing: shorts" $shorts 0
 
 expect_error "empty report" [file join $cases empty.rpt] 0833
 expect_error "missing report" [file join $cases no_such_report.rpt] 0831
+if {[catch {read_markers [file join $cases clean.rpt] signal} message]} {
+  expect "unknown scope" [regexp -- "FLW-0838" $message] 1
+} else {
+  expect "unknown scope" "no error" "FLW-0838"
+}
 expect_error "net not in the database" [file join $cases unknown_net.rpt] 0832
 
 if {$failures > 0} {
