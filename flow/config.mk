@@ -124,10 +124,10 @@ export ECO_ROUTE_END_ITERATION = 1
 # markers (167 over the clock ECO's) and sign-off's LVS found 104 shorts (run 023), so its
 # routing runs two iterations more.
 export REVB_ROUTE_END_ITERATION = 3
-# The marker repair (eco_markers.tcl) routes its nets again from scratch in its first
-# iteration; the first skew round's routing had left 9 shorts after that iteration and 1
-# after the next (run 031), so the repair runs one iteration more than the ECOs.
-export MARKERS_ROUTE_END_ITERATION = 2
+# The marker repair (eco_markers.tcl) routes as the ECOs do: a third iteration stopped on a
+# pin without access point (DRT-1231, run 032's first repair), as revision B's ECO routing
+# did in run 028.
+export MARKERS_ROUTE_END_ITERATION = 1
 
 # skew ECO on the routed database after the second SLVT swap (eco_skew.tcl): the endpoints
 # still under 3 ps get earlier launch clocks from higher up their own branch (registers) or

@@ -39,7 +39,7 @@ if {$report eq ""} {
 }
 # An ECO stage writes its own line in the report when its routing ended without markers
 # (eco/revb.tcl); then nothing is routed again and the database is written as it is.
-lassign [read_markers $report $::env(MARKERS_SCOPE)] markers touched shorts
+lassign [read_markers $report $::env(MARKERS_SCOPE)] markers touched shorts places
 puts "Router report read: [file tail $report]"
 puts "Marker scope: $::env(MARKERS_SCOPE)"
 puts "Router markers read: $markers; shorts between nets: $shorts; nets to route again: [dict size $touched]"
@@ -61,6 +61,24 @@ if {[dict size $touched] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # A keep-out on the short's layer over its place, two pitches wider on each side, for this
+  # routing only: routed again without it, run 031's clock net took the same M4 jog across
+  # the VSS via stack on a rail row and the router left the same short after two iterations.
+  set keepouts {}
+  set dbu [$block getDbUnitsPerMicron]
+  foreach place $places {
+    lassign $place name xmin ymin xmax ymax
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 840 "Layer $name of a router short is not in the technology."
+    }
+    set margin [expr {2 * [$layer getPitch]}]
+    set keepout [odb::dbObstruction_create $block $layer \
+      [expr {round($xmin * $dbu) - $margin}] [expr {round($ymin * $dbu) - $margin}] \
+      [expr {round($xmax * $dbu) + $margin}] [expr {round($ymax * $dbu) + $margin}]]
+    lappend keepouts $keepout
+    puts "Keep-out for the repair: $name $xmin $ymin $xmax $ymax, $margin database units wider"
+  }
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
   set after_report $::env(REPORTS_DIR)/${stem}_drc.rpt
@@ -69,6 +87,9 @@ if {[dict size $touched] > 0} {
     -droute_end_iter $::env(MARKERS_ROUTE_END_ITERATION)
   if {![design_is_routed]} {
     utl::error FLW 834 "The marker repair left unrouted nets."
+  }
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
   }
   foreach record $fill_records {
     lassign $record name master x y orient
@@ -80,9 +101,12 @@ if {[dict size $touched] > 0} {
   puts "Fill put back: [llength $fill_records] cells"
   # the router writes no report when it ends without markers
   if {[file exists $after_report] && [file size $after_report] > 0} {
-    lassign [read_markers $after_report] markers_after touched_after shorts_after
+    lassign [read_markers $after_report] markers_after touched_after shorts_after places_after
     puts "Router markers after the repair: $markers_after; shorts between nets: $shorts_after;\
       nets to route again: [dict size $touched_after]"
+    foreach place $places_after {
+      puts "Short left: $place"
+    }
     if {$shorts_after > 0} {
       utl::error FLW 835 "The marker repair left $shorts_after shorts between nets ($after_report)."
     }

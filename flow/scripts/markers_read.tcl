@@ -15,8 +15,9 @@
 # them on the clock tree's nets against the supply rails, that sign-off does not confirm
 # (runs 020, 022, 025), and routing those nets again after the last skew round would move
 # the tree's delays (run 031's reader picked 317 nets there, 60 of them clock nets).
-# Returns {markers touched shorts}: the marker count, a dict of the nets, and the count of
-# Short markers that name two nets or more.
+# Returns {markers touched shorts places}: the marker count, a dict of the nets, the count of
+# Short markers that name two nets or more, and the place of each such short as
+# {layer xmin ymin xmax ymax} in microns.
 proc read_markers {report {scope all}} {
   if {$scope ni {all shorts}} {
     utl::error FLW 838 "Unknown marker scope $scope (all or shorts)."
@@ -27,6 +28,8 @@ proc read_markers {report {scope all}} {
   set touched [dict create]
   set markers 0
   set shorts 0
+  set places {}
+  set short 0
   set clean 0
   set type ""
   set handle [open $report]
@@ -37,7 +40,16 @@ proc read_markers {report {scope all}} {
     }
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set type [string trim $type]
+      set short 0
       incr markers
+      continue
+    }
+    set number {(-?[0-9.]+)}
+    if {[regexp "^\\s*bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\) on Layer (\\S+)" \
+           $line -> xmin ymin xmax ymax layer]} {
+      if {$short} {
+        lappend places [list $layer $xmin $ymin $xmax $ymax]
+      }
       continue
     }
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
@@ -76,5 +88,8 @@ proc read_markers {report {scope all}} {
   if {$markers == 0 && !$clean} {
     utl::error FLW 833 "No marker read from the router report $report."
   }
-  return [list $markers $touched $shorts]
+  if {[llength $places] != $shorts} {
+    utl::error FLW 839 "$shorts shorts between nets in $report, but [llength $places] places read."
+  }
+  return [list $markers $touched $shorts $places]
 }

@@ -41,7 +41,8 @@ proc expect_error {label report code} {
 # five markers: a signal net against VDD (the signal net), two clock leaves against each
 # other (both), a clock net against VSS and against VDD (none), a clock leaf against a signal net (the
 # signal net only)
-lassign [read_markers [file join $cases run029_like.rpt]] markers touched shorts
+lassign [read_markers [file join $cases run029_like.rpt]] markers touched shorts places
+expect "places of shorts" $places {{M3 84.745 75.87 84.763 75.888}}
 expect "markers read" $markers 5
 expect "nets to route again" [names $touched] [lsort {sig_a clk_leaf_a clk_leaf_b {sig\[3\]}}]
 expect "shorts between nets" $shorts 1
@@ -49,8 +50,9 @@ expect "shorts between nets" $shorts 1
 # four markers: a short of a clock net to VSS (the clock net), a spacing marker of a clock net
 # against VDD (none), a cut spacing marker on one clock net alone (the clock net), a short
 # that names one net twice (the net, and no short between nets)
-lassign [read_markers [file join $cases run031_like.rpt]] markers touched shorts
+lassign [read_markers [file join $cases run031_like.rpt]] markers touched shorts places
 expect "run 031: markers read" $markers 4
+expect "run 031: places of shorts" $places {{M4 89.8580 76.1280 89.9620 76.1520}}
 expect "run 031: nets to route again" [names $touched] [lsort {clk_moved clk_leaf_a sig_a}]
 expect "run 031: shorts between nets" $shorts 1
 
@@ -72,6 +74,7 @@ if {[catch {read_markers [file join $cases clean.rpt] signal} message]} {
 } else {
   expect "unknown scope" "no error" "FLW-0838"
 }
+expect_error "short without its place" [file join $cases short_no_place.rpt] 0839
 expect_error "net not in the database" [file join $cases unknown_net.rpt] 0832
 
 if {$failures > 0} {
