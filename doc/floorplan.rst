@@ -338,3 +338,14 @@ run 020):
 Both estimate a tap's gain as the arrival difference less the wire delay per um of the
 present clock net over the new distance; the extraction in ``make final`` judges the
 result.
+
+Last, ``eco_markers.tcl`` (make stage 5_9_markers, added after run 031) reads the report of
+the last clock ECO's routing and routes again the nets of every short between nets that it
+lists, with a keep-out on the short's layer over its place (two pitches wider on each side)
+for that routing only; the stage stops when its own routing leaves a short. The spacing and
+end-of-line markers on the tree's nets against the supply rails stay, as above. Run 031's
+first skew round had moved a resolver register's clock onto clknet_0_clk_resolver_regs, and
+its routing left that net with an M4 jog across a VSS via stack on a rail row: one short,
+kept by the second round's routing, on which sign-off's LVS failed. Routed again without
+the keep-out (run 032's first repair) the net took the same jog. Revision B's marker repair
+is the same script over every marker of its ECO's routing (``eco/README.rst``).

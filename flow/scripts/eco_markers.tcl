@@ -12,8 +12,9 @@
 # The nets that read_markers picks (markers_read.tcl) have their wires destroyed and are
 # routed again, global then detailed, with the fill out; nothing else changes. The fill
 # comes back afterwards cell for cell, with its old names and places, since no cell moves
-# here. The stage stops when a short between nets is left after the repair, since sign-off's
-# LVS fails on it.
+# here. The nets of a short that the routing leaves are routed again, in up to
+# MARKERS_ROUNDS rounds; the stage stops when a short between nets is left after them,
+# since sign-off's LVS fails on it.
 # Run 029's revision B ECO routing left 26 markers after its four iterations, and sign-off
 # confirmed ten of them (a short of a signal net to VDD on M3, end-of-line and spacing rules
 # on M2 and M3), on six signal nets and on two clock nets against each other. Run 031's
@@ -47,23 +48,24 @@ foreach net [dict keys $touched] {
   puts "Routed again: [$net getName]"
 }
 
-if {[dict size $touched] > 0} {
-  set fill_records {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} {
-      lappend fill_records [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
-    }
-  }
+# The routing of one round: the nets' wires destroyed, global route, then detailed routing
+# with a keep-out over every short's place so far; returns the router's report, or "" when
+# it wrote none (no markers).
+proc route_round {touched places round} {
+  global block stem
   global_route -start_incremental
-  remove_fillers
+  if {$round == 1} {
+    remove_fillers
+  }
   foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # A keep-out on the short's layer over its place, two pitches wider on each side, for this
+  # A keep-out on the short's layer over its place, one pitch wider on each side, for this
   # routing only: routed again without it, run 031's clock net took the same M4 jog across
-  # the VSS via stack on a rail row and the router left the same short after two iterations.
+  # the VSS via stack on a rail row and the router left the same short after two iterations
+  # (run 032's first repair). Two pitches wider overlapped two neighbours' M4 wires.
   set keepouts {}
   set dbu [$block getDbUnitsPerMicron]
   foreach place $places {
@@ -72,24 +74,64 @@ if {[dict size $touched] > 0} {
     if {$layer eq "NULL"} {
       utl::error FLW 840 "Layer $name of a router short is not in the technology."
     }
-    set margin [expr {2 * [$layer getPitch]}]
-    set keepout [odb::dbObstruction_create $block $layer \
+    set margin [$layer getPitch]
+    lappend keepouts [odb::dbObstruction_create $block $layer \
       [expr {round($xmin * $dbu) - $margin}] [expr {round($ymin * $dbu) - $margin}] \
       [expr {round($xmax * $dbu) + $margin}] [expr {round($ymax * $dbu) + $margin}]]
-    lappend keepouts $keepout
-    puts "Keep-out for the repair: $name $xmin $ymin $xmax $ymax, $margin database units wider"
+    puts "Round $round, keep-out: $name $xmin $ymin $xmax $ymax, $margin database units wider"
   }
   source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
-  set after_report $::env(REPORTS_DIR)/${stem}_drc.rpt
-  file delete -force $after_report
-  detailed_route -output_drc $after_report -verbose 1 \
-    -droute_end_iter $::env(MARKERS_ROUTE_END_ITERATION)
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${stem}_$round.rpt
+  set report $::env(REPORTS_DIR)/${stem}_drc.rpt
+  file delete -force $report
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(MARKERS_ROUTE_END_ITERATION)
   if {![design_is_routed]} {
     utl::error FLW 834 "The marker repair left unrouted nets."
   }
   foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
+  }
+  # the router writes no report when it ends without markers
+  if {[file exists $report] && [file size $report] > 0} {
+    file copy -force $report $::env(REPORTS_DIR)/${stem}_drc_$round.rpt
+    return $report
+  }
+  return ""
+}
+
+# Rounds: a short that the routing leaves gets a keep-out of its own too, and the nets of
+# the shorts are routed again, up to MARKERS_ROUNDS routings; a short left after the last
+# one stops the stage.
+if {[dict size $touched] > 0} {
+  set fill_records {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      lappend fill_records [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  set round 0
+  while {1} {
+    incr round
+    set after_report [route_round $touched $places $round]
+    if {$after_report eq ""} {
+      puts "Round $round, router markers after the repair: no report written"
+      break
+    }
+    lassign [read_markers $after_report shorts] markers_after touched shorts_after places_after
+    puts "Round $round, router markers after the repair: $markers_after; shorts between nets: $shorts_after"
+    foreach place $places_after {
+      puts "Round $round, short left: $place"
+    }
+    if {$shorts_after == 0} {
+      break
+    }
+    if {$round >= $::env(MARKERS_ROUNDS)} {
+      utl::error FLW 835 "The marker repair left $shorts_after shorts between nets after $round rounds ($after_report)."
+    }
+    lappend places {*}$places_after
+    foreach net [dict keys $touched] {
+      puts "Round [expr {$round + 1}], routed again: [$net getName]"
+    }
   }
   foreach record $fill_records {
     lassign $record name master x y orient
@@ -99,20 +141,6 @@ if {[dict size $touched] > 0} {
     $fill setPlacementStatus PLACED
   }
   puts "Fill put back: [llength $fill_records] cells"
-  # the router writes no report when it ends without markers
-  if {[file exists $after_report] && [file size $after_report] > 0} {
-    lassign [read_markers $after_report] markers_after touched_after shorts_after places_after
-    puts "Router markers after the repair: $markers_after; shorts between nets: $shorts_after;\
-      nets to route again: [dict size $touched_after]"
-    foreach place $places_after {
-      puts "Short left: $place"
-    }
-    if {$shorts_after > 0} {
-      utl::error FLW 835 "The marker repair left $shorts_after shorts between nets ($after_report)."
-    }
-  } else {
-    puts "Router markers after the repair: no report written"
-  }
   check_placement -verbose
   global_connect
 } elseif {$shorts > 0} {
