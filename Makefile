@@ -100,11 +100,26 @@ $(SKEW2_ODB): $(SKEW1_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_skew_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_skew.tcl RUN_LOG_NAME_STEM=5_8_skew ECO_SKEW_OUTPUT=5_8_skew
 
+# The marker repair's rounds (flow/scripts/eco_markers.tcl), each an openroad session of its
+# own, until one writes the database ($(2)); $(1) is the stage's command and $(3) its log
+# stem. MARKERS_FIRST_ROUND resumes a stopped repair at a later round, from the reports of
+# the earlier rounds in the same folder.
+MARKERS_ROUNDS := 3
+MARKERS_FIRST_ROUND ?= 1
+define markers_rounds
+rm -f $(2); \
+for round in $$(seq $(MARKERS_FIRST_ROUND) $(MARKERS_ROUNDS)); do \
+  $(1) MARKERS_ROUND=$$round MARKERS_ROUNDS=$(MARKERS_ROUNDS) RUN_LOG_NAME_STEM=$(3)_$$round || exit 1; \
+  if test -f $(2); then break; fi; \
+done; \
+test -f $(2)
+endef
+
 # the report of the last routing: a skew round that moved nothing routes nothing
 $(FINAL_ECO_ODB): $(SKEW2_ODB)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl RUN_LOG_NAME_STEM=5_9_markers \
+	$(call markers_rounds,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl \
 	  MARKERS_INPUT=5_8_skew.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_9_markers MARKERS_SCOPE=shorts \
-	  MARKERS_REPORTS="5_8_skew_drc.rpt 5_7_skew_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt"
+	  MARKERS_REPORTS="5_8_skew_drc.rpt 5_7_skew_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt",$(FINAL_ECO_ODB),5_9_markers)
 	cp $(FINAL_ECO_ODB) $(RESULTS)/5_route.odb
 
 final: eco

@@ -128,9 +128,6 @@ export REVB_ROUTE_END_ITERATION = 3
 # pin without access point (DRT-1231, run 032's first repair), as revision B's ECO routing
 # did in run 028.
 export MARKERS_ROUTE_END_ITERATION = 1
-# Rounds of the marker repair: run 032's second repair left one short on M6, VDD to the
-# same clock net, where its first round's keep-out had moved the net off M4.
-export MARKERS_ROUNDS = 3
 
 # skew ECO on the routed database after the second SLVT swap (eco_skew.tcl): the endpoints
 # still under 3 ps get earlier launch clocks from higher up their own branch (registers) or

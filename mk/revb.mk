@@ -58,9 +58,9 @@ $(REVB_RESULTS)/5_5_revb.odb: $(REVB_RESULTS)/reva_final.odb eco/revb.tcl $(REVB
 
 # the nets in the markers that the ECO's routing left, routed again (flow/scripts/eco_markers.tcl)
 $(REVB_RESULTS)/5_5_revb_markers.odb: $(REVB_RESULTS)/5_5_revb.odb flow/scripts/eco_markers.tcl flow/scripts/markers_read.tcl
-	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl RUN_LOG_NAME_STEM=5_5_revb_markers \
+	$(call markers_rounds,$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl \
 	  MARKERS_INPUT=5_5_revb.odb MARKERS_SDC=reva_final.sdc MARKERS_OUTPUT=5_5_revb_markers MARKERS_SCOPE=all \
-	  MARKERS_REPORTS=5_revb_drc.rpt
+	  MARKERS_REPORTS=5_revb_drc.rpt,$(REVB_RESULTS)/5_5_revb_markers.odb,5_5_revb_markers)
 
 $(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_5_revb_markers.odb flow/scripts/eco_slvt.tcl flow/scripts/vt_swap.tcl
 	cp $(REVB_RESULTS)/5_5_revb_markers.odb $(REVB_RESULTS)/5_route.odb

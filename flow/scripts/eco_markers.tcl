@@ -8,11 +8,12 @@
 #   MARKERS_OUTPUT   stem of the database written and of this stage's router report
 #   MARKERS_SCOPE    all: the nets of every marker that read_markers picks (revision B's
 #                    ECO routing); shorts: the nets of shorts between nets only (revision A)
+#   MARKERS_ROUND    this round, from 1 (below)
 #
 # The nets that read_markers picks (markers_read.tcl) have their wires destroyed and are
 # routed again, global then detailed, with the fill out; nothing else changes. The fill
 # comes back afterwards cell for cell, with its old names and places, since no cell moves
-# here. The nets of a short that the routing leaves are routed again, in up to
+# here. A short that the routing leaves gets a keep-out in the next round, up to
 # MARKERS_ROUNDS rounds; the stage stops when a short between nets is left after them,
 # since sign-off's LVS fails on it.
 # Run 029's revision B ECO routing left 26 markers after its four iterations, and sign-off
@@ -48,15 +49,13 @@ foreach net [dict keys $touched] {
   puts "Routed again: [$net getName]"
 }
 
-# The routing of one round: the nets' wires destroyed, global route, then detailed routing
-# with a keep-out over every short's place so far; returns the router's report, or "" when
-# it wrote none (no markers).
+# The routing of a round: the fill out, the nets' wires destroyed, global route, then
+# detailed routing with a keep-out over every short's place so far; returns the router's
+# report, or "" when it wrote none (no markers).
 proc route_round {touched places round} {
   global block stem
   global_route -start_incremental
-  if {$round == 1} {
-    remove_fillers
-  }
+  remove_fillers
   foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -99,9 +98,34 @@ proc route_round {touched places round} {
   return ""
 }
 
-# Rounds: a short that the routing leaves gets a keep-out of its own too, and the nets of
-# the shorts are routed again, up to MARKERS_ROUNDS routings; a short left after the last
-# one stops the stage.
+# Rounds, each in a session of its own (MARKERS_ROUND, from the make rule): every round
+# starts from MARKERS_INPUT and routes the nets of the first report again, with keep-outs over
+# the shorts of that report and of every earlier round's report (${stem}_drc_N.rpt). Run
+# 032 ran its rounds in one session: the second round's routing, with a keep-out over the
+# first round's short, left that short in the same place to the nanometre, where a new
+# session had honoured the keep-out of the first. A round that leaves a short writes no
+# database; make runs the next round, and a short left by the last one stops the stage.
+set round $::env(MARKERS_ROUND)
+if {$round == 1} {
+  foreach old [glob -nocomplain $::env(REPORTS_DIR)/${stem}_drc_*.rpt] {
+    file delete -force $old
+  }
+}
+for {set earlier 1} {$earlier < $round} {incr earlier} {
+  set earlier_report $::env(REPORTS_DIR)/${stem}_drc_$earlier.rpt
+  if {![file exists $earlier_report]} {
+    utl::error FLW 841 "Round $round of the marker repair needs round $earlier's report $earlier_report."
+  }
+  lassign [read_markers $earlier_report shorts] earlier_markers earlier_touched earlier_shorts earlier_places
+  foreach place $earlier_places {
+    if {$place ni $places} {
+      lappend places $place
+    }
+  }
+  foreach net [dict keys $earlier_touched] {
+    dict set touched $net 1
+  }
+}
 if {[dict size $touched] > 0} {
   set fill_records {}
   foreach inst [$block getInsts] {
@@ -109,28 +133,21 @@ if {[dict size $touched] > 0} {
       lappend fill_records [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
     }
   }
-  set round 0
-  while {1} {
-    incr round
-    set after_report [route_round $touched $places $round]
-    if {$after_report eq ""} {
-      puts "Round $round, router markers after the repair: no report written"
-      break
-    }
-    lassign [read_markers $after_report shorts] markers_after touched shorts_after places_after
+  set after_report [route_round $touched $places $round]
+  if {$after_report eq ""} {
+    puts "Round $round, router markers after the repair: no report written"
+  } else {
+    lassign [read_markers $after_report shorts] markers_after touched_after shorts_after places_after
     puts "Round $round, router markers after the repair: $markers_after; shorts between nets: $shorts_after"
     foreach place $places_after {
       puts "Round $round, short left: $place"
     }
-    if {$shorts_after == 0} {
-      break
-    }
-    if {$round >= $::env(MARKERS_ROUNDS)} {
-      utl::error FLW 835 "The marker repair left $shorts_after shorts between nets after $round rounds ($after_report)."
-    }
-    lappend places {*}$places_after
-    foreach net [dict keys $touched] {
-      puts "Round [expr {$round + 1}], routed again: [$net getName]"
+    if {$shorts_after > 0} {
+      if {$round >= $::env(MARKERS_ROUNDS)} {
+        utl::error FLW 835 "The marker repair left $shorts_after shorts between nets after $round rounds ($after_report)."
+      }
+      puts "Round $round leaves shorts: no database written; the next round routes again."
+      exit 0
     }
   }
   foreach record $fill_records {

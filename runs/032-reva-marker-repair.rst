@@ -1,0 +1,74 @@
+032 revision A's marker repair on run 031's build
+=================================================
+
+Run 031's build folder was still on the machine at 14:51 UTC on 2026-12-25, with revision
+A's final database, whose sign-off had failed lvs on one short (VSS to
+clknet_0_clk_resolver_regs on M4, left by the first skew round's routing). Revision A's
+flow gained a last routed ECO, the marker repair (``flow/scripts/eco_markers.tcl``, make
+stage 5_9_markers, the script that revision B's repair now shares), and run 031's clone was
+pulled and ran ``make signoff`` again in the same folder, so that make resumed at the new
+stage from 5_8_skew.odb. Each try below is one such pull and ``make signoff``, at 14
+threads.
+
+The short's place, read from the final database's routing (sign-off's DEF of the nets):
+the net runs up from its root buffer on M5 beside the power stripes and jogs on M4 from
+x = 89.724 to 90.252 um at y = 76.140 um, on a rail row, across the M4 pad of a VSS via
+stack from the rails to the M5 stripe.
+
+Try 1 (f703c40, 14:57): the reader picked 317 nets
+--------------------------------------------------
+
+.. code-block:: text
+
+   Router report read: 5_8_skew_drc.rpt
+   Router markers read: 2046; shorts between nets: 1; nets to route again: 317
+
+The reader routed again every signal net of a marker and every clock net of a marker with
+clock nets alone, as revision B's repair does: 317 nets, among them about 60 of the tree's
+nets (root nets such as clk_output and clknet_0__058302_), from the spacing and end-of-line
+markers that every routing of this database leaves and that sign-off does not confirm
+(runs 020, 022, 025). Routing the tree's nets again after the last skew round would move
+its delays, so the try was stopped at the start of its detailed routing, and revision A's
+repair now routes only the nets of shorts between nets (``MARKERS_SCOPE=shorts``).
+
+Try 2 (faf4a89, 14:59): the same short again
+--------------------------------------------
+
+.. code-block:: text
+
+   Router markers read: 2046; shorts between nets: 1; nets to route again: 1
+   Routed again: clknet_0_clk_resolver_regs
+   [INFO DRT-0199]   Number of violations = 2081.   (iteration 0; 7 shorts, M2 to M5)
+   [INFO DRT-0199]   Number of violations = 2042.   (iteration 1; 1 short, M4)
+   [ERROR DRT-1231] Pin n1\[7\].u_node.u_fifo_r.body\[0\]\[181\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin upper\[12\].u_node.u_fifo_r.body\[0\]\[79\]_reg/D does not have access point
+
+Routed again from scratch, the net kept its M4 jog and its short after two iterations (the
+count equals the first skew round's, 2,042), and the third iteration stopped on pins
+without access point, as revision B's ECO routing did in run 028. The repair now routes
+as the ECOs do (two iterations) and puts a keep-out on the short's layer over its place
+during its routing.
+
+Try 3 (3cb48f8, 15:47): off M4, a short on M6
+---------------------------------------------
+
+.. code-block:: text
+
+   Keep-out for the repair: M4 89.8580 76.1280 89.9620 76.1520, 96 database units wider
+   [INFO DRT-0199]   Number of violations = 2085.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2046.   (iteration 1)
+   Router markers after the repair: 2046; shorts between nets: 1
+   Short left: M6 90.2290 75.5840 90.2980 75.5880   (VDD to clknet_0_clk_resolver_regs)
+   [ERROR FLW-0835] The marker repair left 1 shorts between nets
+
+The keep-out moved the net off M4; the router left a 4 nm overlap with a VDD stripe on M6
+instead, and the stage stopped on it as it should. The keep-out, two pitches wider than
+the short, also overlapped two neighbours' M4 wires (two Short markers against the
+obstruction, which name one net each and go with the keep-out). The repair now runs in
+rounds: each short that a routing leaves gets its own keep-out, its nets are routed again,
+up to three routings, with keep-outs one pitch wider.
+
+Try 4 (6ea803b, 16:34): rounds
+------------------------------
+
+(running)
