@@ -341,11 +341,14 @@ result.
 
 Last, ``eco_markers.tcl`` (make stage 5_9_markers, added after run 031) reads the report of
 the last clock ECO's routing and routes again the nets of every short between nets that it
-lists, with a keep-out on the short's layer over its place (two pitches wider on each side)
-for that routing only; the stage stops when its own routing leaves a short. The spacing and
-end-of-line markers on the tree's nets against the supply rails stay, as above. Run 031's
-first skew round had moved a resolver register's clock onto clknet_0_clk_resolver_regs, and
-its routing left that net with an M4 jog across a VSS via stack on a rail row: one short,
-kept by the second round's routing, on which sign-off's LVS failed. Routed again without
-the keep-out (run 032's first repair) the net took the same jog. Revision B's marker repair
-is the same script over every marker of its ECO's routing (``eco/README.rst``).
+lists, with a keep-out on the short's layer over its place (one pitch wider on each side)
+for that routing only. A short that this routing leaves gets a keep-out of its own in the
+next round, each round an openroad session of its own from the same database, up to three;
+the stage stops when the last leaves a short. The spacing and end-of-line markers on the
+tree's nets against the supply rails stay, as above. Run 031's first skew round had moved a
+resolver register's clock onto clknet_0_clk_resolver_regs, and its routing left that net
+with an M4 jog across a VSS via stack on a rail row: one short, kept by the second round's
+routing, on which sign-off's LVS failed. Routed again without a keep-out (run 032) the net
+took the same jog; with one it left a 4 nm overlap with a VDD stripe on M6 instead.
+Revision B's marker repair is the same script over every marker of its ECO's routing
+(``eco/README.rst``).

@@ -92,8 +92,9 @@ with the fill out and then back cell for cell under its old names, every signal 
 a marker names, the clock nets of a marker that names only clock nets, and a clock net
 shorted to a supply net; clock nets in a spacing or end-of-line marker against a supply net
 keep their wires. It stops on a marker net that is not in the database, on a report
-without markers, and on a short between nets that its own routing leaves. No cell is
-added or moved there.
+without markers, and on a short between nets that its routing still leaves after three
+rounds (each round adds a keep-out over the last round's shorts). No cell is added or
+moved there.
 
 ``make revb`` runs it on a copy of revision A's final database in build/revb/flow, then the
 marker repair, and the flow's finish stages after them (fill, final report, netlist, parasitics, GDS), with revision

@@ -68,7 +68,36 @@ obstruction, which name one net each and go with the keep-out). The repair now r
 rounds: each short that a routing leaves gets its own keep-out, its nets are routed again,
 up to three routings, with keep-outs one pitch wider.
 
-Try 4 (6ea803b, 16:34): rounds
-------------------------------
+Try 4 (6ea803b, 16:34): rounds in one session
+----------------------------------------------
+
+.. code-block:: text
+
+   Round 1, keep-out: M4 89.8580 76.1280 89.9620 76.1520, 48 database units wider
+   [INFO DRT-0199]   Number of violations = 2083.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2044.   (iteration 1)
+   Round 1, short left: M6 90.2290 75.5840 90.2980 75.5880
+   Round 2, keep-out: M4 89.8580 76.1280 89.9620 76.1520, 48 database units wider
+   Round 2, keep-out: M6 90.2290 75.5840 90.2980 75.5880, 64 database units wider
+   Round 2, short left: M6 90.2290 75.5840 90.2980 75.5880
+
+With the narrower keep-out the first round gave the same M6 short as try 3 (and no
+markers against the keep-out). The second round, in the same openroad session, left that
+short to the nanometre in spite of its keep-out, where a new session (try 3) had honoured
+the M4 keep-out. The try was stopped in its third round; rounds now run each in a session
+of their own, from the same database, with the keep-outs of every earlier round's shorts
+(read from that round's report, 5_9_markers_drc_N.rpt), and make runs them until one
+writes the database.
+
+Try 5 (6ffe6d2, 18:24): round 2 in a session of its own
+-------------------------------------------------------
+
+``make signoff MARKERS_FIRST_ROUND=2`` resumed the repair at round 2 with try 4's round-1
+report, which a first round in a new session gives as well.
+
+.. code-block:: text
+
+   Round 2, keep-out: M4 89.8580 76.1280 89.9620 76.1520, 48 database units wider
+   Round 2, keep-out: M6 90.2290 75.5840 90.2980 75.5880, 64 database units wider
 
 (running)
