@@ -118,7 +118,7 @@ endef
 # the report of the last routing: a skew round that moved nothing routes nothing
 $(FINAL_ECO_ODB): $(SKEW2_ODB)
 	$(call markers_rounds,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl \
-	  MARKERS_INPUT=5_8_skew.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_9_markers MARKERS_SCOPE=shorts \
+	  MARKERS_INPUT=5_8_skew.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_9_markers MARKERS_SCOPE=confirmed \
 	  MARKERS_REPORTS="5_8_skew_drc.rpt 5_7_skew_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt",$(FINAL_ECO_ODB),5_9_markers)
 	cp $(FINAL_ECO_ODB) $(RESULTS)/5_route.odb
 

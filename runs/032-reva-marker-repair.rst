@@ -99,5 +99,23 @@ report, which a first round in a new session gives as well.
 
    Round 2, keep-out: M4 89.8580 76.1280 89.9620 76.1520, 48 database units wider
    Round 2, keep-out: M6 90.2290 75.5840 90.2980 75.5880, 64 database units wider
+   [INFO DRT-0199]   Number of violations = 2084.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2045.   (iteration 1: 2,043 Metal Spacing, 2 CutSpcTbl)
+   Round 2, router markers after the repair: 2045; shorts between nets: 0
+   Fill put back: 87925 cells
 
-(running)
+In its own session the M6 keep-out was honoured and the round left no short; the round took
+30 min (18:24 to 18:54). The finish stages followed (18:55 to 18:58), and the flow's final
+report read, with extracted parasitics:
+
+.. code-block:: text
+
+   slow  setup WNS     4.0 ps, TNS        0.0 ps; hold WNS     5.4 ps, TNS       0.0 ps
+   fast  setup WNS   287.0 ps, TNS        0.0 ps; hold WNS     0.2 ps, TNS       0.0 ps
+
+The sign-off that followed (``signoff run signoff/firenze_msu.toml``) passed every check it
+reached, slack (45 of 45 items) among them, and failed lvs on one item only: nothing failed
+under the pending row of the short any more, and sign-off asks for such a row to go. The
+row was taken out (a8acc66), that sign-off was stopped before its last checks, and
+``make signoff`` ran again from 19:09, which starts at the sign-off since the final database
+is current.

@@ -7,7 +7,8 @@
 #                    exists is read (a clock ECO that moved nothing writes none)
 #   MARKERS_OUTPUT   stem of the database written and of this stage's router report
 #   MARKERS_SCOPE    all: the nets of every marker that read_markers picks (revision B's
-#                    ECO routing); shorts: the nets of shorts between nets only (revision A)
+#                    ECO routing); confirmed: the nets of shorts between nets and of
+#                    markers on one net alone (revision A; markers_read.tcl)
 #   MARKERS_ROUND    this round, from 1 (below)
 #
 # The nets that read_markers picks (markers_read.tcl) have their wires destroyed and are
@@ -116,7 +117,7 @@ for {set earlier 1} {$earlier < $round} {incr earlier} {
   if {![file exists $earlier_report]} {
     utl::error FLW 841 "Round $round of the marker repair needs round $earlier's report $earlier_report."
   }
-  lassign [read_markers $earlier_report shorts] earlier_markers earlier_touched earlier_shorts earlier_places
+  lassign [read_markers $earlier_report confirmed] earlier_markers earlier_touched earlier_shorts earlier_places
   foreach place $earlier_places {
     if {$place ni $places} {
       lappend places $place
@@ -137,7 +138,7 @@ if {[dict size $touched] > 0} {
   if {$after_report eq ""} {
     puts "Round $round, router markers after the repair: no report written"
   } else {
-    lassign [read_markers $after_report shorts] markers_after touched_after shorts_after places_after
+    lassign [read_markers $after_report confirmed] markers_after touched_after shorts_after places_after
     puts "Round $round, router markers after the repair: $markers_after; shorts between nets: $shorts_after"
     foreach place $places_after {
       puts "Round $round, short left: $place"
