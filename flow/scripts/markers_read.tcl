@@ -11,12 +11,13 @@
 # sign-off's LVS (run 031: VSS to clknet_0_clk_resolver_regs on M4), so that clock net is
 # routed again. Names keep their backslashes, as the database has them.
 # With scope "confirmed" only the nets of Short markers that name two nets or more and of
-# markers that name one net alone are routed again: revision A's own routing leaves about
-# 2,000 spacing and end-of-line markers, most of them on the clock tree's nets against the
-# supply rails, that sign-off does not confirm (runs 020, 022, 025), and routing those nets
-# again after the last skew round would move the tree's delays (run 032's reader picked 317
-# nets there, 60 of them clock nets). A marker on one net alone is a rule of that net's own
-# shapes, which sign-off's routing check holds (run 032: cut spacing on V5 between two vias
+# cut rule markers are routed again: revision A's own routing leaves about 2,000 metal
+# spacing and end-of-line markers, most of them on the clock tree's nets (against the supply
+# rails or within one net) under the tree's non-default rule, that sign-off holds to the
+# LEF's spacing and does not confirm (runs 020, 022, 025); routing those nets again after
+# the last skew round would move the tree's delays (run 032's reader picked 317 nets there,
+# and 146 with the metal markers on one net alone). A cut rule is the same under any wire
+# rule, and sign-off's routing check holds it (run 032: cut spacing on V5 between two vias
 # of delaynet_30_clk).
 # Returns {markers touched shorts places}: the marker count, a dict of the nets, the count of
 # Short markers that name two nets or more, and the place of each such short as
@@ -75,7 +76,7 @@ proc read_markers {report {scope all}} {
     set short [expr {$type eq "Short" && [dict size $names] > 1}]
     if {$short} {
       incr shorts
-    } elseif {$scope eq "confirmed" && [dict size $names] != 1} {
+    } elseif {$scope eq "confirmed" && ![string match -nocase *cut* $type]} {
       continue
     }
     foreach net [expr {[dict exists $kinds SIGNAL] ? [dict get $kinds SIGNAL] : {}}] {

@@ -56,12 +56,12 @@ expect "run 031: places of shorts" $places {{M4 89.8580 76.1280 89.9620 76.1520}
 expect "run 031: nets to route again" [names $touched] [lsort {clk_moved clk_leaf_a sig_a}]
 expect "run 031: shorts between nets" $shorts 1
 
-# the same report with scope confirmed: the clock net of the short, the clock net of the
-# cut spacing marker on it alone and the net of the short that names it twice, not the
-# clock net in the spacing marker against VDD
+# the same report with scope confirmed: the clock net of the short and the clock net of the
+# cut spacing marker, not the clock net in the spacing marker against VDD nor the net of
+# the short that names it twice
 lassign [read_markers [file join $cases run031_like.rpt] confirmed] markers touched shorts
 expect "run 031, confirmed: markers read" $markers 4
-expect "run 031, confirmed: nets to route again" [names $touched] [lsort {clk_moved clk_leaf_a sig_a}]
+expect "run 031, confirmed: nets to route again" [names $touched] [lsort {clk_moved clk_leaf_a}]
 expect "run 031, confirmed: shorts between nets" $shorts 1
 # the run029-like report with scope confirmed: the short's signal net alone
 lassign [read_markers [file join $cases run029_like.rpt] confirmed] markers touched shorts
