@@ -118,4 +118,52 @@ reached, slack (45 of 45 items) among them, and failed lvs on one item only: not
 under the pending row of the short any more, and sign-off asks for such a row to go. The
 row was taken out (a8acc66), that sign-off was stopped before its last checks, and
 ``make signoff`` ran again from 19:09, which starts at the sign-off since the final database
-is current.
+is current. That sign-off read SIGNOFF FAIL on routing alone (28 checks passed):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed (shorts: 0 shorts; opens: 0 of 84580 nets open)
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed (VDD 2.4271 %, 17 mV; VSS 2.8511 %, 20 mV)
+   PASS  drc          3 of 3 items passed
+   FAIL  routing      5 of 6 items passed
+           fail rules/Lef58CutSpacingTable/V5: 2: delaynet_30_clk at 114.684 123.824 um,
+           delaynet_30_clk at 118.668 123.824 um
+
+Its slack per mode and corner (sign-off's figures, ns):
+
+.. code-block:: text
+
+   func   setup SS 0.004035  TT 0.195239  FF 0.274617   hold SS 0.005414  TT 0.007726  FF 0.001089
+   shift  setup SS 0.487638  TT 0.682049  FF 0.786602   hold as func
+   shift  removal SS 0.067318  TT 0.041018  FF 0.021999
+   power 79.11 mW (TT, workload); utilisation 64.33%; placed cells 84,109; router markers 2
+
+The two markers are the router's two Lef58CutSpacingTable markers of every routing since
+the first skew round (5_7_skew, 5_8_skew, and this repair), on the net that the first skew
+round moved group 0 lane 0's read gate onto; the repair's reader did not route it again,
+since it routed only the nets of shorts. make stopped on the FAIL, before our own checks.
+
+Try 6 (0ede83e, 19:30): the cut markers' net as well
+----------------------------------------------------
+
+The reader now also routes again the nets of cut rule markers (scope ``confirmed``). An
+intermediate rule, every marker on one net alone (68684cb), picked 146 of the tree's nets,
+whose metal markers on one net are the tree's non-default rule, and was stopped before its
+routing.
+
+.. code-block:: text
+
+   Router markers read: 2046; shorts between nets: 1; nets to route again: 2
+   Routed again: clknet_0_clk_resolver_regs
+   Routed again: delaynet_30_clk
+   [INFO DRT-0199]   Number of violations = 2105.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2045.   (iteration 1)
+   Round 2, router markers after the repair: 2045; shorts between nets: 0
+
+The router put the two V5 markers of delaynet_30_clk back at the same places
+((114.672, 123.808) to (114.696, 123.840) and (118.656, 123.808) to (118.680, 123.840) um),
+so the routing item stands in signoff/pending with that cause. The finish stages and
+sign-off followed from 20:01; the sign-off was still running when this record was written
+and ends with the machine's time. A keep-out over a cut marker's place, as the repair
+puts over a short's, was not tried.

@@ -366,3 +366,15 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
      - \-
+   * - :doc:`032-reva-marker-repair`
+     - 2026-12-25
+     - run 031's clone pulled to f703c40 ... 0ede83e, in run 031's folder, 14 threads (revision A)
+     - revision A's marker repair, finish and sign-off: SIGNOFF FAIL on routing alone (2 V5
+       cut-spacing markers), lvs passes (6ffe6d2)
+     - +4.0 ps (sign-off, func SS, 6ffe6d2)
+     - 0.0 ns
+     - +1.1 ps (sign-off, func FF, 6ffe6d2)
+     - 0
+     - 2 router cut markers confirmed by sign-off's routing check; DRC passes
+     - 12,372.6 um2 (sign-off)
+     - 64.3%

@@ -10,23 +10,31 @@ OpenROAD-flow-scripts and our own Tcl stages.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed revision A of run 025, drawn by `make routed_picture` with M2 to
-M7 in colour and the macro band along the north edge (byte for byte the picture of run 022).
+The picture is the routed revision A of run 032 (commit 0ede83e, after the marker repair),
+drawn by `make routed_picture` with M2 to M7 in colour and the macro band along the north
+edge.
 `doc/floorplan.rst` has the placement by unit.
 
 ## Status
 
-**Revision A is signed off: SIGNOFF PASS** (run 025). `make signoff` in a clean clone
-(eb46fa6, pulled to 98d23fc while it ran; revision A's flow, RTL and constraints are those of
-1834eaf) built revision A from an empty build folder at 8 threads: synthesis, placement,
-tree, routing, then the routed ECOs (SLVT swap, key read-clock move, second SLVT swap, skew
-ECO in two rounds) and the finish stages. `signoff run signoff/firenze_msu.toml` passed all
-29 checks in func and shift at SS, TT and FF, and our own checks all pass on that database.
-Every figure equals run 022's, which was built stage by stage in one folder, so the chain
-repeats at a fixed thread count on one machine (on the replacement machine run 030's
-figures equal run 025's through the clock tree and differ from global routing on). The build was stopped three times and resumed in its
-folder (make restarts at the stage that was killed); on that machine revision A with its
-sign-off takes about 13.5 hours. Still open for revision A: the 11,221 hold cells were not
+**Revision A is not signed off on this machine's build.** Run 025's build read SIGNOFF PASS
+(commit 98d23fc) and went with an earlier machine. Run 031, `make signoff` from a clean
+clone of a8a1abb pulled to 8f7626f at 14 threads, built revision A again from an empty
+build folder: synthesis, placement, tree, routing, the routed ECOs (SLVT swap, key
+read-clock move, second SLVT swap, skew ECO in two rounds) and the finish stages. Its
+sign-off passed slack at every mode and corner and failed lvs on one short that the first
+skew round's routing had left. Revision A's flow now ends its routed ECOs with a marker
+repair (`flow/scripts/eco_markers.tcl`, make stage 5_9_markers): the nets of shorts between
+nets and of cut rule markers are routed again, with a keep-out over each short's place, in
+rounds of their own. Run 032 ran it in run 031's folder. With the short's clock net alone
+routed again (commit 6ffe6d2), sign-off passed every check but routing, lvs included (0
+shorts), and slack at every mode and corner: setup +4.0 ps at SS in func, hold +1.1 ps at
+FF. Routing failed on two V5 cut-spacing markers of delaynet_30_clk, the net that the first
+skew round moved group 0 lane 0's read gate onto. Routed again with that net (commit
+0ede83e), the router put the two markers back at the same places, so the repair stands as
+it is and revision A's routing item stays in signoff/pending; the sign-off of that
+database was running when this was written (runs/032). Still open for revision A: those two
+markers, our own checks on run 032's database, and the hold cells (about 11,000) not
 halved (run 018's scan reorder saved 13% and is not wired in).
 
 **Revision B is not signed off.** It is specified, patched, and passes its bench, coverage,
@@ -36,28 +44,12 @@ run 025's closed revision A in run 029: 577 instances added and 53 moved (630 of
 routing iterations that left 26 router markers. Its first sign-off (commit bade2ff) read
 SIGNOFF FAIL on routing and lvs only: ten of those markers (one short of a signal net to
 VDD, end-of-line and spacing rules on M2 and M3); slack, frozen, equivalence, gate-level
-simulation, DRC, IR and the instance goal passed, and our own checks all passed on it. A
-scripted repair stage (eco/revb_markers.tcl, at e02930f) routed the nine nets of those
-markers again; the machine was shut down in the finish stages after it, before the second
-sign-off, and its build folder was lost. Revision B's routing, lvs and record rows stand in
-signoff/pending. Release 1.0 is not named yet: it needs both revisions signed off from one
-clean run.
-
-**Rebuild in progress (run 031).** The machine of run 030 was replaced in its turn, with its
-build folder, before run 030's revision A was finished (run 030's record has what it
-reached). The flow now runs at 14 threads (commit 8f7626f), since at 8 the chain of revision
-A alone was longer than the time the machine stayed up. Run 031, `make signoff` from a clean
-clone of a8a1abb pulled to 8f7626f, started at 08:49 UTC on 2026-12-25. Its synthesis,
-placement and clock tree gave runs 025's and 030's figures; its global routing gave a third
-set, the best of the three (worst setup -56.5 ps after repair, against -62.4 ps in run 025
-and -68.0 ps in run 030, no overflow), so its revision A is a new build. Detailed routing
-ended at 0 markers after 1 h 5 min; the routed ECOs took it from -62.8 ps (extracted) to
-+2.2 ps of setup and +1.7 ps of hold after the first skew round, and the finish stages
-ended at 14:28 UTC. Its sign-off then passed slack (45 of 45 items, every mode and corner)
-and failed lvs on one short, VSS to clknet_0_clk_resolver_regs, which the first skew
-round's routing left (signoff/pending); its other checks, revision A's own checks,
-revision B and the views had not run when the run ended. So this build of revision A is
-not signed off: revision A's clock ECOs need the marker repair that revision B's ECO has.
+simulation, DRC, IR and the instance goal passed, and our own checks all passed on it. The
+marker repair (then eco/revb_markers.tcl, at e02930f; now the shared
+flow/scripts/eco_markers.tcl) routed the nine nets of those markers again; the machine was
+shut down after it, before the second sign-off. Revision B has not been built on run 032's
+revision A. Revision B's routing, lvs and record rows stand in signoff/pending. Release 1.0
+is not named: it needs both revisions signed off from one clean run.
 
 ## RTL freeze
 
