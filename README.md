@@ -100,7 +100,7 @@ failed on routing and lvs) and our own checks on it.
 | resolver calls saved | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run | as revision A |
 | full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist (run 029) |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: routing, lvs (run 029, first sign-off); the repaired database's sign-off not reached |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (runs 022 and 025); this machine's build (run 032, 6ffe6d2): SIGNOFF FAIL on routing alone, 2 V5 cut markers of delaynet_30_clk | SIGNOFF FAIL: routing, lvs (run 029, first sign-off); the repaired database's sign-off not reached |
 
 The design is one level, so the sign-off command's timing is the flat timing, and no own
 flat-timing script runs.
@@ -112,7 +112,7 @@ at 14 threads on the machine of run 031, beside that run's clock tree stage):
 
     make ci
 
-It runs the reference model's self-test, the test of revision B's marker reader, `signoff run` on the lock, design, bench,
+It runs the reference model's self-test, the test of the marker repair's reader, `signoff run` on the lock, design, bench,
 coverage and mutant checks, the probe bench on RTL (clock-gate activity, counter wrap, a
 STATUS write meeting a drop), the port-level cycle-identity check against the first
 passing RTL revision, synthesis through placement, `signoff run --early` on the placed
@@ -123,7 +123,8 @@ database, and our placement and floorplan checks.
 the flow up to detailed routing took 1 h 56 min (1 h 8 min of it in global routing with
 its repair), and the ECOs on the routed database are a stage of their own (`make eco`: SLVT
 swap, the key read-clock move, a second SLVT swap, then the skew ECO in two rounds; each
-clock move routes again); on the machine of run 025 at 8 threads they took about 7 hours; `make clock_eco` stops after the read-clock move. `make signoff` then runs the whole
+clock move routes again; then the marker repair, which routes again the nets of shorts and
+cut rule markers); on the machine of run 025 at 8 threads they took about 7 hours; `make clock_eco` stops after the read-clock move. `make signoff` then runs the whole
 sign-off and our own checks (`make own_checks`) on revision A (about 50 minutes), builds
 revision B by its ECO (`make revb`, 14 threads), runs its sign-off and our checks on it
 (`make revb_signoff`, `make revb_own_checks`) and writes both revisions' views. `make revb`
