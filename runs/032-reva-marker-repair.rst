@@ -164,6 +164,8 @@ routing.
 The router put the two V5 markers of delaynet_30_clk back at the same places
 ((114.672, 123.808) to (114.696, 123.840) and (118.656, 123.808) to (118.680, 123.840) um),
 so the routing item stands in signoff/pending with that cause. The finish stages and
-sign-off followed from 20:01; the sign-off was still running when this record was written
-and ends with the machine's time. A keep-out over a cut marker's place, as the repair
-puts over a short's, was not tried.
+sign-off followed from 20:01 and read SIGNOFF FAIL at 20:20 on routing alone (28 checks
+passed, the same two V5 markers), with the same slack as try 5 but hold at FF in func
++1.059 ps (try 5: +1.089 ps) and VSS drop 2.8516% (2.8511%). The pending file of the commit
+that ran (0ede83e) did not yet have the routing row, hence FAIL and not OPEN. A keep-out
+over a cut marker's place, as the repair puts over a short's, was not tried.
