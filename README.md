@@ -32,8 +32,8 @@ shorts), and slack at every mode and corner: setup +4.0 ps at SS in func, hold +
 FF. Routing failed on two V5 cut-spacing markers of delaynet_30_clk, the net that the first
 skew round moved group 0 lane 0's read gate onto. Routed again with that net (commit
 0ede83e), the router put the two markers back at the same places, so the repair stands as
-it is and revision A's routing item stays in signoff/pending; the sign-off of that
-database was running when this was written (runs/032). Still open for revision A: those two
+it is and revision A's routing item stays in signoff/pending; that database's sign-off
+read SIGNOFF FAIL on the same two markers alone (runs/032). Still open for revision A: those two
 markers, our own checks on run 032's database, and the hold cells (about 11,000) not
 halved (run 018's scan reorder saved 13% and is not wired in).
 
