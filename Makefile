@@ -23,36 +23,45 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route eco clock_eco final routed_picture placement_picture check_floorplan place_report clock_report depths clean
+.PHONY: all macro_views synth floorplan place cts route eco clock_eco final routed_picture placement_picture check_floorplan place_report clock_report depths clean
 
 all: final
 
-synth:
+# slow and fast views of the register-file macro, scaled from its typical view
+MACRO_TYPICAL := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+MACRO_VIEWS := build/macros/fakeregfile_128x64_ss.lib build/macros/fakeregfile_128x64_ff.lib
+
+macro_views: $(MACRO_VIEWS)
+
+$(MACRO_VIEWS) &: scripts/macro_corners.py
+	python3 scripts/macro_corners.py $(MACRO_TYPICAL) $(FLOW_HOME)/platforms/asap7/lib/NLDM build/macros
+
+synth: $(MACRO_VIEWS)
 	$(ORFS) synth
 
-floorplan:
+floorplan: $(MACRO_VIEWS)
 	$(ORFS) floorplan
 
-place:
+place: $(MACRO_VIEWS)
 	$(ORFS) place
 	$(MAKE) --no-print-directory place_report
 
 # summary of the placed design, with a layout picture in build/flow/place.png
-place_report:
+place_report: $(MACRO_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
-cts:
+cts: $(MACRO_VIEWS)
 	$(ORFS) cts
 	$(MAKE) --no-print-directory clock_report
 
 # insertion delay and skew of the tree, from the CTS database or the final one once routed
 CLOCK_STAGE ?= 4_cts
 
-clock_report:
+clock_report: $(MACRO_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clocks \
 	  CLOCK_REPORT_ODB=$(CLOCK_STAGE).odb CLOCK_REPORT_SDC=$(CLOCK_STAGE).sdc
 
-route:
+route: $(MACRO_VIEWS)
 	$(ORFS) route
 
 # ECOs on the routed database, each from its own extraction, ahead of fill and GDS: SLVT on
@@ -71,7 +80,7 @@ FINAL_ECO_ODB := $(RESULTS)/5_9_markers.odb
 
 eco: $(FINAL_ECO_ODB)
 
-$(RESULTS)/5_3_fillcell.odb:
+$(RESULTS)/5_3_fillcell.odb: | $(MACRO_VIEWS)
 	$(ORFS) route
 
 $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb
@@ -154,7 +163,7 @@ check_floorplan:
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 # Restart from any ORFS step, for example "make orfs-do-3_3_place_gp".
-orfs-%:
+orfs-%: $(MACRO_VIEWS)
 	$(ORFS) $*
 
 # Synthesis at each accepted FIFO depth, for sizing. Each depth is its own flow variant.

@@ -17,6 +17,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The register-file macro has only a typical view, so its arcs carry 10% each way.
+# The register-file macro's slow and fast views are scaled from its only typical view,
+# so its arcs carry 10% each way on top of the cells' variation.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]

@@ -21,8 +21,11 @@ export GDS_ALLOW_EMPTY = fake.*
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The macro has a typical view only, so its slow and fast views are scaled from it like the
+# kit's own flop (make macro_views, scripts/macro_corners.py).
+export MACRO_VIEWS = $(PROJECT_DIR)/build/macros
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS)/fakeregfile_128x64_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS)/fakeregfile_128x64_ff.lib
 
 # synthesis
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl

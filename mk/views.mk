@@ -17,11 +17,15 @@ VIEW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 VIEW_RCX_RULES := $(VIEW_PLATFORM)/rcx_patterns.rules
 
 # The NLDM libraries of the three flavours that the flow uses, named as the platform names them.
-# The macro has only a typical view, which stands in at every corner.
 view_libs = $(foreach vt,LVT SLVT RVT,$(addprefix $(VIEW_PLATFORM)/lib/NLDM/asap7sc7p5t_,\
   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
-  $(VIEW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+  $(macro_view_$(1))
+
+# the macro's own view at TT, and at SS and FF the views scaled from it (make macro_views)
+macro_view_TT := $(VIEW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+macro_view_SS := $(CURDIR)/build/macros/fakeregfile_128x64_ss.lib
+macro_view_FF := $(CURDIR)/build/macros/fakeregfile_128x64_ff.lib
 
 export VIEW_LIBS_ss := $(call view_libs,SS)
 export VIEW_LIBS_tt := $(call view_libs,TT)

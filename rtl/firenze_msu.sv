@@ -103,28 +103,28 @@ module firenze_msu
   msu_clock_gate u_gate_feeder (
     .clk       (clk),
     .enable    (feeder_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_feeder)
   );
 
   msu_clock_gate u_gate_tree (
     .clk       (clk),
     .enable    (tree_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_tree)
   );
 
   msu_clock_gate u_gate_resolver (
     .clk       (clk),
     .enable    (resolver_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_resolver)
   );
 
   msu_clock_gate u_gate_output (
     .clk       (clk),
     .enable    (output_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_output)
   );
 
@@ -215,7 +215,7 @@ module firenze_msu
       // lane l holds key words 2l and 2l+1, word 0 being the top of the key
       msu_sram u_key (
         .clk       (clk),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .ren       (key_ren[g]),
         .raddr     (key_raddr[g]),
         .rdata     (key_rdata[g][KEY_W-1-64*l -: 64]),
@@ -227,7 +227,7 @@ module firenze_msu
 
     msu_sram u_payload (
       .clk       (clk),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .ren       (payload_ren[g]),
       .raddr     (payload_raddr),
       .rdata     (payload_rdata[g]),
@@ -238,7 +238,7 @@ module firenze_msu
 
     msu_sram u_code (
       .clk       (clk),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .ren       (code_ren[g]),
       .raddr     (code_raddr[g]),
       .rdata     (code_rdata[g]),
@@ -510,6 +510,7 @@ module firenze_msu
     .push             (node_push[NODES-1]),
     .push_data        (node_data[NODES-1]),
     .full             (output_full),
+    .root_tie         (tie_req[NODES-1]),
     .read             (output_read),
     .read_age         (output_age),
     .read_addr        (output_addr),

@@ -12,6 +12,7 @@ module msu_output
   input  logic                       push,
   input  entry_t                     push_data,
   output logic                       full,
+  input  logic                       root_tie,
 
   output logic [1:0]                 read,
   output logic [1:0]                 read_age,
@@ -120,7 +121,21 @@ module msu_output
       full_q <= used_next == 3'(ENTRIES);
   end
 
-  assign full = full_q;
+  // A refused read holds the root's next push. Each key-port cycle that a resolver
+  // takes from the output side is so given back at once, and the reads behind it
+  // are not left due for good, ahead of the next tie of their group. A root that
+  // waits for its own tie pushes nothing anyway, and is not held, so that its tie
+  // request stays up until the answer.
+  logic hold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      hold_q <= 1'b0;
+    else
+      hold_q <= reading & ~granted & ~root_tie;
+  end
+
+  assign full = full_q | hold_q;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
     logic pushed;

@@ -3,7 +3,7 @@ module msu_sram
   import msu_pkg::*;
 (
   input  logic              clk,
-  input  logic              test_mode,
+  input  logic              scan_en,
   input  logic              ren,
   input  logic [ADDR_W-1:0] raddr,
   output logic [63:0]       rdata,
@@ -19,14 +19,14 @@ module msu_sram
   msu_clock_gate u_gate_read (
     .clk       (clk),
     .enable    (ren),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (read_clk)
   );
 
   msu_clock_gate u_gate_write (
     .clk       (clk),
     .enable    (wen),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (write_clk)
   );
 

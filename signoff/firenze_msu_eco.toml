@@ -29,9 +29,11 @@ figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 800
 
+# The slow and fast views are the typical one scaled like the kit's flop (make macro_views).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+lib = { slow = "build/macros/fakeregfile_128x64_ss.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "build/macros/fakeregfile_128x64_ff.lib" }
 
 # sign-off modes
 [[mode]]

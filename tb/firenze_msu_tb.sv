@@ -1,6 +1,10 @@
 // Self-checking top-level testbench of Firenze-MSU, one test per run (+test=NAME)
-module firenze_msu_tb;
+module firenze_msu_tb
   import msu_tb_pkg::*;
+#(
+  // inter-level FIFO depth of the unit under test (2 to 6)
+  parameter int FIFO_DEPTH = 6
+);
 
   localparam int CASE_LINES = 8192;
 
@@ -47,7 +51,9 @@ module firenze_msu_tb;
   logic         pready;
   logic         pslverr;
 
-  firenze_msu dut (
+  firenze_msu #(
+    .FIFO_DEPTH (FIFO_DEPTH)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),

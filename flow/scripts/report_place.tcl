@@ -107,20 +107,20 @@ foreach inst [$block getInsts] {
 }
 puts [format "  flops behind a clock gate: %d of %d (%.1f%%)" $gated $flops [expr {100.0 * $gated / $flops}]]
 
-# clock-gate test pins on test_mode
-set on_test_mode 0
+# clock-gate test pins on scan_en
+set on_scan_en 0
 set gates 0
-set test_mode [$block findNet test_mode]
+set scan_en [$block findNet scan_en]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   incr gates
-  if {[root_net [[$inst findITerm SE] getNet]] eq $test_mode} {
-    incr on_test_mode
+  if {[root_net [[$inst findITerm SE] getNet]] eq $scan_en} {
+    incr on_scan_en
   }
 }
-puts [format "  clock gates with SE on test_mode: %d of %d" $on_test_mode $gates]
+puts [format "  clock gates with SE on scan_en: %d of %d" $on_scan_en $gates]
 
 # timing at the slow corner
 puts "\nTiming, corner slow, placement parasitics"

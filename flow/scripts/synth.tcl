@@ -28,7 +28,7 @@ set gates_before [tee -q -s result.string select -list t:$gate_cell]
 clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 set gates_after [tee -q -s result.string select -list t:$gate_cell]
 
-# inferred gates take their test pin from test_mode, like the gates in the RTL
+# inferred gates take their test pin from scan_en, like the gates in the RTL
 yosys cd $::env(DESIGN_NAME)
 set inferred 0
 foreach gate $gates_after {
@@ -36,7 +36,7 @@ foreach gate $gates_after {
     continue
   }
   set name [string range $gate [string length "$::env(DESIGN_NAME)/"] end]
-  connect -port $name SE test_mode
+  connect -port $name SE scan_en
   incr inferred
 }
 yosys cd ..
