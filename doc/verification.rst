@@ -54,7 +54,8 @@ about 2.0 s of simulation on RTL, and the three probe runs about 0.55 s.
    * - workload
      - throughput phases without ties (balanced runs, a single winning run) and with
        ties (uniform, on a single winning run's path, within one slot group at the
-       upper levels), the full-load and idle windows for power
+       upper levels, within slot group 0 on run 0's path from a full tree), the
+       full-load and idle windows for power
    * - ties
      - ties and full-key matches, all-equal keys, equal keys across runs
    * - batches
@@ -101,6 +102,17 @@ about 2.0 s of simulation on RTL, and the three probe runs about 0.55 s.
    * - errors
      - the errors run, with the cycle of every STATUS clear and drop taken from the
        register file
+
+Workload
+~~~~~~~~
+
+The last tie phase of the workload runs alone. The writer fills the tree with
+m_axis_tready held at 0 and then answers every credit four cycles after it arrives,
+while run 0 wins alone and, after every seventh or eighth of its first 936 records,
+ties with a record of another run of slot group 0 at level 2, level 3 or the root (tie
+share 0.0304). ``make bench_depths`` gave this phase 0.8094 records a cycle at
+FIFO_DEPTH 2 and at 6, against 0.8094 and 0.7847 on the RTL of commit 2ac0a2a, before
+a refused output read held the root's next push.
 
 STATUS.idle
 ~~~~~~~~~~~
@@ -389,8 +401,8 @@ Not covered
 -----------
 
 The bench does not judge rst_n falling exactly on a clock edge. The random run uses
-one seed, and the tie phases sit at one tie share (0.0297). Scan and test_mode are
-not exercised by the bench; the scan shift simulation covers the chains.
+one seed, and the tie phases sit at tie shares of 0.0297 and 0.0304. Scan and
+test_mode are not exercised by the bench; the scan shift simulation covers the chains.
 
 The probe bench runs on RTL only, so the clock-gate rules are not checked on the
 netlists, and the leaf gates that synthesis infers are not judged at all. The clock

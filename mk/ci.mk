@@ -3,12 +3,13 @@
 SIGNOFF_CONFIG := signoff/firenze_msu.toml
 PLACED_ODB := $(RESULTS)/3_place.odb
 
-# the first passing RTL revision (tag rtl-first-pass), which later RTL matches cycle for cycle
-IDENTITY_REFERENCE := e397ec6b91e9516bc26221b227dd46f69e216021
+# the first RTL revision that passes with the same-group tie repair, which later RTL matches
+# cycle for cycle
+IDENTITY_REFERENCE := f3097e087e73482ce2dd336074a130447ca4e1d1
 
-.PHONY: ci model_check function probe_bench identity early check_placed
+.PHONY: ci model_check function probe_bench bench_depths identity early check_placed
 
-ci: model_check markers_test function probe_bench identity place early check_placed check_floorplan
+ci: model_check markers_test function probe_bench bench_depths identity place early check_placed check_floorplan
 	@echo "CI PASS"
 
 model_check:
@@ -34,6 +35,46 @@ probe_bench:
 	  grep -H "BENCH" $(PROBE_DIR)/$$test.log; \
 	  grep -q "BENCH PASS" $(PROBE_DIR)/$$test.log || exit 1; \
 	done
+
+# The main bench at the smallest and largest accepted FIFO depth, with the runs whose
+# figures depend on it. The bench must not override the design's parameters, so each depth
+# builds a copy of the top with that default. The C++ is compiled at -O0, which builds in
+# under half a minute instead of two, while both runs still take seconds. Each run must
+# pass and keep the interface's 0.8 records a cycle with ties.
+BENCH_DEPTHS := 2 6
+BENCH_DEPTH_DIR := build/bench_depths
+BENCH_TIES_RATE := 0.8
+
+bench_depths:
+	@failed=0; \
+	for depth in $(BENCH_DEPTHS); do \
+	  dir=$(BENCH_DEPTH_DIR)/depth$$depth; \
+	  mkdir -p $$dir; \
+	  sed -E "s/(parameter int FIFO_DEPTH = )[0-9]+/\1$$depth/" rtl/firenze_msu.sv > $$dir/firenze_msu.sv; \
+	  grep -q "parameter int FIFO_DEPTH = $$depth\b" $$dir/firenze_msu.sv || { echo "no FIFO_DEPTH default in rtl/firenze_msu.sv"; exit 1; }; \
+	  echo "building the bench at FIFO_DEPTH $$depth in $$dir"; \
+	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	    -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+	    --Mdir $$dir --top-module firenze_msu_tb -o bench \
+	    tests/power/asap7_icg.v macros/fakeregfile_128x64.sv \
+	    $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s|rtl/firenze_msu.sv|$$dir/firenze_msu.sv|") \
+	    tb/msu_tb_pkg.sv tb/firenze_msu_tb.sv > $$dir.log 2>&1 \
+	    || { tail -20 $$dir.log; exit 1; }; \
+	  for test in workload portwait; do \
+	    $$dir/bench +test=$$test > $$dir/$$test.log 2>&1; \
+	    sed -n "s/^FIGURE /FIFO_DEPTH $$depth $$test: /p" $$dir/$$test.log; \
+	    if ! grep -q "BENCH PASS" $$dir/$$test.log; then \
+	      grep -H "BENCH FAIL" $$dir/$$test.log || echo "$$dir/$$test.log: no BENCH PASS"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	  rate=$$(sed -n "s/^FIGURE rate_ties //p" $$dir/workload.log); \
+	  if [ -z "$$rate" ] || ! python3 -c "import sys; sys.exit(0 if float('$$rate') >= $(BENCH_TIES_RATE) else 1)"; then \
+	    echo "FIFO_DEPTH $$depth: rate_ties '$$rate' is below $(BENCH_TIES_RATE) or missing"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 identity:
 	bash scripts/check_identity.sh $(IDENTITY_REFERENCE)

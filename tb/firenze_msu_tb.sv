@@ -1,10 +1,6 @@
 // Self-checking top-level testbench of Firenze-MSU, one test per run (+test=NAME)
-module firenze_msu_tb
+module firenze_msu_tb;
   import msu_tb_pkg::*;
-#(
-  // inter-level FIFO depth of the unit under test (2 to 6)
-  parameter int FIFO_DEPTH = 6
-);
 
   localparam int CASE_LINES = 8192;
 
@@ -51,9 +47,7 @@ module firenze_msu_tb
   logic         pready;
   logic         pslverr;
 
-  firenze_msu #(
-    .FIFO_DEPTH (FIFO_DEPTH)
-  ) dut (
+  firenze_msu dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),
@@ -158,6 +152,10 @@ module firenze_msu_tb
         m_axis_tready <= bench.burst_level;
       end
       READY_NEVER: m_axis_tready <= 1'b0;
+      READY_AFTER_CREDITS: begin
+        if (bench.credits_spent()) bench.ready_mode = READY_ALWAYS;
+        m_axis_tready <= bench.ready_mode == READY_ALWAYS;
+      end
       default: m_axis_tready <= 1'b1;
     endcase
   endtask
@@ -660,6 +658,17 @@ module firenze_msu_tb
     bench.emit_batch(16);
 
     drain("workload", 40000);
+
+    // The writer fills the tree with m_axis_tready low and then answers every credit
+    // four cycles after it. This batch runs alone, because the held output would
+    // stall any batch ahead of it.
+    bench.credit_delay = 4;
+    bench.credit_delay_max = 4;
+    bench.add_phase("ties within group 0 on the path of run 0", 100, 1000, 1'b1);
+    bench.gen_group_path(1000, 936, 32'h777);
+    bench.emit_batch(16);
+    bench.ready_mode = READY_AFTER_CREDITS;
+    drain("workload, ties within group 0", 40000);
     check_counters("workload");
 
     foreach (bench.phase_name[p]) begin

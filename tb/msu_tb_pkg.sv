@@ -23,6 +23,9 @@ package msu_tb_pkg;
   localparam int READY_BURSTS = 2;
   localparam int READY_NEVER  = 3;
 
+  // low until the writer has spent every credit it holds, then high for good
+  localparam int READY_AFTER_CREDITS = 4;
+
   localparam int STATUS_IDLE      = 0;
   localparam int STATUS_OVERFLOW  = 1;
   localparam int STATUS_MALFORMED = 2;
@@ -293,6 +296,14 @@ package msu_tb_pkg;
       pool[run]++;
       delay = random_range(credit_delay, credit_delay_max);
       tickets.push_back('{run: 4'(run), ready: 64'(cycle + delay - 1)});
+    endfunction
+
+    // no run has both a credit and a record left to send
+    function bit credits_spent();
+      for (int r = 0; r < 16; r++) begin
+        if (pool[r] != 0 && pending[r].size() != 0) return 1'b0;
+      end
+      return 1'b1;
     endfunction
 
     // whether a record is offered in the coming cycle
@@ -696,6 +707,38 @@ package msu_tb_pkg;
         batch_keys[run].push_back(key_with(base + 32'(8 * index + 8), random_below(2) == 0 ? 32'h0FF : 32'h101));
       end
       for (int r = 1; r < 16; r++) batch_keys[r].push_back(key_with(base + 32'h0100_0000 + 32'(r), random32()));
+    endfunction
+
+    // Run 0 wins alone. After every seventh or eighth of its first records, a partner
+    // with the same word 1 and a higher word 2 goes to a random other run of slot group
+    // 0, so that the two tie within one group at level 2, level 3 or the root. Records
+    // from index partnered on get no partner, because every node also ties once at its
+    // first decision and the batch's tie share must stay below 1/32.
+    function void gen_group_path(int count, int partnered, bit [31:0] word0);
+      key_t key;
+      int   gap;
+
+      gap = random_range(7, 8);
+      for (int i = 0; i < count; i++) begin
+        key = '0;
+        key[255:224] = word0;
+        key[223:192] = 32'(10 * (i + 1));
+        batch_keys[0].push_back(key);
+        gap--;
+        if (gap == 0 && i < partnered) begin
+          key[191:160] = 32'd5;
+          batch_keys[2 * random_range(1, 7)].push_back(key);
+          gap = random_range(7, 8);
+        end
+      end
+
+      // batch ends above every record
+      for (int r = 0; r < 16; r++) begin
+        key = '0;
+        key[255:224] = word0;
+        key[223:192] = 32'hFFFF_FF00 + 32'(r);
+        batch_keys[r].push_back(key);
+      end
     endfunction
 
     // run 8 + group wins while pairs of runs of the same group tie below the root
