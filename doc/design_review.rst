@@ -133,7 +133,9 @@ Flow runs are recorded in runs/.
        hold by about 6 ps at FF.
      - minor
      - The flow's constraints leave scan_en and test_mode free. Only the sign-off
-       modes set them.
+       modes set them: func holds both at 0, and shift holds test_mode at 1 and
+       times scan_en, which drives the SE pin of every clock gate, like any other
+       input.
      - sign-off hold check, shift mode at FF
      - passes: hold met in shift and func at SS, TT and FF with hold repair in rounds (sign-off
        slack, run 015); run 013 missed by 13.8 ps at FF
@@ -169,11 +171,16 @@ Flow runs are recorded in runs/.
        an output read that has waited one cycle. While the output side reads that
        group every cycle, a tie within one group costs five cycles instead of two.
      - serious
-     - A resolver's second read goes ahead of a waiting output read, and an output
-       read that has waited two cycles goes first of all, so its wait stays bounded
-       at two cycles (Firenze-MSU specification, msu_keyport).
-     - bench workload and portwait
-     - passes (sign-off bench, runs 013 and 015)
+     - A resolver's second read goes ahead of an output read of age 1, and an output
+       read of age 2 goes first of all, so its wait stays bounded at two cycles
+       (Firenze-MSU specification, msu_keyport). A refused output read holds the
+       root's next push, except while the root waits for its own tie, so the key-port
+       cycles that a pair takes are given back at once (Firenze-MSU specification,
+       msu_output).
+     - bench workload at FIFO depths 2 and 6, and portwait
+     - The priority and the hold are in the RTL. The workload run's tie phase in
+       which one run wins with each tie against a random run of its slot group
+       measures them at FIFO depths 2 and 6 (see Verification, Workload).
    * - R15
      - A core reset alone returns CONFIG.RUNS to 16. A writer that restarts with
        fewer runs leaves the other runs without tlast, and the next batch never

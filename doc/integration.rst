@@ -59,9 +59,10 @@ clock at the block's registers, which for revision A is:
      - 93.7
      - 79.7
 
-In shift, test_mode holds every clock gate open, and the timer carries no clock
-through a gate held open that way. The shift figures are therefore the mean over
-the registers that no gate drives (16 on clk and 11 on pclk).
+In shift, scan_en holds every clock gate open. The shift figures were read with
+scan_en held at 1 by case analysis, where the timer carries no clock through the
+gates, so they are the mean over the registers that no gate drives (16 on clk and
+11 on pclk).
 
 Resets
 ------
@@ -79,7 +80,7 @@ therefore follow this order:
    credits per run) and the reader's batch framing (the partial batch is
    dropped). s_axis_tready, m_axis_tvalid and credit_valid fall at once.
 2. Hold rst_n low for at least four pclk cycles so that the APB side sees it.
-   Every APB access in this time ends at once with pslverr.
+   Every APB access in this time ends with pslverr.
 3. Release rst_n. s_axis_tready is 1 by the third clk edge. An APB access that
    starts within four pclk cycles of the release may still end with pslverr,
    and software repeats it.
@@ -91,8 +92,8 @@ Step 4 matters because CONFIG is back at RUNS = 16. A writer that resumes with
 fewer runs leaves the remaining runs without tlast, and the next batch never
 leaves.
 
-An APB reset alone abandons the access in flight. The core keeps running and
-keeps its registers.
+An APB reset alone, with presetn low for at least one pclk cycle, abandons the
+access in flight. The core keeps running and keeps its registers.
 
 Writer and credits
 ------------------
@@ -206,19 +207,45 @@ block's IR analysis takes its sources at the M9 strap segments under each pad.
 
 The static IR limit is 3% of the supply per rail, and it is shared between the
 block and the levels above it, because their drops add. The block's own figure
-is measured from the M9 segments under the pads down to the cells. The sign-off
-of revision A read 2.43% on VDD and 2.83% on VSS at TT, so the drop from the
-bumps to those segments must stay within 0.57% (4.0 mV) on VDD and 0.17%
-(1.2 mV) on VSS. Both figures are estimates, because they rest on the macro's
-typical-only view with 2 mW added for each macro.
+is measured at TT from the M9 segments under the pads down to the cells. On the
+0.7 V supply 1% is 7 mV. The latest sign-off of each revision reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off
+     - VDD drop
+     - VSS drop
+     - left for the chip, VDD
+     - left for the chip, VSS
+   * - A
+     - run 032 (commit 0ede83e)
+     - 2.4271% (17 mV)
+     - 2.8516% (20 mV)
+     - 0.57% (4.0 mV)
+     - 0.15% (1.0 mV)
+   * - B
+     - run 029 (commit bade2ff)
+     - 2.43% (17 mV)
+     - 2.91% (20 mV)
+     - 0.57% (4.0 mV)
+     - 0.09% (0.6 mV)
+
+The chip's drop from its bumps to the block must stay within the smaller budget of
+the revision delivered (VSS in both). The figures are those of the databases
+named and change with the database delivered. They are estimates, because they
+rest on the macro's typical-only view with 2 mW added for each macro.
 
 Scan and modes
 --------------
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], each within
-one clock domain. test_mode = 1 bypasses both reset synchronizers and opens every
-clock gate. The four reset-synchronizer flops are the only flops off the chains.
-In functional use scan_en and test_mode are both 0.
+one clock domain. scan_en drives the SE pin of every clock gate (the four root
+gates, the read and write gates of all twelve macros and the gates that synthesis
+infers) as well as the chains' scan enables. test_mode = 1 bypasses both reset
+synchronizers. The four reset-synchronizer flops are the only flops off the
+chains. In functional use scan_en and test_mode are both 0.
 
 .. list-table::
    :header-rows: 1
@@ -226,18 +253,32 @@ In functional use scan_en and test_mode are both 0.
    * - mode
      - scan_en
      - test_mode
+     - what it does
      - clk
      - pclk
    * - func
      - 0
      - 0
+     - functional use
      - 1.111 ns
      - 10 ns
    * - shift
      - 1
      - 1
+     - chains selected, every clock gate open, reset synchronizers bypassed
      - 10 ns
      - 10 ns
+   * - capture
+     - 0
+     - 1
+     - every gated register clocked by its own enable, resets around their
+       synchronizers
+     - not a sign-off mode
+     -
+
+The block's sign-off times func and shift. Its shift constraints hold test_mode at
+1 and time scan_en as an input against the test clocks with the 4 ns budget of the
+port table, so the net to every SE pin is timed.
 
 Views
 -----
@@ -278,11 +319,14 @@ extraction rules hold one process corner; the Liberty files differ by corner.
 
 Each timing model is written in a session that loads one corner only: the
 platform's slow, typical or fast NLDM libraries of the LVT, SLVT and RVT cells,
-the macro's Liberty and that corner's SPEF. With several corners loaded, every
-model would get the slow corner's clock to output. Revision A's models give, for
-example, 791 ps at SS, 589 ps at TT and 478 ps at FF from the rising edge at clk
-to m_axis_tvalid at a 1.44 fF load. The macro has only a typical view, so arcs
-through the macros are estimates at SS and FF.
+the macro's view for that corner and that corner's SPEF. With several corners
+loaded, every model would get the slow corner's clock to output. Revision A's
+models give, for example, 791 ps at SS, 589 ps at TT and 478 ps at FF from the
+rising edge at clk to m_axis_tvalid at a 1.44 fF load. The kit gives the macro a
+typical view only (a read of 218 ps), and its slow and fast views are that view
+scaled like the kit's own flop, by 1.4418 at SS and 0.7471 at FF (Firenze-MSU
+specification, Budgets). Every arc through the macros is therefore an estimate at
+every corner.
 
 The models are written from constraints without a driving cell, because the
 model would otherwise count the clock port's driver into every arc (about 25 ps
@@ -343,9 +387,11 @@ SHORTCUT is written together with RUNS and under the same rule: only while
 STATUS.idle is 1 and with a valid RUNS, otherwise the write ends with pslverr and
 neither field changes. The bit therefore never changes while records are in
 flight. A core reset clears it, which is why step 4 of the reset order writes it
-again. With the bit clear, revision B behaves exactly as revision A at every
-port, register reads included. Software tells the revisions apart by writing
-SHORTCUT = 1 while the unit is idle and reading CONFIG back.
+again. With the bit clear, revision B is, in functional use, identical to
+revision A at every port (m_axis_tdata, m_axis_tid and m_axis_tlast while
+m_axis_tvalid is 0 excepted) and register, cycle for cycle. Software tells the
+revisions apart by writing SHORTCUT = 1 while the unit is idle and reading CONFIG
+back.
 
 Revision B is an ECO on revision A's routed database, so its floorplan, pins and
 clock tree are revision A's. The chip can therefore swap one revision for the

@@ -9,8 +9,9 @@ everything that can be seen at the ports and registers. Numbers in it are the
 ones a testbench should check.
 
 The unit comes in two revisions with the same ports. Revision B adds one register
-bit, CONFIG.SHORTCUT, which resets to 0. With the bit clear, revision B is
-identical to revision A at every port and register, cycle for cycle.
+bit, CONFIG.SHORTCUT, which resets to 0. With the bit clear, revision B is, in
+functional use, identical to revision A at every port (m_axis_tdata, m_axis_tid and
+m_axis_tlast while m_axis_tvalid is 0 excepted) and register, cycle for cycle.
 
 Records and codes
 -----------------
@@ -162,10 +163,13 @@ is therefore fully determined.
 Records leave as soon as the merge can decide them, which needs a record or the
 batch end of every active run. An active run that sends nothing therefore stops
 the merge, and the last record of a batch leaves only after every active run's
-s_axis_tlast has arrived. Runs can interleave freely on the input, and records of
-the next batch of a run can arrive before the current batch has left. A record
-whose code is wrong but not malformed (offset 8 with a non-zero value, say) is
-merged by its code as given, and the output order is then undefined.
+s_axis_tlast has arrived. No bound is given on how long the merge takes to decide
+a record, beyond the round robin of tie requests (see Requests that meet). In
+simulation it took about 120 cycles when every decision of every node tied. Runs
+can interleave freely on the input, and records of the next batch of a run can
+arrive before the current batch has left. A record whose code is wrong but not
+malformed (offset 8 with a non-zero value, say) is merged by its code as given,
+and the output order is then undefined.
 
 The output code of a record is taken against the previous output record of the
 same batch. The first output record of every batch is coded against the key
@@ -207,11 +211,12 @@ back as a pulse of credit_valid with credit_run, at most one a cycle.
      - RECORDS_IN
 
 A slot's credit is returned within four cycles of the record winning the merge,
-whatever m_axis_tready does. The writer's sixteen credits are sized for five. A malformed record's credit waits behind these, and is returned in
-the first cycle in which the output side returns none. When several runs have
-malformed credits waiting, the order in which they return is free. A dropped
-record's s_axis_tlast is lost with it, so the writer must end that run's batch
-with another record.
+whatever m_axis_tready does. The writer's sixteen credits are sized for five. A
+malformed record's credit waits behind these, and is returned in the first cycle,
+from the third cycle after its transfer, in which the output side returns none.
+When several runs have malformed credits waiting, the order in which they return
+is free. A dropped record's s_axis_tlast is lost with it, so the writer must end
+that run's batch with another record.
 
 s_axis_tready is 1 whenever the core is out of reset, so the input never stalls
 the writer.
@@ -224,17 +229,27 @@ of each credit, the unit sustains one record per cycle, whether the records come
 evenly from all runs or a single run wins for a long stretch. A tie, where the
 codes of two records meeting at a node are equal, makes that node read both keys.
 A tie between runs of different slot groups (run index even against odd) costs
-the node one cycle, and a tie within one group costs two. With fewer than one
-node decision in 32 tied, the unit sustains at least 0.8 records per cycle. In
-revision B with CONFIG.SHORTCUT = 1, two records that are both coded as full-key
-matches at a node are not a tie and cost no cycle.
+the node one cycle. A tie within one group costs the output two cycles while no
+other tie of that group is open. Where two ties of one group are open at the same
+time, the second waits for the first one's two key reads and for the output reads
+that fall due meanwhile (up to two), and the pair costs the output four cycles.
+With fewer than one node decision in 32 tied, the unit sustains at least 0.8
+records per cycle. Each batch end costs the output one cycle. In revision B with
+CONFIG.SHORTCUT = 1, two records that are both coded as full-key matches at a node
+are not a tie and cost no cycle.
+
+These figures hold at every FIFO_DEPTH from 2 to 6. The block is delivered at 6.
 
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses, and paddr[1:0] is ignored. Every
-register is in the core clock domain, so an access takes a few pclk cycles
-(pready is low until it completes).
+register is in the core clock domain, and each access crosses to clk and back.
+With clk at 900 MHz and pclk at 100 MHz an access has exactly three wait states
+(cycles of its access phase with pready low). An access whose setup phase follows
+the previous access phase at once has four, because it waits for the previous
+acknowledge to fall. The first access after an APB reset can have more, as given
+under Resets.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +355,8 @@ with its shortcut option, gives the expected count. A record whose code claims a
 full-key match that is not one (see Batches and merge order) can leave early under
 the shortcut, where the resolver would have ordered it by its key.
 
-ID reads 0x4D535501 in both revisions. With SHORTCUT clear, revision B must match
-revision A at every port, register reads included, so the ID cannot change.
+ID reads 0x4D535501 in both revisions. Revision B with SHORTCUT clear must read
+like revision A at every register, so the ID cannot change.
 Software tells the revisions apart by writing CONFIG with bit 5 set while the unit
 is idle and reading it back, since bit 5 reads 1 only in revision B. It then
 clears the bit again unless it wants the shortcut.
@@ -361,10 +376,14 @@ outcomes are fixed as follows.
      - never in the same cycle: a slot is read only after its write has completed,
        and written again only after its credit has been returned
    * - key read port of one slot group, wanted by the output side and by the two tie resolvers
-     - a resolver that holds one key gets the port first (resolver 0 before 1); then an output read that
-       has waited one cycle; then a resolver's first read (resolver 0 before 1);
-       then a fresh output read. An output read that has waited two cycles goes
-       before all of these, so no output read waits longer than two cycles
+     - in order of priority: an output read of age 2, the second read of a resolver
+       that holds one key (resolver 0 before 1), an output read of age 1, a
+       resolver's first read (resolver 0 before 1), and an output read of age 0. An
+       output read's age counts the edges that have passed from the first edge at
+       which it could be read (the second edge after its record won the merge) on,
+       and saturates at 2, so no output read waits longer than two cycles. A
+       refused output read stops the root node from passing on a winner in the
+       next cycle, unless the root is waiting for its own tie
    * - tie requests from the fifteen nodes
      - served round-robin by the two resolvers, so a node waits behind at most fourteen others
    * - credit port, wanted by a slot release and by a malformed record
@@ -375,7 +394,8 @@ outcomes are fixed as follows.
      - the record is checked against the old or the new RUNS, which one is free, so
        software writes RUNS only while the writer is stopped
    * - APB access against a core reset
-     - an access that overlaps a core reset ends at once with pslverr and has no effect
+     - an access that overlaps a core reset ends with pslverr and has no effect, with
+       the timing given under Resets
    * - STATUS write 1 to clear against a new drop in the same cycle
      - the flag stays set
    * - counter read against an increment in the same cycle
@@ -386,7 +406,8 @@ Resets
 
 The two resets are independent and asynchronous, and each is released through a
 two-stage synchronizer in its own domain. rst_n must stay low for at least four
-pclk cycles so that the APB side sees it.
+pclk cycles so that the APB side sees it. presetn must stay low for at least one
+pclk cycle.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +419,9 @@ pclk cycles so that the APB side sees it.
        a clock edge. Every record held is lost, the batch in progress is cut without
        m_axis_tlast, and every run's pool is back at sixteen free slots. CONFIG returns
        to RUNS = 16 and SHORTCUT = 0, and STATUS flags and counters clear. APB
-       accesses end at once with pslverr for as long as the core is in reset.
+       accesses end with pslverr for as long as the core is in reset. An access
+       that starts three or more pclk cycles after rst_n falls ends with pslverr
+       without a wait state.
    * - rst_n rises
      - s_axis_tready rises by the third clk edge. APB accesses that start within four
        pclk cycles may still end with pslverr; later ones are carried out.
@@ -407,8 +430,11 @@ pclk cycles so that the APB side sees it.
        already reached the core may still take effect. The core keeps running and its
        registers keep their values.
    * - presetn rises
-     - the next access is carried out normally, with some extra wait states if the
-       abandoned one had not finished on the core side.
+     - the APB side leaves reset at the second pclk edge after presetn rises (the
+       third if presetn rises within a flop's setup and hold window of an edge). An
+       access whose setup phase starts before that edge has one more wait state for
+       each cycle it started early, so the first access after an APB reset has at
+       most five wait states, and at most four when presetn rises clear of an edge.
 
 After a core reset alone the writer must reset its own credit pools to sixteen,
 the reader must drop any partial batch, and software must write CONFIG.RUNS again

@@ -16,9 +16,9 @@ The block is one flat level, ``firenze_msu``, in ASAP7 at 900 MHz (1.111 ns).
 There are two revisions. Revision A is the design as frozen for the first
 stepping. Revision B adds the full-match shortcut, a way for a node to settle two
 equal keys without a resolver, under the enable bit CONFIG.SHORTCUT. It is built
-as an ECO on revision A's layout, and with the bit clear it behaves exactly like
-revision A at every port and register. Where revision B differs, the section
-concerned says so.
+as an ECO on revision A's layout, and with the bit clear it behaves like revision
+A in functional use (see Revision B for the exact rule). Where revision B differs,
+the section concerned says so.
 
 Ranks and slots
 ---------------
@@ -343,22 +343,25 @@ ports. The resolver takes its next tie in the cycle it answers.
 msu_keyport
 ~~~~~~~~~~~
 
-One combinational arbiter for each group's key port. Its priority order, from
-highest:
+One combinational arbiter for each group's key port. It ranks the output read by
+its age (see msu_output). Its priority order, from highest:
 
-#. the output read, when it has waited two cycles;
+#. an output read of age 2;
 #. a resolver read marked ``second`` (the resolver holds one key already),
    resolver 0 before resolver 1;
-#. the output read, when it has waited one cycle;
+#. an output read of age 1;
 #. a resolver's first read, resolver 0 before resolver 1;
-#. a fresh output read.
+#. an output read of age 0.
 
-The output read's age counts the edges it has been refused and stops at 2. The
-first rule bounds the output's wait at two cycles. Under rule 2 a resolver
-finishes its pair before a waiting output read, so a tie within a group still
-costs two cycles while the output side reads that group every cycle. Rules 1 and
-2 never meet: an output read waits two cycles only behind a first read and its
-second, and a new first read then loses to the waiting output.
+The first rule bounds the output's wait at two cycles. Under rule 2 a resolver
+finishes its pair before a waiting output read, so a tie within a group costs two
+cycles even while the output side reads that group every cycle, as long as no
+other tie of that group is open. Where two ties of one group are open at the same
+time, the second waits for the first one's two reads and for the output reads that
+fall due meanwhile (up to two), and the pair costs the output four cycles. Rules 1
+and 2 never meet: a first read is granted only when the output read is of age 0 or
+absent, so in the next cycle, when the second read comes, the output read is of
+age 1 at most.
 
 msu_output
 ~~~~~~~~~~
@@ -367,12 +370,22 @@ The root pushes a winner only when the output unit has a free entry (``full``
 is a register, counting reserved entries). Each of the six entries holds the slot,
 the rank, the key, the payload and a last flag. Reads are issued in push order:
 the oldest unread entry asks the port of its group for the next edge, with its
-age (0, 1 or 2 cycles past the edge after its push). When the port is granted,
-the payload macro of the group is read at the same edge, and ``release_valid``
-with the run goes to the run buffer in that cycle. The key and payload are
-captured at the following edge. The read pointer and the capture pointer load in
-every cycle in which an entry waits to be read, with the grant only choosing their
-next value, so their clock gates see an early enable.
+age. The age of an entry is the number of cycles past the edge after its push,
+and it saturates at 2. When the port is granted, the payload macro of the group is
+read at the same edge, and ``release_valid`` with the run goes to the run buffer
+in that cycle. The key and payload are captured at the following edge. The read
+pointer and the capture pointer load in every cycle in which an entry waits to be
+read, with the grant only choosing their next value, so their clock gates see an
+early enable.
+
+A read that the port refuses holds the root's next push: ``full`` rises for the
+following cycle. The exception is a refusal while the root waits for its own tie
+(``root_tie``), because its tie request must stay up until the answer and a root
+that waits pushes nothing anyway. Each key-port cycle that a resolver takes from
+the output side is thus given back at once, and the output reads behind it do not
+pile up at age 2 ahead of the next tie of their group. The hold delays no read
+already in the buffer, so a slot is released within four cycles of the root's
+decision, as given under Cycle conventions.
 
 A sentinel from the root takes no entry and sets the last flag of the newest
 record. An entry is sent once it is captured and the next push after it (record
@@ -395,6 +408,16 @@ response, drops ``req``, and starts no new access until it sees ``ack`` low. The
 response is sampled only after ``ack`` has passed the synchronizer, so the held
 data needs no synchronizer of its own.
 
+At 900 MHz ``ack`` rises at most four clk edges (4.4 ns) after the pclk edge that
+raises ``req``: up to two edges for the first synchronizer flop to take ``req`` (two
+if it goes metastable at the first), one for the second flop and one for ``ack``.
+The next pclk edge, 10 ns later, therefore takes ``ack`` cleanly into the first
+synchronizer flop, the second flop passes it at the edge after, and pready rises
+at the third edge, which makes three wait states. ``ack`` falls as quickly after
+``req`` falls. An access whose setup phase follows the previous access phase at
+once still sees the old ``ack`` high through the synchronizer, and waits one cycle
+for it to fall.
+
 CONFIG is RUNS (``runs_active``) and, in revision B, SHORTCUT
 (``config_shortcut``). Both load under one enable, a CONFIG write that passes the
 idle and RUNS checks, so synthesis puts the new flop behind the leaf clock gate
@@ -404,7 +427,10 @@ msu_regs sets ``core_ready`` once it is out of reset, and msu_apb synchronizes
 it. While it is low an access ends at once with pslverr. After a core reset
 msu_regs ignores ``req`` until it has seen it low once, so a request left high
 across the reset is not carried out late. After a pclk reset msu_apb waits for
-``ack`` to fall before its next request.
+``ack`` to fall before its next request. A pclk reset clears ``req`` at its first
+edge, so with presetn low for at least one pclk cycle ``ack`` has fallen before the
+APB side leaves reset, and only the reset synchronizer's release adds wait states
+to the first access (Firenze-MSU interface, Resets).
 
 Budgets
 -------
@@ -429,8 +455,16 @@ backpressure on m_axis.
 
 Cycle time. At the slow corner (SS, 0.63 V, 100 C) the period of 1111 ps loses 33 ps to
 setup uncertainty and about 30 ps to flop setup, and every cell and wire delay counts
-5% more for on-chip variation. The macro's read takes 240 ps (218 ps in its typical view,
-plus 10% because it has no slow view). Three paths set the cycle:
+5% more for on-chip variation.
+
+The kit gives the register-file macro a typical view only, with a read of 218 ps. Its
+slow and fast views are that view scaled like the kit's own flop DFFHQNx1 (LVT), by the
+ratio of the flop's clock-to-output delay at the least input slew and load: the larger
+of rise and fall at SS (1.4418) and the smaller at FF (0.7471). Setup scales the same
+way, and hold never drops below its typical value. The 10% derate for a typical-only
+view stays on top at every corner, so the read is budgeted at 218 x 1.4418 x 1.10 =
+346 ps at SS (late) and 218 x 0.7471 x 0.90 = 147 ps at FF (early). Every timing figure
+that rests on the macro's view is an estimate. Three paths set the cycle:
 
 .. list-table::
    :header-rows: 1
@@ -442,12 +476,21 @@ plus 10% because it has no slow view). Three paths set the cycle:
        a push into an empty FIFO, the head of its parent
    * - tie request
      - head registers, rank equality, round robin over fifteen nodes, resolver, key-port
-       priority, address pins of four key macros across the band
+       priority, address pins of four key macros across the band (setup 50 ps in the
+       typical view, 72 ps at SS)
    * - tie answer
-     - key macro read, 256-bit compare, winner side through the arbiter into the node's
-       select and next head
+     - key macro read (346 ps at SS), 256-bit compare, winner side through the arbiter
+       into the node's select and next head
 
 The tie answer is the longest. Run 004 in runs/ gives its figures after placement.
+
+With the scaled view the cycle budget does not close at SS. The tie answer has
+1111 - 33 - 30 - 346 = 702 ps left for the compare, the arbiter and the node's select,
+106 ps less than with the 240 ps read (218 ps plus 10%) against which revision A was
+closed. Revision A's latest sign-off left 4.0 ps of setup slack at SS (run 032), and a
+key macro's answer path was its worst path before the read-clock and skew ECOs (run
+031), so such paths would miss by about 100 ps (4.0 - 106 = -102 ps). Neither revision
+has been through the flow or sign-off with the scaled views.
 
 Clock gating
 ------------
@@ -456,7 +499,10 @@ Four root clock gates sit near the clock entry, each with its own enable
 register that resets to 1 (open) and is ORed with the reset, so that a
 synchronous reset reaches every flop behind it. Leaf gates are inferred in
 synthesis for every register with a load enable, and their enables are ORed with
-the reset too. Every ICG has SE tied to test_mode.
+the reset too. The SE pin of every clock gate is on scan_en: the four root gates,
+the read and write gates of all twelve macros, and the gates that synthesis infers.
+Shift therefore opens every gate, and capture clocks each gated register by its own
+enable.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +553,10 @@ all 32 bits of the write data in the RTL. Synthesis of revision A removes bits
 ``apb_wdata[4:0]_reg``. No clock gate is added.
 
 The ID register is the same in both revisions. With SHORTCUT clear, revision B
-must be identical to revision A at every port, register reads included, and a new
-ID value would break that. Software tells the two apart from CONFIG instead, as
-the interface page describes.
+must be, in functional use, identical to revision A at every port (m_axis_tdata,
+m_axis_tid and m_axis_tlast while m_axis_tvalid is 0 excepted) and register, cycle
+for cycle, and a new ID value would break that. Software tells the two apart from
+CONFIG instead, as the interface page describes.
 
 Modes
 -----
@@ -520,15 +567,29 @@ Modes
    * - mode
      - scan_en
      - test_mode
+     - what it does
      - clk
      - pclk
    * - func
      - 0
      - 0
+     - functional use
      - 1.111 ns
      - 10 ns
    * - shift
      - 1
      - 1
+     - chains selected, every clock gate open, reset synchronizers bypassed
      - 10 ns
      - 10 ns
+   * - capture
+     - 0
+     - 1
+     - every gated register clocked by its own enable, resets around their
+       synchronizers
+     - not a sign-off mode
+     -
+
+Sign-off times func and shift. In shift, test_mode is held at 1 by case analysis,
+while scan_en is timed as an input against the test clocks, so the net that drives
+every SE pin is timed.
