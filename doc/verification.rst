@@ -322,8 +322,8 @@ Own checks
 
 ``make own_checks`` runs the checks below on the final design in RESULTS and writes
 their logs to ``build/own_checks`` (or to OWN_CHECKS_LOG). A check that misses fails
-the run unless ``signoff/pending`` lists it under its key: scan_shift, reset_xcheck,
-idle_power, slvt_share, utilization, identity, floorplan or placed. The design has
+the run unless ``signoff/pending`` lists it under its key: scan_shift, scan_capture,
+reset_xcheck, idle_power, slvt_share, utilization, identity, floorplan or placed. The design has
 one level, so the signoff command's timing is already the flat timing, and no own
 timing check runs.
 
@@ -333,13 +333,19 @@ timing check runs.
    * - check
      - command
      - seen failing on
-   * - ports cycle for cycle equal to the first passing RTL revision (tag
-       rtl-first-pass), 20,000 cycles of traffic, counter reads and backpressure
+   * - ports cycle for cycle equal to the first RTL revision with the same-group tie
+       repair (commit f3097e0), 20,000 cycles of traffic, counter reads and
+       backpressure
      - ``make identity``
      - a key-port priority changed in a copy (the planted fault keyport_priority)
    * - scan shift through every chain, on a stitched netlist
      - ``scripts/scan_shift_sim.sh NETLIST``
      - two chain links swapped; one flop's SE tied low
+   * - one capture edge (scan_en 0, test_mode 1) on a stitched netlist: every flop
+       loads D where each clock gate on its path has ENA high and keeps its state
+       where one has ENA low
+     - ``scripts/scan_capture_sim.sh NETLIST``
+     - one root gate's SE on test_mode (``--mutate``); one leaf gate's SE on test_mode
    * - no control output unknown after reset, four-state, in Icarus
      - ``scripts/reset_xcheck.sh [NETLIST]``
      - a netlist with the APB state register's reset removed
@@ -368,6 +374,23 @@ timing check runs.
    * - reference model self-test and case files
      - ``make model_check``
      - a miscoded record; a changed case file
+
+Scan capture
+~~~~~~~~~~~~
+
+The scan capture simulation loads the chains of a stitched netlist with four
+patterns, in two complementary pairs so that each root gate's enable register is
+loaded both ways, gives one capture edge on both clocks and shifts the result out
+through scan_out. A gate that SE still opens in capture is caught wherever it closes
+on a flop whose D differs from its state. On the placed netlist of run 033 (commit
+f3097e0) it passed with 50,748 captured bits compared and none wrong (64 bits from
+unknown macro reads in the first pattern not compared). With SE of u_gate_tree moved
+to test_mode it failed with 2,761 bits wrong, and with one leaf gate's SE moved with
+23. A leaf gate is judged only where the patterns close it on such a flop: 214 of the
+374 gates with scan flops behind them on that netlist. Of the rest, 115 closed only on
+flops whose D logic holds them anyway and 45 never closed. The 24 macro clock gates
+have no flops behind them and are not judged. The shift simulation passed on the
+same netlist.
 
 On the final database of run 015 (revision A, delay-mapped), ``make own_checks`` gave:
 

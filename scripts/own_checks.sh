@@ -42,6 +42,7 @@ openroad -exit -no_init -threads 1 <(printf 'read_db %s\nwrite_verilog %s\n' "$r
   > "$log/write_netlist.log" 2>&1 || echo "no final netlist written, see $log/write_netlist.log"
 
 run_check scan_shift env SCAN_WORK="$log/scan_shift" bash scripts/scan_shift_sim.sh "$log/final.v"
+run_check scan_capture env SCAN_WORK="$log/scan_capture" bash scripts/scan_capture_sim.sh "$log/final.v"
 run_check reset_xcheck env XCHECK_WORK="$log/reset_xcheck" bash scripts/reset_xcheck.sh "$log/final.v"
 
 # Power takes the flow's netlist with the parasitics extracted from it, at the typical corner.
