@@ -1,57 +1,16 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a stitched netlist: scripts/scan_shift_sim.sh NETLIST.v
 set -u
-
-fail() {
-  echo "SCAN FAIL: $*"
-  exit 1
-}
+source "$(dirname "$0")/scan_common.sh"
 
 netlist=${1:-}
 [ -n "$netlist" ] && [ -r "$netlist" ] || fail "no readable netlist given"
 netlist=$(readlink -f "$netlist")
 
-project=$(readlink -f "$(dirname "$0")/..")
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
-cells=$flow_home/platforms/asap7/verilog/stdcell
-work=${SCAN_WORK:-$project/build/scan/shift}
-mkdir -p "$work" || fail "can't create $work"
-for tool in iverilog vvp python3; do
-  command -v $tool >/dev/null || fail "$tool is not on PATH"
-done
-for model in "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v "$cells/empty.v"; do
-  [ -r "$model" ] || fail "cell model $model is missing"
-done
-
-# The kit has models for RVT cells only, and threshold flavour does not change function.
-sed -E 's/_ASAP7_75t_(L|SL|R)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist.v" || fail "can't copy the netlist"
+work=${SCAN_WORK:-$(readlink -f "$(dirname "$0")/..")/build/scan/shift}
+scan_prepare "$netlist"
 
 # chain lengths and polarity from the netlist's connections
 python3 "$project/tests/scan/scan_chains.py" "$work/netlist.v" "$work/chains.svh" || fail "chains are broken in $netlist"
 
-# The flops come from our own model file, so the kit's versions are left out.
-own_flops=$(grep -oE '^module \w+' "$project/tests/scan/asap7_flops.v" | awk '{print $2}' | paste -sd'|')
-awk -v skip="^($own_flops)\$" '
-  /^module / { name = $2; sub(/\(.*/, "", name); dropping = (name ~ skip) }
-  !dropping { print }
-  /^endmodule/ { dropping = 0 }
-' "$cells"/asap7sc7p5t_SEQ_RVT_*.v > "$work/seq_cells.v" || fail "can't filter the sequential cell models"
-
-iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb -I "$work" \
-  "$project/tests/scan/scan_shift_tb.sv" \
-  "$work/netlist.v" \
-  "$project/macros/fakeregfile_128x64.sv" \
-  "$project/tests/scan/asap7_flops.v" \
-  "$work/seq_cells.v" \
-  "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*.v \
-  "$cells/empty.v" \
-  > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "compilation failed, see $work/compile.log"; }
-
-timeout 1800 vvp -n "$work/scan_shift.vvp" > "$work/sim.log" 2>&1
-status=$?
-grep -E '^chain' "$work/sim.log"
-[ $status -eq 0 ] || fail "simulator exited with $status, see $work/sim.log"
-last=$(grep -E '^SCAN (PASS|FAIL)' "$work/sim.log" | tail -1)
-[ -n "$last" ] || fail "the testbench gave no verdict, see $work/sim.log"
-echo "$last"
-[ "$last" = "SCAN PASS" ] || exit 1
+scan_simulate scan_shift_tb 1800 '^chain'
