@@ -112,11 +112,13 @@ at 14 threads on the machine of run 031, beside that run's clock tree stage):
 
     make ci
 
-It runs the reference model's self-test, the test of the marker repair's reader, `signoff run` on the lock, design, bench,
-coverage and mutant checks, the probe bench on RTL (clock-gate activity, counter wrap, a
-STATUS write meeting a drop), the port-level cycle-identity check against the first
-passing RTL revision, synthesis through placement, `signoff run --early` on the placed
-database, and our placement and floorplan checks.
+It runs the reference model's self-test, the test of the marker repair's reader, `signoff
+run` on the lock, design, bench, coverage and mutant checks, the probe bench on RTL
+(clock-gate activity, counter wrap, a STATUS write meeting a drop), the bench's workload
+and portwait runs at FIFO_DEPTH 2 and 6 (`make bench_depths`, which fails below 0.8
+records a cycle with ties), the port-level cycle-identity check against commit f3097e0,
+synthesis through placement, `signoff run --early` on the placed database, and our
+placement and floorplan checks.
 
 `make` builds revision A's routed database and GDS from a clean checkout, at 14 threads
 (runs up to 030 ran at 8) and up to 31 GB of memory at 8 threads. On the machine of run 031
@@ -133,6 +135,7 @@ swap, the finish stages and the GDS. Run 025 has run `make signoff` through revi
 sign-off and checks, and run 029 revision B's ECO, its first sign-off, our checks and both
 revisions' views in the same folder; the second sign-off after the marker repair was not
 reached. Single stages:
+`make macro_views` (the macro's SS and FF views, which every layout stage reads),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make clock_report` (insertion delay and skew, `CLOCK_STAGE=4_cts` or `6_final`),
 `make routed_picture`, `make placement_picture` (cells by unit and the worst setup path)
