@@ -11,104 +11,106 @@ OpenROAD-flow-scripts and our own Tcl stages.
 ![routed layout](doc/images/routed.png)
 
 The picture is the routed revision A of run 032 (commit 0ede83e, after the marker repair),
-drawn by `make routed_picture` with M2 to M7 in colour and the macro band along the north
+on the RTL before commit f3097e0, drawn by `make routed_picture` with M2 to M7 in colour and the macro band along the north
 edge.
 `doc/floorplan.rst` has the placement by unit.
 
 ## Status
 
-**Revision A is not signed off on this machine's build.** Run 025's build read SIGNOFF PASS
-(commit 98d23fc) and went with an earlier machine. Run 031, `make signoff` from a clean
-clone of a8a1abb pulled to 8f7626f at 14 threads, built revision A again from an empty
-build folder: synthesis, placement, tree, routing, the routed ECOs (SLVT swap, key
-read-clock move, second SLVT swap, skew ECO in two rounds) and the finish stages. Its
-sign-off passed slack at every mode and corner and failed lvs on one short that the first
-skew round's routing had left. Revision A's flow now ends its routed ECOs with a marker
-repair (`flow/scripts/eco_markers.tcl`, make stage 5_9_markers): the nets of shorts between
-nets and of cut rule markers are routed again, with a keep-out over each short's place, in
-rounds of their own. Run 032 ran it in run 031's folder. With the short's clock net alone
-routed again (commit 6ffe6d2), sign-off passed every check but routing, lvs included (0
-shorts), and slack at every mode and corner: setup +4.0 ps at SS in func, hold +1.1 ps at
-FF. Routing failed on two V5 cut-spacing markers of delaynet_30_clk, the net that the first
-skew round moved group 0 lane 0's read gate onto. Routed again with that net (commit
-0ede83e), the router put the two markers back at the same places, so the repair stands as
-it is and revision A's routing item stays in signoff/pending; that database's sign-off
-read SIGNOFF FAIL on the same two markers alone (runs/032). Still open for revision A: those two
-markers, our own checks on run 032's database, and the hold cells (about 11,000) not
-halved (run 018's scan reorder saved 13% and is not wired in).
+**Neither revision is signed off on the current design.** Commit f3097e0 changed the RTL,
+the synthesis script and the constraints of the frozen design at once, for three faults:
 
-**Revision B is not signed off.** It is specified, patched, and passes its bench, coverage,
-mutants and the bit-off identity check on RTL. Its ECO (eco/revb.tcl as at 34c1ddc) ran on
-run 025's closed revision A in run 029: 577 instances added and 53 moved (630 of at most
-800), revision A's worst setup (+4.7 ps) and hold (+2.2 ps) kept before routing, and four
-routing iterations that left 26 router markers. Its first sign-off (commit bade2ff) read
-SIGNOFF FAIL on routing and lvs only: ten of those markers (one short of a signal net to
-VDD, end-of-line and spacing rules on M2 and M3); slack, frozen, equivalence, gate-level
-simulation, DRC, IR and the instance goal passed, and our own checks all passed on it. The
-marker repair (then eco/revb_markers.tcl, at e02930f; now the shared
-flow/scripts/eco_markers.tcl) routed the nine nets of those markers again; the machine was
-shut down after it, before the second sign-off. Revision B has not been built on run 032's
-revision A. Revision B's routing, lvs and record rows stand in signoff/pending. Release 1.0
-is not named: it needs both revisions signed off from one clean run.
+- A tie within one slot group could wait behind output reads that were late only because
+  of the tie before it. With a lone winning run and each tie against a random run of its
+  slot group, the unit gave 0.7847 records a cycle at FIFO_DEPTH 6, below the required
+  0.8. A refused output read now holds the root's next push, and the bench's new tie
+  phase gives 0.8094 at FIFO_DEPTH 2 and 6 (`make bench_depths`).
+- Every clock gate's test pin was on test_mode, so in capture every gate was open and no
+  enable was tested. SE is now on scan_en, and our scan capture check
+  (`scripts/scan_capture_sim.sh`) judges the enables on the stitched netlist.
+- The macro's slow and fast timing was its typical view stretched by 10%. Its SS and FF
+  views are now the typical view scaled like the kit's own flop (1.4418 at SS, 0.7471 at
+  FF, `make macro_views`), with the 10% derate on top. Every timing figure that rests on
+  the macro's view is an estimate.
 
-## RTL freeze
+Revision A is being built again from a clean clone of f3097e0 at 14 threads (run 033).
+Synthesis, placement, the clock tree and global routing (no overflow) are done, and
+detailed routing started at 05:30 UTC. The flow's worst setup slack at SS was -22.2 ps
+after placement's repair, -47.5 ps after the tree's and -77.1 ps after global route's,
+on paths from a key macro's read data (345.7 ps at SS with the scaled view and the 10%
+derate) through the tie compare into a node's head registers. The routed ECOs that took
+the previous design from -56.5 ps at global route to +4.0 ps at sign-off (SLVT swap, key
+read-clock move, skew in two rounds; runs 031 and 032) are still ahead. After the tree,
+the two halves of the tie loop around the key macro's read clock summed to about -61 ps,
+which moving that clock cannot recover. So 900 MHz at SS is not met by the current design
+at any stage reached, and the miss stands in signoff/pending. Revision B's ECO has not
+been run on the new revision A, and neither revision has been through sign-off, our own
+checks on the final database or the views.
 
-The RTL is frozen at commit 2ef1baf: `rtl/`, `macros/` and `design.json` have not
-changed since. No full pass (runs 013, 015 and 017) called for an RTL change. Its one RTL-level
-question, whether the key-macro loop can be shortened while staying cycle for cycle
-identical to the first passing revision, was tried and gained less than the scatter
-between syntheses (run 013). The frozen RTL, synthesized as `make` now does it, gives:
+The targets table gives the current design's figures where they exist, and beside them
+run 025's revision A (SIGNOFF PASS at 98d23fc, a database lost with an earlier machine)
+and run 029's revision B, both on the RTL before f3097e0 and with the macro's old corner
+timing. Those two columns describe the previous design.
+
+## RTL
+
+The RTL was frozen at commit 2ef1baf, and commit f3097e0 changed it for the repairs above:
+`rtl/msu_output.sv` (the hold on a refused read), `rtl/msu_clock_gate.sv` and
+`rtl/msu_sram.sv` (SE on scan_en) and their wiring in `rtl/firenze_msu.sv`. The identity
+check now compares against f3097e0, and revision B with CONFIG.SHORTCUT clear matches it
+cycle for cycle (20,000 cycles). Synthesized as `make` does it (run 033, f3097e0):
 
 | item | value |
 |---|---|
-| standard cells at synthesis | 8,489.6 um2 (63,295 cells), 9,484.1 um2 with scan flops |
+| standard cells at synthesis | 8,450.7 um2 (62,644 cells), 9,445.3 um2 with scan flops |
 | macros | 3,370.8 um2 (12 x 8.36 x 33.6 um) |
 | core at 52% and 1.25:1 | 175.500 x 140.400 um, (2.160, 2.160) to (177.660, 142.560) |
 | die | 179.820 x 144.720 um |
 
-Runs 015 and 017 were built from exactly this outline. Run 013 used area mapping: 7,760.4 um2 of standard cells (8,754.9 um2 with
-scan flops), a core of 170.100 x 136.080 um and a die of 174.420 x 140.400 um.
+The outline is the one that runs 015 to 032 were built from.
 
 ## Targets and results
 
-Revision A's figures are from run 025 (`make signoff` in a clean clone pulled to 98d23fc)
-and equal run 022's (commit 1834eaf), unless named otherwise. Revision B's are from its RTL
-bench on the patched sources (commit c9c1951, run again in run 024 on the RTL of 3c5ed31
-with the same figures) and from run 029: its ECO on run 025's closed revision A
-(eco/revb.tcl as at 34c1ddc), the first sign-off of that database (commit bade2ff, which
-failed on routing and lvs) and our own checks on it.
+The current design's figures are from run 033 (`make final` in a clean clone of f3097e0
+at 14 threads) and from the bench at commit 8001c50. Run 025's revision A figures (`make
+signoff` in a clean clone pulled to 98d23fc) equal run 022's (commit 1834eaf). Run 029's
+revision B figures come from its ECO on run 025's closed revision A (eco/revb.tcl as at
+34c1ddc), the first sign-off of that database (commit bade2ff, which failed on routing
+and lvs) and our own checks on it. Timing in runs 025 and 029 took the macro at its
+typical view plus 10% at every corner, so their slack figures are estimates on a model
+that the current design no longer uses.
 
-| target | specification | revision A | revision B |
-|---|---|---|---|
-| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | met: +4.7 ps at SS, +198.4 ps TT, +274.4 ps FF | +5.0 ps at SS, +197.8 ps TT, +274.0 ps FF (run 029) |
-| hold, every corner | 8 ps uncertainty | met in func and shift: +6.4 ps SS, +8.3 ps TT, +2.2 ps FF; 11,221 hold cells | +7.3 ps SS, +9.2 ps TT, +3.0 ps FF in func and shift (run 029) |
-| removal, shift | not negative | met: +68.9 ps SS, +42.2 ps TT, +23.1 ps FF | +68.6 ps SS, +42.0 ps TT, +22.9 ps FF (run 029) |
-| APB, scan shift | 100 MHz | setup +487.0 ps at SS, hold as above | setup +465.4 ps at SS, hold as above (run 029) |
-| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | met; constraints pass | constraints pass (run 029) |
-| cells | about 48,000 (estimate) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 577 instances added, 53 moved: 630 of at most 800 (run 029) |
-| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | outline, pins, pin order and clock tree kept (sign-off frozen, run 029); 64.8% final |
-| pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan`) | as revision A (frozen, run 029) |
-| routing layers | signals M1 to M7, M8 and M9 for power | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes (run 029); the repair's sign-off not reached |
-| slew | 0.32 ns | met at every corner | met at every corner (run 029) |
-| SLVT | at most 35% of cells | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) (run 029) |
-| clock gating | at least 90% of flops behind gates | 99.8% | 99.8% (run 029) |
-| idle power | at most 15% of full load | 7.7% (standard cells, extracted, TT) | 7.8% (run 029) |
-| power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW (run 029) |
-| static IR drop | within 3% per rail | VDD 2.43%, VSS 2.91% | VDD 2.43% (17.0 mV), VSS 2.91% (20.4 mV) (run 029) |
-| throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) | 1.0 with the bit off and on |
-| throughput, ties | at least 0.8 below one tie in 32 decisions | 0.8258 at a tie share of 0.0297 | 0.8258 with the bit off and on |
-| resolver calls saved | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
-| slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run | as revision A |
-| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist (run 029) |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (runs 022 and 025); this machine's build (run 032, 6ffe6d2): SIGNOFF FAIL on routing alone, 2 V5 cut markers of delaynet_30_clk | SIGNOFF FAIL: routing, lvs (run 029, first sign-off); the repaired database's sign-off not reached |
+| target | specification | current design (f3097e0) | revision A, run 025 | revision B, run 029 |
+|---|---|---|---|---|
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | not met in the flow: -77.1 ps at SS after global route, before the routed ECOs (run 033); not signed off (estimate) | +4.7 ps at SS, +198.4 ps TT, +274.4 ps FF (estimate) | +5.0 ps at SS, +197.8 ps TT, +274.0 ps FF (estimate) |
+| hold, every corner | 8 ps uncertainty | +10.9 ps after global route (flow, SS and FF); not signed off | +6.4 ps SS, +8.3 ps TT, +2.2 ps FF in func and shift; 11,221 hold cells (estimate) | +7.3 ps SS, +9.2 ps TT, +3.0 ps FF in func and shift |
+| removal, shift | not negative | not measured | +68.9 ps SS, +42.2 ps TT, +23.1 ps FF | +68.6 ps SS, +42.0 ps TT, +22.9 ps FF |
+| APB, scan shift | 100 MHz | not measured | setup +487.0 ps at SS | setup +465.4 ps at SS |
+| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | not measured | met; constraints pass | constraints pass |
+| cells | about 48,000 (estimate) | 62,644 at synthesis (delay mapping, FIFO_DEPTH 6) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 577 instances added, 53 moved: 630 of at most 800 |
+| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.0% from the synthesized area with scan flops | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | kept (sign-off frozen); 64.8% final |
+| pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan` on the placed database passes) | as specified (`make check_floorplan`) | as revision A (frozen) |
+| routing layers | signals M1 to M7, M8 and M9 for power | not routed yet | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
+| slew | 0.32 ns | not measured | met at every corner | met at every corner |
+| SLVT | at most 35% of cells | not measured | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
+| clock gating | at least 90% of flops behind gates | 398 gates at synthesis (28 in the RTL, 370 inferred) | 99.8% | 99.8% |
+| idle power | at most 15% of full load | not measured | 7.7% (standard cells, extracted, TT) | 7.8% |
+| power at full load | | not measured | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW |
+| static IR drop | within 3% per rail | not measured | VDD 2.43%, VSS 2.91% | VDD 2.43% (17.0 mV), VSS 2.91% (20.4 mV) |
+| throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) in revision A, and in revision B with the bit off and on | 1.0 | 1.0 with the bit off and on |
+| throughput, ties | at least 0.8 below one tie in 32 decisions, at every FIFO_DEPTH from 2 to 6 | 0.8094 at FIFO_DEPTH 2 and 6 (tie shares 0.0297 to 0.0304), the same in revision B with the bit off and on | 0.8258 at a tie share of 0.0297, without the phase within one group from a full tree, which gave that RTL 0.7847 | 0.8258 with the bit off and on |
+| resolver calls saved | | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
+| slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run, unchanged by the repair | as now | as revision A |
+| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,703 scan flops; shift and capture pass on the placed netlist | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist |
+| sign-off | SIGNOFF PASS at every level | not run | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: routing, lvs (first sign-off); the repaired database's sign-off not reached |
 
 The design is one level, so the sign-off command's timing is the flat timing, and no own
 flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (37 minutes on a clean clone of 8f7626f
-at 14 threads on the machine of run 031, beside that run's clock tree stage):
+The test command, which CI runs on every landing (33 minutes on a clean clone of 165c9e7
+at 14 threads with an empty HOME, beside run 033's global routing):
 
     make ci
 
