@@ -482,15 +482,17 @@ that rests on the macro's view is an estimate. Three paths set the cycle:
      - key macro read (346 ps at SS), 256-bit compare, winner side through the arbiter
        into the node's select and next head
 
-The tie answer is the longest. Run 004 in runs/ gives its figures after placement.
+The tie answer is the longest. The record of run 004 gives its figures after placement.
 
 With the scaled view the cycle budget does not close at SS. The tie answer has
 1111 - 33 - 30 - 346 = 702 ps left for the compare, the arbiter and the node's select,
 106 ps less than with the 240 ps read (218 ps plus 10%) against which revision A was
 closed. Revision A's latest sign-off left 4.0 ps of setup slack at SS (run 032), and a
 key macro's answer path was its worst path before the read-clock and skew ECOs (run
-031), so such paths would miss by about 100 ps (4.0 - 106 = -102 ps). Neither revision
-has been through the flow or sign-off with the scaled views.
+031), so such paths would miss by about 100 ps (4.0 - 106 = -102 ps). With the scaled
+views the flow (run 033) read -22.2 ps at SS after placement and -77.1 ps after global
+route on revision A, before the routed ECOs, and neither revision has been through
+sign-off with them.
 
 Clock gating
 ------------
