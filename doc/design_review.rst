@@ -30,7 +30,7 @@ Flow runs are recorded in runs/.
        read on the first free edge of its group, and the answer goes straight into
        the node's select.
      - bench workload (tie phases) and ties, goal bench_rate_ties
-     - passes: rate_ties 0.8258 at a tie share of 0.0297 (sign-off bench, runs 013 and 015)
+     - passes: rate_ties 0.8094 at tie shares of 0.0297 to 0.0304 (sign-off bench at 165c9e7)
    * - R2
      - Runs 8 to 15 win for 100 cycles, so the output unit reads a key group on every
        edge. A tie at n1_0 between runs 0 and 1 never gets both ports, and the root
@@ -40,7 +40,7 @@ Flow runs are recorded in runs/.
        slot is still released within four cycles of the root decision, and the
        output buffer holds six records so that a delayed read costs no output cycle.
      - bench workload (bench_rate_noties, bench_rate_ties) and portwait
-     - passes: rate_noties 1.0, rate_ties 0.8258, portwait with exact credit and output edges (sign-off bench, runs 013 and 015)
+     - passes: rate_noties 1.0, rate_ties 0.8094, portwait with exact credit and output edges (sign-off bench at 165c9e7)
    * - R3
      - With RUNS = 2, n1_1 keeps pushing sentinels from two idle runs until its
        upper FIFOs are full. After RUNS is raised to 4, runs 2 and 3 queue behind

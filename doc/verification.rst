@@ -236,7 +236,7 @@ Results
 -------
 
 From the CI function check (``signoff run --only lock,design,bench,coverage,mutants``)
-at commit 2ef1baf, on a clean clone:
+at commit 165c9e7, on a clean clone:
 
 .. list-table::
    :header-rows: 1
@@ -248,25 +248,26 @@ at commit 2ef1baf, on a clean clone:
      - 1.0
      - at least 0.998
    * - bench_rate_ties
-     - 0.8258
+     - 0.8094
      - at least 0.8
    * - bench_tie_share_min, bench_tie_share_max
-     - 0.0297, 0.0297
+     - 0.0297, 0.0304
      - 0.028 to 0.0312
    * - portwait rate
-     - 0.8085
+     - 0.8407
      -
    * - line coverage
-     - 99.57% (460 of 462)
+     - 99.57% (464 of 466)
      - at least 90%
    * - branch coverage
-     - 98.98% (291 of 294)
+     - 98.99% (293 of 296)
      - at least 90%
    * - mutants caught, all
-     - 28 of 30 (one more proved equivalent)
+     - 28 of 30 by the main bench, 30 of 30 with the probe bench (one more proved
+       equivalent)
      - at least 85%
    * - mutants caught, control
-     - 20 of 20 (one more proved equivalent)
+     - 20 of 20 (three more proved equivalent)
      - at least 70%
 
 The lines not reached are msu_apb's refusal of a new access while the previous
