@@ -490,9 +490,9 @@ With the scaled view the cycle budget does not close at SS. The tie answer has
 closed. Revision A's latest sign-off left 4.0 ps of setup slack at SS (run 032), and a
 key macro's answer path was its worst path before the read-clock and skew ECOs (run
 031), so such paths would miss by about 100 ps (4.0 - 106 = -102 ps). With the scaled
-views the flow (run 033) read -22.2 ps at SS after placement and -77.1 ps after global
-route on revision A, before the routed ECOs, and neither revision has been through
-sign-off with them.
+views the flow (run 033) read -22.2 ps at SS after placement, -77.1 ps after global
+route and -49.0 ps extracted after the routed SLVT swap and read-clock move on revision
+A, and neither revision has been through sign-off with them.
 
 Clock gating
 ------------

@@ -378,3 +378,16 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - 2 router cut markers confirmed by sign-off's routing check; DRC passes
      - 12,372.6 um2 (sign-off)
      - 64.3%
+   * - :doc:`033-reva-tie-repair-rebuild`
+     - 2026-12-26
+     - f3097e0, clean clone, 14 threads (revision A)
+     - revision A's routed ECOs through the read-clock move (5_5) and into the second
+       SLVT swap; no sign-off
+     - -49.0 ps (extracted, after the read-clock move)
+     - -9.9 ns
+     - -11.1 ps (flow, both corners in one session); +7.7 ps at FF alone in sta, before
+       the ECOs
+     - 0
+     - 0 router markers after the first routing, 2,652 after the clock ECO's
+     - \-
+     - \-

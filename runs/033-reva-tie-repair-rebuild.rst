@@ -1,0 +1,102 @@
+033 revision A again, with the tie repair, SE on scan_en and the macro's scaled views
+=====================================================================================
+
+Commit f3097e0 changed the RTL, the synthesis script and the constraints of the frozen
+design (the hold on a refused output read, SE of every clock gate on scan_en, and the
+macro's SS and FF views scaled from its typical one), so revision A is built again. The
+machine of run 032 had been replaced, with its build folder. A clean clone of f3097e0
+ran ``make final`` at 14 threads from 03:24 UTC on 2026-12-26, in a folder of its own with
+build/ linked to an empty folder.
+
+The macro's views, from ``make macro_views``:
+
+.. code-block:: text
+
+   ss delay 1.4418 setup 1.4418 hold 1.4418
+   ff delay 0.7471 setup 0.7471 hold 1.0000
+
+Stage times and figures from the flow's logs (slow corner, the key macro's read at 345.7 ps
+with the 10% derate):
+
+.. code-block:: text
+
+   1_2_yosys   1 min 43 s; 62,644 cells, 11,821.5 um2 with the macros
+               Clock gates: 28 in the RTL, 370 inferred
+   2_1         Outline: cells 9445.3 um2 with scan flops, macros 3370.8 um2,
+               core 175.500 x 140.400 um (52.0%, aspect 1.250)
+   3_3         5 min 8 s
+   3_5         9 min 26 s; worst slack max -213.3 before place_repair.tcl, -22.2 after it
+               (run 031: -157.4, +0.8)
+   4_1_cts     31 min 52 s; 796, 804 and 812 hold buffers in its last three rounds
+   4_1_cts     worst slack max -84.7   worst slack min -94.2   tns max -266591.0  (before repair)
+   4_1_cts     worst slack max -47.5   worst slack min -0.6    tns max -39352.4
+               (run 031: -76.2 and -12.7)
+   5_1_grt     worst slack max -68.0   worst slack min -12.2   tns max -133181.9  (before repair)
+               (run 031: -53.9)
+   5_1_grt     1 h 12 min; 845, 854, 862 and 336 hold buffers in its last four rounds
+   5_1_grt     worst slack max -77.1   worst slack min 10.9    tns max -123323.2
+               (run 031: -56.5, 6.5, -37258.1)
+   5_1_grt     no overflow on any layer; 647,147 um of wire
+   5_2_route   05:30 to 06:47; [INFO DRT-0199] Number of violations = 19236, 2205, 1198, 12, 1, 1, 0
+               elapsed 1:18:37, peak 31403388 KB (run 031: 1:05:06)
+   5_4_eco     Extracted, slow: setup -66.3 ps, TNS -50141.5 ps, hold -2.7 ps   (run 031: -62.8, -25757.9, 5.4)
+   5_4_eco     Extracted, fast: setup 238.5 ps, TNS 0.0 ps, hold -11.1 ps      (run 031: 264.0, 0.0, 3.3)
+   5_4_eco     SLVT swap pass 1: 13670 cells on failing paths, 1777 swapped, SLVT 21692 of 82805 cells (26.2%)
+   5_4_eco     Round 1, slow: setup -62.3 ps   Round 2 to 6: -61.4 ps, TNS -31989.0 ps after round 6
+   5_4_eco     SLVT 22357 of 82805 cells (27.0%) after round 6; 06:49 to 07:27 with its extraction
+   5_5_clock   Key macro group[0].lane[0].u_key.u_macro: request 29.1 ps, answer -59.6 ps
+               (the other seven: request 30.4 to 42.1 ps, answer -49.2 to -58.8 ps)
+   5_5_clock   Read gates moved: 8, each to delaynet_24_clk or delaynet_25_clk, estimated 21.2 to 42.5 ps earlier
+   5_5_clock   [INFO DRT-0199] Number of violations = 2686, 2652; 07:27 to 07:57
+   5_6_eco     Extracted, slow: setup -49.0 ps, TNS -9858.9 ps, hold -2.7 ps   (run 031: -17.5, -234.1, 5.4)
+   5_6_eco     Extracted, fast: setup 253.3 ps, TNS 0.0 ps, hold -11.1 ps
+   5_6_eco     SLVT swap pass 1: 9628 cells on failing paths, 111 swapped; Round 1, slow: setup -49.0 ps
+
+After placement the worst path starts at a key macro's read data (group 1, lane 0, 345.7 ps
+at SS) and runs through the 256-bit compare and the resolver's answer into a node's head
+register (upper[10], -22.2 ps with ideal clocks). With the tree built, the request half of
+the tie loop, from a node's head registers through the round robin and the key port into
+the macro's read address, left -0.6 ps at the macro's setup (72.1 ps at SS), while the
+answer half left -60.8 ps. The two halves form a loop of one cycle each around the macro's
+read clock, so moving that clock (the read-clock and skew ECOs) trades slack between them
+and cannot make up the sum of about -61 ps; only faster logic on either half can.
+
+The scan checks ran on the placed netlist (3_place.odb written as Verilog): the shift
+simulation passed through all 16 chains, the capture simulation passed with 50,748 bits
+compared and none wrong, and failed with 2,761 wrong once SE of u_gate_tree was moved to
+test_mode. ``make check_floorplan`` and ``make check_placed`` passed on the placed database.
+
+After routing, the first SLVT swap gained 4.9 ps in its first round and nothing after the
+second (1,777 cells, then 387, 138, 71, 50 and 19): the cells of the failing paths were
+SLVT already or held back by the hold floor. It left the request halves of the tie loop
+with 29.1 to 42.1 ps and the answer halves with -49.2 to -59.6 ps, so the loop around
+each key macro's read clock summed to -7.1 to -30.5 ps, which no clock move recovers.
+The read-clock ECO moved all eight read gates to taps estimated 21 to 43 ps earlier. The
+extraction after its routing read -49.0 ps, not the -27 ps that the estimates promised,
+because the new clock wires are long. Group 1 lane 0's read gate hung on
+clknet_leaf_11_clk, one BUFx24 (about 35 ps) below delaynet_25_clk, as group 0 lane 0's
+did, whose GCLK came 50.8 ps after its leaf. Moved onto delaynet_25_clk, the gate's GCLK
+now comes 66.3 ps after the tap, so the move gained about 20 ps where 32.0 ps were
+estimated. The worst path (extracted, SS alone in sta, the same -49.0 ps):
+
+.. code-block:: text
+
+   Startpoint: group[1].lane[0].u_key.u_macro
+   Endpoint: n1[4].u_node.u_fifo_r.write_pointer[4]_reg
+    66.32  328.95 ^ group[1].lane[0].u_key.u_gate_read.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+   345.73  676.49 ^ group[1].lane[0].u_key.u_macro/rdata_out[46] (fakeregfile_128x64)
+    0.13 1414.54 ^ n1[4].u_node.u_fifo_r.write_pointer[4]_reg/CLK (SDFHx1_ASAP7_75t_SL)
+          -49.03   slack (VIOLATED)
+
+The flow's hold figures come from one session with both corners loaded. Read one corner
+at a time in sta on the routed database with its extraction (5_route.odb, before the
+ECOs), hold was +22.8 ps at SS and +7.7 ps at FF (a key macro's write data), against the
+flow's -2.7 and -11.1 ps, so the hold misses are the mixing of corners that sign-off does
+not do. Sign-off has not run on this build.
+
+This record was written during the second SLVT swap (5_6), and the run was stopped there
+or in the first skew round (5_7), in the folder of this run's clone. Make resumes there
+from 5_5_clock.odb or later. This is the
+first of the attempts at 900 MHz at SS on the scaled macro view. The read-clock move's
+estimate does not count the wire from the new tap to the read gate, so the next attempt
+places each moved read gate beside its new tap, or counts that wire, before anything else.

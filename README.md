@@ -33,19 +33,20 @@ the synthesis script and the constraints of the frozen design at once, for three
   FF, `make macro_views`), with the 10% derate on top. Every timing figure that rests on
   the macro's view is an estimate.
 
-Revision A is being built again from a clean clone of f3097e0 at 14 threads (run 033).
-Synthesis, placement, the clock tree and global routing (no overflow) are done, and
-detailed routing started at 05:30 UTC. The flow's worst setup slack at SS was -22.2 ps
-after placement's repair, -47.5 ps after the tree's and -77.1 ps after global route's,
-on paths from a key macro's read data (345.7 ps at SS with the scaled view and the 10%
-derate) through the tie compare into a node's head registers. The routed ECOs that took
-the previous design from -56.5 ps at global route to +4.0 ps at sign-off (SLVT swap, key
-read-clock move, skew in two rounds; runs 031 and 032) are still ahead. After the tree,
-the two halves of the tie loop around the key macro's read clock summed to about -61 ps,
-which moving that clock cannot recover. So 900 MHz at SS is not met by the current design
-at any stage reached, and the miss stands in signoff/pending. Revision B's ECO has not
-been run on the new revision A, and neither revision has been through sign-off, our own
-checks on the final database or the views.
+Revision A is being built again from a clean clone of f3097e0 at 14 threads (run 033),
+in a folder of its own on this machine. Synthesis, placement, the clock tree, global
+routing (no overflow), detailed routing (0 markers) and the first two routed ECOs are
+done, and the second SLVT swap was running when this was written. The worst setup slack
+at SS in the flow was -22.2 ps after placement, -77.1 ps after global route, -66.3 ps
+extracted after routing, -61.4 ps after the SLVT swap and -49.0 ps extracted after the
+key read-clock move, on paths from a key macro's read data (345.7 ps at SS with the
+scaled view and the 10% derate) through the tie compare into the leaf and level-3 nodes.
+The two halves of the tie loop around each key macro's read clock sum to -7.1 to -30.5 ps
+after the swap, which no clock move recovers. So 900 MHz at SS is not met by the current
+design at any stage reached. This is the first attempt on the scaled view, and the miss
+stands in signoff/pending with its figures. Revision B's ECO has not been run on the new
+revision A, and neither revision has been through sign-off, our own checks on the final
+database or the views. The record of run 033 has the figures of each stage.
 
 The targets table gives the current design's figures where they exist, and beside them
 run 025's revision A (SIGNOFF PASS at 98d23fc, a database lost with an earlier machine)
@@ -82,17 +83,17 @@ that the current design no longer uses.
 
 | target | specification | current design (f3097e0) | revision A, run 025 | revision B, run 029 |
 |---|---|---|---|---|
-| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | not met in the flow: -77.1 ps at SS after global route, before the routed ECOs (run 033); not signed off (estimate) | +4.7 ps at SS, +198.4 ps TT, +274.4 ps FF (estimate) | +5.0 ps at SS, +197.8 ps TT, +274.0 ps FF (estimate) |
-| hold, every corner | 8 ps uncertainty | +10.9 ps after global route (flow, SS and FF); not signed off | +6.4 ps SS, +8.3 ps TT, +2.2 ps FF in func and shift; 11,221 hold cells (estimate) | +7.3 ps SS, +9.2 ps TT, +3.0 ps FF in func and shift |
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | not met in the flow: -49.0 ps at SS extracted after the SLVT swap and the key read-clock move (run 033); not signed off (estimate) | +4.7 ps at SS, +198.4 ps TT, +274.4 ps FF (estimate) | +5.0 ps at SS, +197.8 ps TT, +274.0 ps FF (estimate) |
+| hold, every corner | 8 ps uncertainty | +22.8 ps at SS and +7.7 ps at FF, each corner alone in sta on the routed database before the ECOs (run 033); the flow, with both corners in one session, reads -2.7 and -11.1 ps; not signed off | +6.4 ps SS, +8.3 ps TT, +2.2 ps FF in func and shift; 11,221 hold cells (estimate) | +7.3 ps SS, +9.2 ps TT, +3.0 ps FF in func and shift |
 | removal, shift | not negative | not measured | +68.9 ps SS, +42.2 ps TT, +23.1 ps FF | +68.6 ps SS, +42.0 ps TT, +22.9 ps FF |
 | APB, scan shift | 100 MHz | not measured | setup +487.0 ps at SS | setup +465.4 ps at SS |
 | port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | not measured | met; constraints pass | constraints pass |
 | cells | about 48,000 (estimate) | 62,644 at synthesis (delay mapping, FIFO_DEPTH 6) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 577 instances added, 53 moved: 630 of at most 800 |
 | outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.0% from the synthesized area with scan flops | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | kept (sign-off frozen); 64.8% final |
 | pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan` on the placed database passes) | as specified (`make check_floorplan`) | as revision A (frozen) |
-| routing layers | signals M1 to M7, M8 and M9 for power | not routed yet | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
+| routing layers | signals M1 to M7, M8 and M9 for power | routed on M1 to M7, 0 router markers after detailed routing, 2,652 after the read-clock ECO's routing (run 033); not signed off | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
 | slew | 0.32 ns | not measured | met at every corner | met at every corner |
-| SLVT | at most 35% of cells | not measured | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
+| SLVT | at most 35% of cells | 27.1% (22,468 of 82,805, flow count in the second swap, run 033) | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
 | clock gating | at least 90% of flops behind gates | 398 gates at synthesis (28 in the RTL, 370 inferred) | 99.8% | 99.8% |
 | idle power | at most 15% of full load | not measured | 7.7% (standard cells, extracted, TT) | 7.8% |
 | power at full load | | not measured | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW |
