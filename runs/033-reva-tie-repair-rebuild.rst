@@ -51,6 +51,8 @@ with the 10% derate):
    5_6_eco     Extracted, slow: setup -49.0 ps, TNS -9858.9 ps, hold -2.7 ps   (run 031: -17.5, -234.1, 5.4)
    5_6_eco     Extracted, fast: setup 253.3 ps, TNS 0.0 ps, hold -11.1 ps
    5_6_eco     SLVT swap pass 1: 9628 cells on failing paths, 111 swapped; Round 1, slow: setup -49.0 ps
+   5_6_eco     Round 6, slow: setup -49.0 ps, TNS -9491.8 ps, hold -2.7 ps      (run 031: -15.8, -24.8, 5.4)
+   5_6_eco     SLVT 22563 of 82805 cells (27.2%) after round 6; ended 08:12
 
 After placement the worst path starts at a key macro's read data (group 1, lane 0, 345.7 ps
 at SS) and runs through the 256-bit compare and the resolver's answer into a node's head
@@ -94,9 +96,8 @@ ECOs), hold was +22.8 ps at SS and +7.7 ps at FF (a key macro's write data), aga
 flow's -2.7 and -11.1 ps, so the hold misses are the mixing of corners that sign-off does
 not do. Sign-off has not run on this build.
 
-This record was written during the second SLVT swap (5_6), and the run was stopped there
-or in the first skew round (5_7), in the folder of this run's clone. Make resumes there
-from 5_5_clock.odb or later. This is the
+This record was written during the first skew round (5_7), and the run was stopped there,
+in the folder of this run's clone. Make resumes there from 5_6_eco.odb. This is the
 first of the attempts at 900 MHz at SS on the scaled macro view. The read-clock move's
 estimate does not count the wire from the new tap to the read gate, so the next attempt
 places each moved read gate beside its new tap, or counts that wire, before anything else.

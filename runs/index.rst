@@ -381,10 +381,9 @@ figure. Utilization counts standard cells, taps and macros against the core.
    * - :doc:`033-reva-tie-repair-rebuild`
      - 2026-12-26
      - f3097e0, clean clone, 14 threads (revision A)
-     - revision A's routed ECOs through the read-clock move (5_5) and into the second
-       SLVT swap; no sign-off
-     - -49.0 ps (extracted, after the read-clock move)
-     - -9.9 ns
+     - revision A's routed ECOs through the second SLVT swap (5_6); no sign-off
+     - -49.0 ps (extracted, after the read-clock move and the second swap)
+     - -9.5 ns
      - -11.1 ps (flow, both corners in one session); +7.7 ps at FF alone in sta, before
        the ECOs
      - 0

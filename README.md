@@ -35,11 +35,11 @@ the synthesis script and the constraints of the frozen design at once, for three
 
 Revision A is being built again from a clean clone of f3097e0 at 14 threads (run 033),
 in a folder of its own on this machine. Synthesis, placement, the clock tree, global
-routing (no overflow), detailed routing (0 markers) and the first two routed ECOs are
-done, and the second SLVT swap was running when this was written. The worst setup slack
+routing (no overflow), detailed routing (0 markers) and the first three routed ECOs are
+done, and the first skew round was running when this was written. The worst setup slack
 at SS in the flow was -22.2 ps after placement, -77.1 ps after global route, -66.3 ps
 extracted after routing, -61.4 ps after the SLVT swap and -49.0 ps extracted after the
-key read-clock move, on paths from a key macro's read data (345.7 ps at SS with the
+key read-clock move and after the second swap, on paths from a key macro's read data (345.7 ps at SS with the
 scaled view and the 10% derate) through the tie compare into the leaf and level-3 nodes.
 The two halves of the tie loop around each key macro's read clock sum to -7.1 to -30.5 ps
 after the swap, which no clock move recovers. So 900 MHz at SS is not met by the current
@@ -93,7 +93,7 @@ that the current design no longer uses.
 | pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan` on the placed database passes) | as specified (`make check_floorplan`) | as revision A (frozen) |
 | routing layers | signals M1 to M7, M8 and M9 for power | routed on M1 to M7, 0 router markers after detailed routing, 2,652 after the read-clock ECO's routing (run 033); not signed off | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
 | slew | 0.32 ns | not measured | met at every corner | met at every corner |
-| SLVT | at most 35% of cells | 27.1% (22,468 of 82,805, flow count in the second swap, run 033) | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
+| SLVT | at most 35% of cells | 27.2% (22,563 of 82,805, flow count after the second swap, run 033) | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
 | clock gating | at least 90% of flops behind gates | 398 gates at synthesis (28 in the RTL, 370 inferred) | 99.8% | 99.8% |
 | idle power | at most 15% of full load | not measured | 7.7% (standard cells, extracted, TT) | 7.8% |
 | power at full load | | not measured | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW |
