@@ -53,6 +53,12 @@ with the 10% derate):
    5_6_eco     SLVT swap pass 1: 9628 cells on failing paths, 111 swapped; Round 1, slow: setup -49.0 ps
    5_6_eco     Round 6, slow: setup -49.0 ps, TNS -9491.8 ps, hold -2.7 ps      (run 031: -15.8, -24.8, 5.4)
    5_6_eco     SLVT 22563 of 82805 cells (27.2%) after round 6; ended 08:12
+   5_7_skew    Setup endpoints under 3 ps at the slow corner: 1443
+   5_7_skew    Launch group[1].lane[0].u_key.u_macro (its read gate): worst -49.0 ps, needs 52.0 ps;
+               room 49.9 ps (setup in), 99.2 ps (hold out)
+   5_7_skew    Launch group[0].lane[0].u_key.u_macro (its read gate): worst -28.0 ps, needs 31.0 ps;
+               room 34.8 ps (setup in), 105.2 ps (hold out)
+   5_7_skew    Launch clocks moved: 2; worst slack max -39.3 (before routing, estimate)
 
 After placement the worst path starts at a key macro's read data (group 1, lane 0, 345.7 ps
 at SS) and runs through the 256-bit compare and the resolver's answer into a node's head
