@@ -59,6 +59,7 @@ with the 10% derate):
    5_7_skew    Launch group[0].lane[0].u_key.u_macro (its read gate): worst -28.0 ps, needs 31.0 ps;
                room 34.8 ps (setup in), 105.2 ps (hold out)
    5_7_skew    Launch clocks moved: 2; worst slack max -39.3 (before routing, estimate)
+   5_7_skew    [INFO DRT-0199] Number of violations = 2131, 2077; 5_7_skew.odb written at 08:47
 
 After placement the worst path starts at a key macro's read data (group 1, lane 0, 345.7 ps
 at SS) and runs through the 256-bit compare and the resolver's answer into a node's head
@@ -102,8 +103,9 @@ ECOs), hold was +22.8 ps at SS and +7.7 ps at FF (a key macro's write data), aga
 flow's -2.7 and -11.1 ps, so the hold misses are the mixing of corners that sign-off does
 not do. Sign-off has not run on this build.
 
-This record was written during the first skew round (5_7), and the run was stopped there,
-in the folder of this run's clone. Make resumes there from 5_6_eco.odb. This is the
+The run was stopped at the start of the second skew round (5_8), in the folder of this
+run's clone, before the first round's extraction, so the first round's effect is known
+only as its estimate. Make resumes there from 5_7_skew.odb. This is the
 first of the attempts at 900 MHz at SS on the scaled macro view. The read-clock move's
 estimate does not count the wire from the new tap to the read gate, so the next attempt
 places each moved read gate beside its new tap, or counts that wire, before anything else.

@@ -35,8 +35,8 @@ the synthesis script and the constraints of the frozen design at once, for three
 
 Revision A is being built again from a clean clone of f3097e0 at 14 threads (run 033),
 in a folder of its own on this machine. Synthesis, placement, the clock tree, global
-routing (no overflow), detailed routing (0 markers) and the first three routed ECOs are
-done, and the first skew round was running when this was written. The worst setup slack
+routing (no overflow), detailed routing (0 markers) and the first four routed ECOs are
+done, and the run was stopped after the first skew round's routing. The worst setup slack
 at SS in the flow was -22.2 ps after placement, -77.1 ps after global route, -66.3 ps
 extracted after routing, -61.4 ps after the SLVT swap and -49.0 ps extracted after the
 key read-clock move and after the second swap, on paths from a key macro's read data (345.7 ps at SS with the
