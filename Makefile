@@ -76,7 +76,8 @@ CLOCK_ODB := $(RESULTS)/5_5_clock.odb
 SLVT2_ODB := $(RESULTS)/5_6_eco.odb
 SKEW1_ODB := $(RESULTS)/5_7_skew.odb
 SKEW2_ODB := $(RESULTS)/5_8_skew.odb
-FINAL_ECO_ODB := $(RESULTS)/5_9_markers.odb
+PORTS_ODB := $(RESULTS)/5_9_ports.odb
+FINAL_ECO_ODB := $(RESULTS)/5_10_markers.odb
 
 eco: $(FINAL_ECO_ODB)
 
@@ -109,6 +110,12 @@ $(SKEW2_ODB): $(SKEW1_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_skew_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_skew.tcl RUN_LOG_NAME_STEM=5_8_skew ECO_SKEW_OUTPUT=5_8_skew
 
+# scan chain ends, port buffers and hold, on their own extraction (flow/scripts/eco_test_ports.tcl)
+$(PORTS_ODB): $(SKEW2_ODB)
+	cp $(SKEW2_ODB) $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_ports_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_test_ports.tcl RUN_LOG_NAME_STEM=5_9_ports ECO_PORTS_OUTPUT=5_9_ports
+
 # The marker repair's rounds (flow/scripts/eco_markers.tcl), each an openroad session of its
 # own, until one writes the database ($(2)); $(1) is the stage's command and $(3) its log
 # stem. MARKERS_FIRST_ROUND resumes a stopped repair at a later round, from the reports of
@@ -125,10 +132,10 @@ test -f $(2)
 endef
 
 # the report of the last routing: a skew round that moved nothing routes nothing
-$(FINAL_ECO_ODB): $(SKEW2_ODB)
+$(FINAL_ECO_ODB): $(PORTS_ODB)
 	$(call markers_rounds,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl \
-	  MARKERS_INPUT=5_8_skew.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_9_markers MARKERS_SCOPE=confirmed \
-	  MARKERS_REPORTS="5_8_skew_drc.rpt 5_7_skew_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt",$(FINAL_ECO_ODB),5_9_markers)
+	  MARKERS_INPUT=5_9_ports.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_10_markers MARKERS_SCOPE=confirmed \
+	  MARKERS_REPORTS="5_9_ports_drc.rpt 5_8_skew_drc.rpt 5_7_skew_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt",$(FINAL_ECO_ODB),5_10_markers)
 	cp $(FINAL_ECO_ODB) $(RESULTS)/5_route.odb
 
 final: eco

@@ -38,3 +38,10 @@ set scan_output_delay 4000
 source [file join $constraints_dir scan.sdc]
 
 source [file join $constraints_dir crossings.sdc]
+
+# scan_en is one tester input, timed against clk at the clk registers and against pclk at the
+# pclk registers. The other two pairings are not paths of the test: without these, the
+# crossings' one-period bound (1.111 ns) applied from the pclk timing of scan_en to every clk
+# register's SE pin and failed by 5.5 ns at SS.
+set_false_path -setup -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]

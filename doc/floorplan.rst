@@ -339,7 +339,7 @@ Both estimate a tap's gain as the arrival difference less the wire delay per um 
 present clock net over the new distance; the extraction in ``make final`` judges the
 result.
 
-Last, ``eco_markers.tcl`` (make stage 5_9_markers, added after run 031) reads the report of
+Last, ``eco_markers.tcl`` (make stage 5_10_markers, added after run 031) reads the report of
 the last clock ECO's routing and routes again the nets of every short between nets that it
 lists, with a keep-out on the short's layer over its place (one pitch wider on each side)
 for that routing only. A short that this routing leaves gets a keep-out of its own in the
