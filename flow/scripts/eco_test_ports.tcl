@@ -61,39 +61,48 @@ proc reconnect {iterm net} {
 proc is_first_stage {inst} {
   return [string match *sync_meta* [$inst getName]]
 }
-proc chain_pred {inst} {
-  set driver [driver_of [[$inst findITerm SI] getNet]]
-  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
-    return NULL
+# the flop whose QN reaches a net, through the hold and repair buffers between, or NULL
+proc chain_source {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "QN"} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  return [$driver getInst]
 }
 set chain 0
 while {[set out_buffer [$block findInst "scan_out_buffer_$chain"]] ne "NULL"} {
-  set last_driver [driver_of [[$out_buffer findITerm A] getNet]]
-  if {$last_driver eq "NULL"} {
-    utl::error FLW 850 "scan_out_buffer_$chain has no driver."
+  set last [chain_source [[$out_buffer findITerm A] getNet]]
+  if {$last eq "NULL"} {
+    utl::error FLW 850 "scan_out_buffer_$chain is not reached from a flop."
   }
-  set last [$last_driver getInst]
   if {[is_first_stage $last]} {
-    # the last flop before it that is not a first stage
-    set other [chain_pred $last]
+    # back from the end to the last flop that is not a first stage (other), and the flop
+    # after it (next)
+    set next $last
+    set other [chain_source [[$last findITerm SI] getNet]]
     while {$other ne "NULL" && [is_first_stage $other]} {
-      set other [chain_pred $other]
+      set next $other
+      set other [chain_source [[$other findITerm SI] getNet]]
     }
     if {$other eq "NULL"} {
       utl::error FLW 851 "Chain $chain has no flop to end on but a synchronizer's first stage."
     }
-    # other leaves its place (its successor takes other's SI net) and goes to the end
+    # other leaves its place, next takes its SI net, and other goes to the end
     set other_in [[$other findITerm SI] getNet]
-    set other_out [[$other findITerm QN] getNet]
-    foreach iterm [$other_out getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        reconnect $iterm $other_in
-      }
-    }
-    reconnect [$other findITerm SI] [[$last findITerm QN] getNet]
-    reconnect [$out_buffer findITerm A] $other_out
+    set next_in [[$next findITerm SI] getNet]
+    set end_net [[$out_buffer findITerm A] getNet]
+    reconnect [$next findITerm SI] $other_in
+    reconnect [$other findITerm SI] $end_net
+    reconnect [$out_buffer findITerm A] $next_in
     puts "Chain $chain: ended on [$last getName]; now ends on [$other getName]"
     incr edits
   }
