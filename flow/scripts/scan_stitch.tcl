@@ -116,7 +116,9 @@ for {set chain 0} {$chain < $chain_total} {incr chain} {
   }
 
   # A chain must not end on a synchronizer's first stage, so such a flop trades places with
-  # its predecessor.
+  # its predecessor. Where the predecessor is a first stage too, the loop carries the moved
+  # flop on to the chain's head and leaves the predecessor at the end (run 033's pclk chain);
+  # the routed ECO stage 5_9_ports (eco_test_ports.tcl) mends such a chain's end.
   set end [expr {[llength $flops] - 1}]
   while {$end > 0 && [string match *sync_meta* [[lindex $flops $end] getName]]} {
     set flops [lreplace $flops $end-1 $end [lindex $flops $end] [lindex $flops $end-1]]
