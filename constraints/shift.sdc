@@ -39,9 +39,9 @@ source [file join $constraints_dir scan.sdc]
 
 source [file join $constraints_dir crossings.sdc]
 
-# scan_en is one tester input, timed against clk at the clk registers and against pclk at the
-# pclk registers. The other two pairings are not paths of the test: without these, the
-# crossings' one-period bound (1.111 ns) applied from the pclk timing of scan_en to every clk
-# register's SE pin and failed by 5.5 ns at SS.
-set_false_path -setup -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# scan_en is one tester input, timed against clk and against pclk. Its paths are bounded to
+# the 10 ns shift cycle, clock latency aside, as the flow bounds them: without this, the
+# crossings' one-period bound (1.111 ns) applied from its pclk timing to every clk register's
+# SE pin and failed by 5.5 ns at SS. The bound from the port takes precedence over the bound
+# between the clocks.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]

@@ -339,8 +339,25 @@ Both estimate a tap's gain as the arrival difference less the wire delay per um 
 present clock net over the new distance; the extraction in ``make final`` judges the
 result.
 
+Then ``eco_test_ports.tcl`` (make stage 5_9_ports, added in run 033) mends, on its own
+extraction, what sign-off's crossings, electrical and hold checks found on run 033's first
+final database:
+
+- a scan chain that ends on a synchronizer's first stage: the last flop before it that is
+  not one trades places with it (the stitch's guard fails where two first stages stand
+  next to each other at a chain's end, and left u_apb.u_ready_sync.sync_meta_reg last on
+  the pclk chain);
+- an input port whose net reaches a load other than a buffer: those loads get a BUFx2 of
+  their own beside the port (timing repair after the port buffering had hung the SE pins
+  of four APB flops on scan_en and a chain's first SI on three scan_in ports);
+- hold to 5 ps at both corners, with scan_en timed against pclk as well as clk, as the
+  shift mode times it (the flow's constraints time it against clk only).
+
+New cells go into free sites only, every other cell locked, and the nets of new cells and
+changed pins are routed again as in the clock ECOs.
+
 Last, ``eco_markers.tcl`` (make stage 5_10_markers, added after run 031) reads the report of
-the last clock ECO's routing and routes again the nets of every short between nets that it
+the last routing and routes again the nets of every short between nets that it
 lists, with a keep-out on the short's layer over its place (one pitch wider on each side)
 for that routing only. A short that this routing leaves gets a keep-out of its own in the
 next round, each round an openroad session of its own from the same database, up to three;

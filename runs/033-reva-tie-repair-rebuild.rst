@@ -109,3 +109,101 @@ only as its estimate. Make resumes there from 5_7_skew.odb. This is the
 first of the attempts at 900 MHz at SS on the scaled macro view. The read-clock move's
 estimate does not count the wire from the new tap to the read gate, so the next attempt
 places each moved read gate beside its new tap, or counts that wire, before anything else.
+
+Resumed: the second skew round, the marker repair and the finish stages
+-----------------------------------------------------------------------
+
+The clone was pulled to 5e24b7f (records only since f3097e0) and ``make final`` resumed at
+09:15 UTC from 5_7_skew.odb, in the same folder:
+
+.. code-block:: text
+
+   5_8_skew    Extracted after the first skew round: worst slack max -50.6 (the round's
+               estimate before routing was -39.3)
+   5_8_skew    Launch group[1].lane[3].u_key.u_macro (its read gate): worst -50.6 ps, needs 53.6 ps
+   5_8_skew    Launch clocks moved: 3; worst slack max -44.2 (before routing, estimate)
+   5_8_skew    [INFO DRT-0199] Number of violations = 2090, 2073; 29 min, peak 32.2 GB
+   5_9_markers Router markers read: 2073; shorts between nets: 0; nets to route again: 0
+   6_report    slow  setup WNS -55.8 ps, TNS -14769.6 ps; hold WNS 20.3 ps
+               fast  setup WNS 306.4 ps, TNS 0.0 ps;      hold WNS -11.5 ps, TNS -366.3 ps
+
+Both skew rounds lost slack where their estimates promised a gain: -49.0 ps before them,
+-50.6 ps after the first (estimate -39.3), -55.8 ps after the second (estimate -44.2). Their
+estimate, like the read-clock move's, leaves out the wire from the new tap to the moved
+read gate, and on this design the key read gates are the launches they move.
+
+First sign-off (3c9e2f3)
+------------------------
+
+``signoff run signoff/firenze_msu.toml --record`` at 09:55 on the final database, with the
+setup row of signoff/pending and no other revision A row: **SIGNOFF FAIL** on crossings and
+electrical; slack OPEN (its row); 25 checks passed, among them routing (6 of 6, the router's
+2,073 markers not confirmed), lvs, drc, ir (2.83%), power (79.0 mW), gatesim, equiv, bench
+(rate_ties 0.8094) and mutants; not applicable: lock, frozen, antenna, rebuilt.
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 10 items passed
+           fail synchroniser/apb_ack_reg: core_ready_reg to u_apb.u_ready_sync.sync_meta_reg: stage 1 of 2
+           (u_apb.u_ready_sync.sync_meta_reg) must feed one flip-flop of its own clock and nothing else,
+           and feeds scan_out[15], u_apb.ready_sync_reg
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_en, scan_in[11],
+           scan_in[12], scan_in[14]
+   OPEN  slack        37 of 45 items passed
+           fail setup/func/SS: -0.055824 ns, group[0].lane[3].u_key.u_macro/rdata_out[15] to
+           n1[4].u_node.u_fifo_r.write_pointer[4]_reg/D; 1406 of 26714 endpoints miss, by 14.77 ns in all
+           fail hold/func/FF: -0.008139 ns, group[0].lane[2].u_key.wdata[55]_reg/QN to
+           group[0].lane[2].u_key.u_macro/wdata_in[55]; 54 of 26709 endpoints miss
+           fail setup/shift/SS: -5.5229 ns, scan_en to u_output.entry_payload[5][25]_reg/SE;
+           13101 of 39813 endpoints miss (also TT -4.80 and FF -4.41 ns)
+           fail hold/shift/SS: -0.016138 ns, scan_en to u_apb.state[0]_reg/SE; 4 of 39810 endpoints
+           miss (also TT -13.5 and FF -15.1 ps)
+
+Our own checks on the same database (``make own_checks``) all passed: scan shift and
+capture, reset X check, idle power 7.9% with 99.8% of flops gated, SLVT 27.2%, utilization
+64.2%, identity against f3097e0, floorplan and placed.
+
+Causes, read on the database and the reports:
+
+- Crossings: the stitch's guard (scan_stitch.tcl) moves a first stage that ends a chain one
+  place back. The pclk chain ended on u_apb.u_ack_sync.sync_meta_reg with
+  u_apb.u_ready_sync.sync_meta_reg before it; the loop then carried the first of them on to
+  the chain's head and left the second at the end, where it drives scan_out[15].
+- Port buffers: scan_en's port net drove the SE pins of apb_req_reg and u_apb.state[2:0]
+  beside its input buffer, and scan_in[11], [12] and [14] each drove a chain's first SI pin
+  directly; the flow buffers every port in global placement, and timing repair afterwards
+  took those loads off the buffers.
+- Shift setup: shift.sdc times scan_en against clk and against pclk (-add_delay), so its
+  pclk timing also reached every clk register's SE pin, where the crossings' one-period
+  bound (set_max_delay 1.111 ns from pclk to clk) applied: 4.1 ns of input delay plus 2.4
+  ns through scan_en's buffer chain against 1.111 ns.
+- Shift hold: the flow times scan_en against clk only, so its pclk paths (four SE pins on
+  the port net) never had hold repair: -16.1 ps at SS.
+- Func hold at FF: 54 endpoints into the key macros' write data and nearby write registers,
+  which the routed ECOs left as global route's repair had; the flow's two-corner session
+  read -11.5 ps there.
+
+Test-port and hold stage (663e624 and 46e7396)
+----------------------------------------------
+
+shift.sdc now cuts the two cross-clock pairings of scan_en (setup from pclk through scan_en
+to clk, and from clk through scan_en to pclk); a probe in sta on the final database showed
+the clk registers' SE pins then timed against clk alone (+4.04 ns at SS without parasitics).
+A new routed stage, ``eco_test_ports.tcl`` (5_9_ports, on its own extraction of 5_8_skew),
+ends each chain on a flop that is not a first stage, gives every input port's non-buffer
+loads a buffer of their own, times scan_en against pclk as well and repairs hold to 5 ps at
+both corners; the marker repair moved to 5_10_markers. Its first try stopped with FLW-0851:
+between two flops of a chain a hold buffer can stand, so the chain is now traced through
+buffers (46e7396). The stage ran by its command line, and ``make final`` went on from its
+database:
+
+.. code-block:: text
+
+   5_9_ports   worst slack max -55.8   worst slack min -16.1   (on 5_8_skew's extraction)
+   5_9_ports   Chain 15: ended on u_apb.u_ready_sync.sync_meta_reg; now ends on _107868_
+   5_9_ports   Port scan_en: buffer for 4 loads; scan_in[11], [12], [14]: buffer for 1 load
+   5_9_ports   [INFO RSZ-0032] Inserted 179 hold buffers.   Hold round 1: worst 5.2 ps
+   5_9_ports   worst slack max -55.8   worst slack min 5.2;  Cells added: 183; nets to route again: 364
+   5_9_ports   [INFO DRT-0199] Number of violations = 2464, 2087
+   5_10_markers Router markers read: 2087; shorts between nets: 5; nets to route again: 9
