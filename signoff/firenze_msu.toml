@@ -195,5 +195,5 @@ sources.VSS = [
 [[fault]]
 name = "keyport_priority"
 patch = "tests/faults/keyport_priority.patch"
-command = "bash scripts/check_identity.sh e397ec6b91e9516bc26221b227dd46f69e216021"
+command = "bash scripts/check_identity.sh f3097e087e73482ce2dd336074a130447ca4e1d1"
 says = "IDENTITY FAIL"
