@@ -77,7 +77,8 @@ SLVT2_ODB := $(RESULTS)/5_6_eco.odb
 SKEW1_ODB := $(RESULTS)/5_7_skew.odb
 SKEW2_ODB := $(RESULTS)/5_8_skew.odb
 PORTS_ODB := $(RESULTS)/5_9_ports.odb
-FINAL_ECO_ODB := $(RESULTS)/5_10_markers.odb
+MARKERS_ODB := $(RESULTS)/5_10_markers.odb
+FINAL_ECO_ODB := $(RESULTS)/5_11_port_clock.odb
 
 eco: $(FINAL_ECO_ODB)
 
@@ -132,10 +133,19 @@ test -f $(2)
 endef
 
 # the report of the last routing: a skew round that moved nothing routes nothing
-$(FINAL_ECO_ODB): $(PORTS_ODB)
+$(MARKERS_ODB): $(PORTS_ODB)
 	$(call markers_rounds,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl \
 	  MARKERS_INPUT=5_9_ports.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_10_markers MARKERS_SCOPE=confirmed \
-	  MARKERS_REPORTS="5_9_ports_drc.rpt 5_8_skew_drc.rpt 5_7_skew_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt",$(FINAL_ECO_ODB),5_10_markers)
+	  MARKERS_REPORTS="5_9_ports_drc.rpt 5_8_skew_drc.rpt 5_7_skew_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt",$(MARKERS_ODB),5_10_markers)
+
+# port registers' clocks and the nets of the router's markers above M2, on their own
+# extraction (flow/scripts/eco_port_clock.tcl)
+$(FINAL_ECO_ODB): $(MARKERS_ODB)
+	cp $(MARKERS_ODB) $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_port_clock_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_clock.tcl RUN_LOG_NAME_STEM=5_11_port_clock \
+	  ECO_PORT_CLOCK_OUTPUT=5_11_port_clock ECO_PORT_CLOCK_REPORT=5_10_markers_drc.rpt \
+	  ECO_PORT_CLOCK_EARLY=25 ECO_PORT_CLOCK_STEP=20
 	cp $(FINAL_ECO_ODB) $(RESULTS)/5_route.odb
 
 final: eco
