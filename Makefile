@@ -78,7 +78,8 @@ SKEW1_ODB := $(RESULTS)/5_7_skew.odb
 SKEW2_ODB := $(RESULTS)/5_8_skew.odb
 PORTS_ODB := $(RESULTS)/5_9_ports.odb
 MARKERS_ODB := $(RESULTS)/5_10_markers.odb
-FINAL_ECO_ODB := $(RESULTS)/5_11_port_clock.odb
+PORT_CLOCK_ODB := $(RESULTS)/5_11_port_clock.odb
+FINAL_ECO_ODB := $(RESULTS)/5_12_markers.odb
 
 eco: $(FINAL_ECO_ODB)
 
@@ -140,12 +141,19 @@ $(MARKERS_ODB): $(PORTS_ODB)
 
 # port registers' clocks and the nets of the router's markers above M2, on their own
 # extraction (flow/scripts/eco_port_clock.tcl)
-$(FINAL_ECO_ODB): $(MARKERS_ODB)
+$(PORT_CLOCK_ODB): $(MARKERS_ODB)
 	cp $(MARKERS_ODB) $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_port_clock_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_clock.tcl RUN_LOG_NAME_STEM=5_11_port_clock \
 	  ECO_PORT_CLOCK_OUTPUT=5_11_port_clock ECO_PORT_CLOCK_REPORT=5_10_markers_drc.rpt \
 	  ECO_PORT_CLOCK_EARLY=25 ECO_PORT_CLOCK_STEP=20
+
+# the marker repair again, on the port-clock stage's routing (run 033: one V3 cut-spacing
+# marker on a net that it had routed again, which sign-off confirmed)
+$(FINAL_ECO_ODB): $(PORT_CLOCK_ODB)
+	$(call markers_rounds,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl \
+	  MARKERS_INPUT=5_11_port_clock.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_12_markers MARKERS_SCOPE=confirmed \
+	  MARKERS_REPORTS="5_11_port_clock_drc.rpt 5_10_markers_drc.rpt",$(FINAL_ECO_ODB),5_12_markers)
 	cp $(FINAL_ECO_ODB) $(RESULTS)/5_route.odb
 
 final: eco

@@ -369,3 +369,14 @@ routing, on which sign-off's LVS failed. Routed again without a keep-out (run 03
 took the same jog; with one it left a 4 nm overlap with a VDD stripe on M6 instead.
 Revision B's marker repair is the same script over every marker of its ECO's routing
 (``eco/README.rst``).
+
+After the marker repair, ``eco_port_clock.tcl`` (make stage 5_11_port_clock, added in run
+033) works on its own extraction. Sign-off holds every register on a port path within 5%
+of the period (55.5 ps) of the mean clock arrival of all registers, at every corner. A
+clock gate whose port registers arrive on average more than 25 ps before that mean at SS
+gets a chain of BUFx24 (the tree's buffer) after its output, one for each 20 ps of the
+difference. On run 033 that was the inferred gate of slot group 0's write-data registers
+(361 port registers, 39.9 ps early in the flow's timing, two buffers). The same routing
+takes again the signal nets of the last router report's markers above M2, which sign-off
+confirmed on run 033 (spacing and end-of-line on M3 beside the test-port stage's new
+cells); the router's M1 and M2 markers are the kind it does not confirm.

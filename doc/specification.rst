@@ -486,13 +486,13 @@ The tie answer is the longest. The record of run 004 gives its figures after pla
 
 With the scaled view the cycle budget does not close at SS. The tie answer has
 1111 - 33 - 30 - 346 = 702 ps left for the compare, the arbiter and the node's select,
-106 ps less than with the 240 ps read (218 ps plus 10%) against which revision A was
-closed. Revision A's latest sign-off left 4.0 ps of setup slack at SS (run 032), and a
-key macro's answer path was its worst path before the read-clock and skew ECOs (run
-031), so such paths would miss by about 100 ps (4.0 - 106 = -102 ps). With the scaled
-views the flow (run 033) read -22.2 ps at SS after placement, -77.1 ps after global
-route and -49.0 ps extracted after the routed SLVT swap and read-clock move on revision
-A, and neither revision has been through sign-off with them.
+106 ps less than with the 240 ps read (218 ps plus 10%) against which the previous design was
+closed. The previous design's latest sign-off left 4.0 ps of setup slack at SS (run 032),
+with a key macro's answer path its worst before the read-clock and skew ECOs (run 031), so
+such paths would miss by about 100 ps (4.0 - 106 = -102 ps). On the current design the
+flow read -77.1 ps at SS after global route and -49.0 ps extracted after the routed SLVT
+swaps and the read-clock move (run 033), and sign-off read -55.8 ps on revision A's final
+database, on a key macro's tie answer. 900 MHz at SS is not met.
 
 Clock gating
 ------------

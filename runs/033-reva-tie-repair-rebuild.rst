@@ -207,3 +207,67 @@ database:
    5_9_ports   worst slack max -55.8   worst slack min 5.2;  Cells added: 183; nets to route again: 364
    5_9_ports   [INFO DRT-0199] Number of violations = 2464, 2087
    5_10_markers Router markers read: 2087; shorts between nets: 5; nets to route again: 9
+   5_10_markers Round 1, router markers after the repair: 2086; shorts between nets: 2
+                (M2, between _000872_ and _000875_ and between s_axis_tdata[57] and net34642)
+   5_10_markers Round 2 (keep-outs over both): 2089 markers; shorts between nets: 0
+   6_report    slow  setup WNS -55.8 ps, TNS -14868.4 ps; hold WNS 20.2 ps
+               fast  setup WNS 306.4 ps, TNS 0.0 ps;      hold WNS -0.1 ps, TNS -0.1 ps
+
+The stage's routing took 31 min (peak 33.1 GB), each marker round 34 min.
+
+Second sign-off (7ce662a)
+-------------------------
+
+Started at 12:10 on the new final database: **SIGNOFF FAIL** on routing, clocks and
+faults; slack OPEN (the setup row); 24 passed, among them crossings (10 of 10),
+electrical (13 of 13), lvs, drc, ir (VDD 2.41%, VSS 2.83%), power (79.1 mW), gatesim,
+bench, mutants, exceptions and constrained. Hold now passes in both modes at every corner
+(worst +5.1 ps at FF), and shift setup passes (+584.5 ps at SS) with scan_en's paths
+bounded from the port (7ce662a: the two cross-clock false paths of 663e624 were refused by
+sign-off's exceptions check, which found they matched no path, and its constrained check,
+which wants every crossing bounded). Setup in func at SS: -55.8 ps (1,415 endpoints, 14.87
+ns in all).
+
+.. code-block:: text
+
+   FAIL  routing      5 of 8 items passed
+           fail rules/Lef58EolKeepOut/M3: 3 ... _001803_ and net21619 at 16.812 102.807 um, ...
+           fail rules/Lef58SpacingEndOfLine/M3: 1 ... _001803_ and net21619 at 16.821 102.807 um
+           fail rules/Metal_Spacing/M3: 5 ... VDD and net35378 at 3.655 95.850 um, ...,
+                VSS and s_axis_tdata[311] at 3.559 89.640 um and 2 more
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/clk: 0.0878 ns (at most 0.05555), group[0].lane[3].u_key.wdata[11]_reg/CLK
+                at 0.246, mean 0.3338; 361 of 2569 port registers over
+           fail port_skew/func/TT/clk: 0.070824 ns, the same register; 1 of 2569 over
+           fail port_skew/func/FF/clk: 0.062334 ns, the same register; 1 of 2569 over
+   ERROR faults       keyport_priority: the command fails without the fault
+
+The first sign-off had failed clocks and faults the same way; its log was read before the
+run's last checks had printed. Causes:
+
+- Routing: all nine are metal markers on M3 that the test-port stage's routing left beside
+  its new cells, and the router's last report holds them (its M3 markers are these alone;
+  its 2,000 or so M1 and M2 markers are the kind that sign-off does not confirm).
+- Port skew: the 361 are slot group 0's write-data registers (the four key lanes', code
+  and payload wdata registers, accept_run and write_last), every one behind one inferred
+  clock gate, about 65 ps before the mean at SS; wdata[11] of key lane 3 hangs on a level-1
+  net of that gate's tree, 25 ps before its leaves.
+- Faults: the planted fault's command compared with e397ec6, and the tie repair had moved
+  the port timing since, so the clean run already differed. It now compares with f3097e0
+  (``signoff run --only faults``: PASS, 66 s).
+
+Port-clock stage (d15b8fe)
+--------------------------
+
+A last routed stage, ``eco_port_clock.tcl`` (5_11_port_clock, on its own extraction of
+5_10_markers), puts two BUFx24 after the clock gate of those registers (its port registers
+39.9 ps before the mean at SS in the flow's timing, one buffer for each 20 ps) and routes
+again the signal nets of the router's markers above M2:
+
+.. code-block:: text
+
+   5_11        Registers on port paths found: 381; mean clock arrival of the registers 333.8 ps
+   5_11        Gate _107716_: 361 port registers, mean arrival 293.9 ps, 39.9 ps before the mean
+   5_11        Gate _107716_: 2 buffers after its output
+   5_11        Routed again, marker on M3: _001803_, net21619, s_axis_tdata[311], net35378, _048804_
+   5_11        nets to route again: 8
