@@ -112,8 +112,8 @@ Flow runs are recorded in runs/.
        21 mV is budgeted from the band's density (5 mV mesh, 6 mV via stacks and
        M5 to M7, 10 mV rails).
      - sign-off ir check, with a runs/ record of the drop map
-     - passes: 2.43% on VDD and 2.83% on VSS with M7 straps every 10.8 um (sign-off ir,
-       run 015); run 013 missed with 3.11% and 3.29%
+     - passes: 2.42% on VDD and 2.83% on VSS on the current design (sign-off ir, run 033
+       at commit d15b8fe); run 013 missed with 3.11% and 3.29%
    * - R9
      - The macro band needs 148.3 um of core width, which the outline formula does
        not give below about 41,000 cells.
@@ -137,8 +137,11 @@ Flow runs are recorded in runs/.
        times scan_en, which drives the SE pin of every clock gate, like any other
        input.
      - sign-off hold check, shift mode at FF
-     - passes: hold met in shift and func at SS, TT and FF with hold repair in rounds (sign-off
-       slack, run 015); run 013 missed by 13.8 ps at FF
+     - passes: hold met in shift and func at SS, TT and FF (worst +5.1 ps at FF; sign-off
+       slack, run 033 at commit d15b8fe). SE now follows scan_en, which the flow timed
+       against clk only, so run 033's first sign-off missed hold by 16.1 ps in shift from
+       scan_en into four APB flops' SE pins; the routed stage 5_9_ports times it against
+       pclk too and repairs hold. Run 013 missed by 13.8 ps at FF
    * - R11
      - The reset synchronizers need an asynchronous reset, and no ASAP7 scan flop
        has one.
@@ -146,8 +149,10 @@ Flow runs are recorded in runs/.
      - The four reset-synchronizer flops are left off the scan chains.
      - scan shift simulation through every chain, chain target check
      - passes: scan shift through all 16 chains on the final netlist, chain target check
-       (12,702 scan flops, the four synchronizer flops off the chains) and sign-off crossings
-       (runs 013 and 015)
+       (12,703 scan flops, the four synchronizer flops off the chains) and sign-off crossings
+       (run 033 at commit d15b8fe). Run 033's first sign-off failed crossings: the stitch
+       had ended the pclk chain on a synchronizer's first stage, which the routed stage
+       5_9_ports moves
    * - R12
      - The first output record of a batch has no previous output to be coded
        against, although the plan codes every output against the previous one.

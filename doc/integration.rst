@@ -33,7 +33,8 @@ synchronized inside the block.
 The chip's clock tree ends at the clk and pclk pins, and the block's own tree
 takes over from there. Its insertion delay is in each Liberty view as a minimum
 and maximum clock tree path. Port budgets count from the mean arrival of the
-clock at the block's registers, which for revision A is:
+clock at the block's registers, which for revision A is (sign-off of run 033 at commit
+d15b8fe):
 
 .. list-table:: Mean clock arrival at the registers, revision A (ps)
    :header-rows: 1
@@ -42,27 +43,18 @@ clock at the block's registers, which for revision A is:
      - SS
      - TT
      - FF
-   * - clk, func
-     - 341.0
-     - 268.0
-     - 231.6
-   * - pclk, func
-     - 127.5
-     - 97.1
-     - 81.7
-   * - clk, shift
-     - 365.0
-     - 280.1
-     - 238.9
-   * - pclk, shift
-     - 122.0
-     - 93.7
-     - 79.7
+   * - clk, func and shift
+     - 334.9
+     - 262.6
+     - 226.4
+   * - pclk, func and shift
+     - 124.5
+     - 94.7
+     - 79.6
 
-In shift, scan_en holds every clock gate open. The shift figures were read with
-scan_en held at 1 by case analysis, where the timer carries no clock through the
-gates, so they are the mean over the registers that no gate drives (16 on clk and
-11 on pclk).
+In shift, scan_en opens every clock gate, and the timer, with scan_en timed as an input
+and not held by case analysis, carries the clock through the gates as in func, so the
+means are the same in both modes.
 
 Resets
 ------
@@ -168,8 +160,8 @@ Every input is driven by a BUFx4_ASAP7_75t_R and every output sees a 5 fF load.
 The hand-off SDC writes these budgets against the clock pin, with the mean
 arrival of the table above added to each input delay and taken from each output
 delay. At SS in func, for example, the record inputs get a maximum input delay
-of 500 + 341.0 = 841.0 ps and the credits a maximum output delay of
-555 - 341.0 = 214.0 ps.
+of 500 + 334.9 = 834.9 ps and the credits a maximum output delay of
+555 - 334.9 = 220.1 ps.
 
 Pins
 ----
@@ -220,20 +212,20 @@ is measured at TT from the M9 segments under the pads down to the cells. On the
      - left for the chip, VDD
      - left for the chip, VSS
    * - A
-     - run 032 (commit 0ede83e)
-     - 2.4271% (17 mV)
-     - 2.8516% (20 mV)
-     - 0.57% (4.0 mV)
-     - 0.15% (1.0 mV)
+     - run 033 (commit d15b8fe)
+     - 2.4166% (16.9 mV)
+     - 2.8283% (19.8 mV)
+     - 0.58% (4.1 mV)
+     - 0.17% (1.2 mV)
    * - B
-     - run 029 (commit bade2ff)
-     - 2.43% (17 mV)
-     - 2.91% (20 mV)
-     - 0.57% (4.0 mV)
-     - 0.09% (0.6 mV)
+     - not built on the current design
+     -
+     -
+     -
+     -
 
 The chip's drop from its bumps to the block must stay within the smaller budget of
-the revision delivered (VSS in both). The figures are those of the databases
+the revision delivered (VSS). The figures are those of the databases
 named and change with the database delivered. They are estimates, because they
 rest on the macro's typical-only view with 2 mW added for each macro.
 
@@ -277,8 +269,10 @@ chains. In functional use scan_en and test_mode are both 0.
      -
 
 The block's sign-off times func and shift. Its shift constraints hold test_mode at
-1 and time scan_en as an input against the test clocks with the 4 ns budget of the
-port table, so the net to every SE pin is timed.
+1 and time scan_en as an input against both test clocks with the 4 ns budget of the
+port table, so the net to every SE pin is timed. Its paths are bounded to the 10 ns
+shift cycle from the port, so the clock crossings' one-period bound between clk and pclk
+does not apply to them.
 
 Views
 -----

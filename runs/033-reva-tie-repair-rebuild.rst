@@ -271,3 +271,29 @@ again the signal nets of the router's markers above M2:
    5_11        Gate _107716_: 2 buffers after its output
    5_11        Routed again, marker on M3: _001803_, net21619, s_axis_tdata[311], net35378, _048804_
    5_11        nets to route again: 8
+   5_11        [INFO DRT-0199] Number of violations = 2092, 2072
+   6_report    slow  setup WNS -62.2 ps, TNS -15806.2 ps; hold WNS 20.2 ps
+
+Third sign-off (d15b8fe)
+------------------------
+
+On the database after 5_11: **SIGNOFF FAIL** on routing alone; slack OPEN (the setup
+row); 26 passed, among them clocks (16 of 16: port skew 50.8 ps at SS, 41.2 ps at TT,
+36.4 ps at FF against 55.5), faults, crossings, electrical, lvs, drc, ir (VDD 2.42%, VSS
+2.83%), power (79.1 mW), gatesim, equiv, bench, mutants, exceptions and constrained.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed
+           fail rules/Lef58CutSpacingTable/V3: 1 ... net21619 at 52.101 122.004 um
+   OPEN  slack        44 of 45 items passed
+           fail setup/func/SS: -0.062217 ns, accept_run[3]_reg/QN to u_runbuf.malformed_count[73]_reg/D;
+           1443 of 26714 endpoints miss, by 15.81 ns in all
+
+Hold +20.2 ps SS, +14.3 ps TT, +5.1 ps FF in func and shift; removal in shift +57.7,
++34.7, +17.6 ps; shift setup +584.5 ps at SS; slew 0.309 ns at worst (SS, limit 0.32).
+The M3 markers are gone; the cut-spacing marker is on net21619, which 5_11 routed again,
+and the router's report of 5_11 holds it. The setup miss grew from -55.8 to -62.2 ps:
+accept_run[3:0] are port registers behind the gate that 5_11 delayed, and their paths
+into the run buffer's malformed counters lost the 40 ps. A new stage 5_12_markers runs
+the marker repair again on 5_11's routing (1d54069).

@@ -380,13 +380,15 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - 64.3%
    * - :doc:`033-reva-tie-repair-rebuild`
      - 2026-12-26
-     - f3097e0, clean clone, 14 threads (revision A)
-     - revision A's routed ECOs through the second SLVT swap (5_6); no sign-off
-     - -49.0 ps (extracted, after the read-clock move and the second swap)
-     - -9.5 ns
-     - -11.1 ps (flow, both corners in one session); +7.7 ps at FF alone in sta, before
-       the ECOs
+     - f3097e0, clean clone, 14 threads (revision A), pulled to d15b8fe for the routed
+       stages 5_9 to 5_11
+     - revision A rebuilt on the tie repair, SE on scan_en and the scaled macro views;
+       three routed stages for what sign-off found; third sign-off (d15b8fe): SIGNOFF
+       FAIL on one routing marker, setup at SS open
+     - -62.2 ps (sign-off, func SS, d15b8fe)
+     - -15.8 ns
+     - +5.1 ps (sign-off, func FF, d15b8fe)
      - 0
-     - 0 router markers after the first routing, 2,652 after the clock ECO's
-     - \-
-     - \-
+     - 1 V3 cut-spacing marker confirmed by sign-off's routing check; DRC and LVS pass
+     - 12,371.8 um2 (sign-off)
+     - 64.3%

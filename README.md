@@ -10,15 +10,17 @@ OpenROAD-flow-scripts and our own Tcl stages.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed revision A of run 032 (commit 0ede83e, after the marker repair),
-on the RTL before commit f3097e0, drawn by `make routed_picture` with M2 to M7 in colour and the macro band along the north
-edge.
-`doc/floorplan.rst` has the placement by unit.
+The picture is the routed revision A of run 033 (the database of the port-clock stage,
+commit d15b8fe), drawn by `make routed_picture` with M2 to M7 in colour and the macro band
+along the north edge. `doc/floorplan.rst` has the placement by unit.
 
 ## Status
 
-**Neither revision is signed off on the current design.** Commit f3097e0 changed the RTL,
-the synthesis script and the constraints of the frozen design at once, for three faults:
+**Neither revision is signed off on the current design.** 900 MHz at SS is not met, and
+revision B has not been built on the current revision A.
+
+Commit f3097e0 changed the RTL, the synthesis script and the constraints of the frozen
+design at once, for three faults:
 
 - A tie within one slot group could wait behind output reads that were late only because
   of the tie before it. With a lone winning run and each tie against a random run of its
@@ -33,25 +35,42 @@ the synthesis script and the constraints of the frozen design at once, for three
   FF, `make macro_views`), with the 10% derate on top. Every timing figure that rests on
   the macro's view is an estimate.
 
-Revision A is being built again from a clean clone of f3097e0 at 14 threads (run 033),
-in a folder of its own on this machine. Synthesis, placement, the clock tree, global
-routing (no overflow), detailed routing (0 markers) and the first four routed ECOs are
-done, and the run was stopped after the first skew round's routing. The worst setup slack
-at SS in the flow was -22.2 ps after placement, -77.1 ps after global route, -66.3 ps
-extracted after routing, -61.4 ps after the SLVT swap and -49.0 ps extracted after the
-key read-clock move and after the second swap, on paths from a key macro's read data (345.7 ps at SS with the
-scaled view and the 10% derate) through the tie compare into the leaf and level-3 nodes.
-The two halves of the tie loop around each key macro's read clock sum to -7.1 to -30.5 ps
-after the swap, which no clock move recovers. So 900 MHz at SS is not met by the current
-design at any stage reached. This is the first attempt on the scaled view, and the miss
-stands in signoff/pending with its figures. Revision B's ECO has not been run on the new
-revision A, and neither revision has been through sign-off, our own checks on the final
-database or the views. The record of run 033 has the figures of each stage.
+Revision A was built again from a clean clone of f3097e0 at 14 threads (run 033). Its
+sign-off then found what the new clock-gate wiring and the new layout had left, and three
+routed stages were added, each a scripted stage of `make final`:
 
-The targets table gives the current design's figures where they exist, and beside them
-run 025's revision A (SIGNOFF PASS at 98d23fc, a database lost with an earlier machine)
-and run 029's revision B, both on the RTL before f3097e0 and with the macro's old corner
-timing. Those two columns describe the previous design.
+- 5_9_ports (`flow/scripts/eco_test_ports.tcl`): the pclk scan chain ended on a
+  synchronizer's first stage, four input ports met logic without a buffer, and hold missed
+  by 16.1 ps in shift (scan_en into the APB flops) and by 8.1 ps at FF in func (key macro
+  write data). The shift constraints also applied the clock crossings' 1.111 ns bound to
+  scan_en's paths; they are now bounded to the 10 ns shift cycle from the port.
+- 5_11_port_clock (`flow/scripts/eco_port_clock.tcl`): slot group 0's 361 write-side port
+  registers, behind one inferred clock gate, came up to 87.9 ps before the mean clock
+  arrival at SS (the limit is 55.5 ps); two buffers after that gate bring them to 50.8 ps.
+  The same routing took again the signal nets of nine M3 markers that sign-off confirmed.
+- 5_12_markers: the marker repair again, for one V3 cut-spacing marker that the port-clock
+  stage's routing left.
+
+The sign-off of the database after 5_11 (commit d15b8fe) failed on that one routing
+marker, and its setup at SS in func missed by 62.2 ps (the pending row); every other check
+passed (crossings, electrical, clocks, hold in both modes at every corner, lvs, drc, ir,
+power, gatesim, equiv, bench, mutants, faults). The worst path was -55.8 ps on a key
+macro's tie answer before the port-clock stage; that stage moved accept_run[3:0], which
+share the delayed gate, about 40 ps later, and the worst path now starts there. The key
+macro's read is 345.7 ps at SS with the scaled view, and the two halves of the tie loop
+around each key macro's read clock sum to -7.1 to -30.5 ps, which no clock move recovers.
+This is the first attempt on the scaled view, and the miss stands in signoff/pending with
+its figures and cause. Stage 5_12's routing and the sign-off after it were not finished
+when this status was written; the record of run 033 has every stage and sign-off.
+
+Revision B's ECO was started on the database after 5_10 and stopped when its sign-off
+showed that revision A needed more stages; revision B has no database, sign-off, own
+checks or views on the current design.
+
+The targets table gives the current design's figures, and beside them run 025's revision A
+(SIGNOFF PASS at 98d23fc, a database lost with an earlier machine) and run 029's revision
+B, both on the RTL before f3097e0 and with the macro's old corner timing. Those two columns
+describe the previous design.
 
 ## RTL
 
@@ -73,37 +92,40 @@ The outline is the one that runs 015 to 032 were built from.
 ## Targets and results
 
 The current design's figures are from run 033 (`make final` in a clean clone of f3097e0
-at 14 threads) and from the bench at commit 8001c50. Run 025's revision A figures (`make
-signoff` in a clean clone pulled to 98d23fc) equal run 022's (commit 1834eaf). Run 029's
-revision B figures come from its ECO on run 025's closed revision A (eco/revb.tcl as at
-34c1ddc), the first sign-off of that database (commit bade2ff, which failed on routing
-and lvs) and our own checks on it. Timing in runs 025 and 029 took the macro at its
-typical view plus 10% at every corner, so their slack figures are estimates on a model
-that the current design no longer uses.
+at 14 threads, with the routed stages of commits 663e624 to d15b8fe), its sign-off at
+commit d15b8fe on the database after stage 5_11, our own checks on that database and the
+bench at commit 8001c50. Run 025's revision A figures (`make signoff` in a clean clone
+pulled to 98d23fc) equal run 022's (commit 1834eaf). Run 029's revision B figures come
+from its ECO on run 025's closed revision A (eco/revb.tcl as at 34c1ddc), the first
+sign-off of that database (commit bade2ff, which failed on routing and lvs) and our own
+checks on it. Timing in runs 025 and 029 took the macro at its typical view plus 10% at
+every corner, so their slack figures are estimates on a model that the current design no
+longer uses. Every figure through the macros is an estimate, since the kit gives the
+macro a typical view only.
 
-| target | specification | current design (f3097e0) | revision A, run 025 | revision B, run 029 |
+| target | specification | revision A, run 033 (current design) | revision A, run 025 | revision B, run 029 |
 |---|---|---|---|---|
-| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | not met in the flow: -49.0 ps at SS extracted after the SLVT swap and the key read-clock move (run 033); not signed off (estimate) | +4.7 ps at SS, +198.4 ps TT, +274.4 ps FF (estimate) | +5.0 ps at SS, +197.8 ps TT, +274.0 ps FF (estimate) |
-| hold, every corner | 8 ps uncertainty | +22.8 ps at SS and +7.7 ps at FF, each corner alone in sta on the routed database before the ECOs (run 033); the flow, with both corners in one session, reads -2.7 and -11.1 ps; not signed off | +6.4 ps SS, +8.3 ps TT, +2.2 ps FF in func and shift; 11,221 hold cells (estimate) | +7.3 ps SS, +9.2 ps TT, +3.0 ps FF in func and shift |
-| removal, shift | not negative | not measured | +68.9 ps SS, +42.2 ps TT, +23.1 ps FF | +68.6 ps SS, +42.0 ps TT, +22.9 ps FF |
-| APB, scan shift | 100 MHz | not measured | setup +487.0 ps at SS | setup +465.4 ps at SS |
-| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | not measured | met; constraints pass | constraints pass |
-| cells | about 48,000 (estimate) | 62,644 at synthesis (delay mapping, FIFO_DEPTH 6) | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 577 instances added, 53 moved: 630 of at most 800 |
-| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.0% from the synthesized area with scan flops | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | kept (sign-off frozen); 64.8% final |
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | **not met**: -62.2 ps at SS (1,443 endpoints), +211.9 ps TT, +287.9 ps FF (estimate) | +4.7 ps at SS, +198.4 ps TT, +274.4 ps FF (estimate) | +5.0 ps at SS, +197.8 ps TT, +274.0 ps FF (estimate) |
+| hold, every corner | 8 ps uncertainty | +20.2 ps SS, +14.3 ps TT, +5.1 ps FF in func and shift (estimate) | +6.4 ps SS, +8.3 ps TT, +2.2 ps FF in func and shift; 11,221 hold cells (estimate) | +7.3 ps SS, +9.2 ps TT, +3.0 ps FF in func and shift |
+| removal, shift | not negative | +57.7 ps SS, +34.7 ps TT, +17.6 ps FF | +68.9 ps SS, +42.2 ps TT, +23.1 ps FF | +68.6 ps SS, +42.0 ps TT, +22.9 ps FF |
+| APB, scan shift | 100 MHz | setup +584.5 ps at SS | setup +487.0 ps at SS | setup +465.4 ps at SS |
+| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | constraints pass; port registers within 50.8 ps of the mean clock arrival at SS (limit 55.5) | met; constraints pass | constraints pass |
+| cells | about 48,000 (estimate) | 62,632 at synthesis (delay mapping, FIFO_DEPTH 6); 83,846 placed cells in sign-off's count | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 577 instances added, 53 moved: 630 of at most 800 |
+| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.0% from the synthesized area with scan flops, 64.3% final | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | kept (sign-off frozen); 64.8% final |
 | pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan` on the placed database passes) | as specified (`make check_floorplan`) | as revision A (frozen) |
-| routing layers | signals M1 to M7, M8 and M9 for power | routed on M1 to M7, 0 router markers after detailed routing, 2,652 after the read-clock ECO's routing (run 033); not signed off | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
-| slew | 0.32 ns | not measured | met at every corner | met at every corner |
-| SLVT | at most 35% of cells | 27.2% (22,563 of 82,805, flow count after the second swap, run 033) | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
-| clock gating | at least 90% of flops behind gates | 398 gates at synthesis (28 in the RTL, 370 inferred) | 99.8% | 99.8% |
-| idle power | at most 15% of full load | not measured | 7.7% (standard cells, extracted, TT) | 7.8% |
-| power at full load | | not measured | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW |
-| static IR drop | within 3% per rail | not measured | VDD 2.43%, VSS 2.91% | VDD 2.43% (17.0 mV), VSS 2.91% (20.4 mV) |
+| routing layers | signals M1 to M7, M8 and M9 for power | routed on M1 to M7; sign-off's routing check fails on one V3 cut-spacing marker (net21619) after stage 5_11, which stage 5_12 routes again; DRC and LVS pass | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
+| slew | 0.32 ns | met at every corner (worst 0.309 ns at SS, scan_out_buffer_15/A) | met at every corner | met at every corner |
+| SLVT | at most 35% of cells | 27.2% (22,563 of 82,988) | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
+| clock gating | at least 90% of flops behind gates | 99.8%; 398 gates at synthesis (28 in the RTL, 370 inferred) | 99.8% | 99.8% |
+| idle power | at most 15% of full load | 7.9% (standard cells, extracted, TT) | 7.7% (standard cells, extracted, TT) | 7.8% |
+| power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW |
+| static IR drop | within 3% per rail | VDD 2.42% (16.9 mV), VSS 2.83% (19.8 mV) | VDD 2.43%, VSS 2.91% | VDD 2.43% (17.0 mV), VSS 2.91% (20.4 mV) |
 | throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) in revision A, and in revision B with the bit off and on | 1.0 | 1.0 with the bit off and on |
 | throughput, ties | at least 0.8 below one tie in 32 decisions, at every FIFO_DEPTH from 2 to 6 | 0.8094 at FIFO_DEPTH 2 and 6 (tie shares 0.0297 to 0.0304), the same in revision B with the bit off and on | 0.8258 at a tie share of 0.0297, without the phase within one group from a full tree, which gave that RTL 0.7847 | 0.8258 with the bit off and on |
 | resolver calls saved | | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run, unchanged by the repair | as now | as revision A |
-| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,703 scan flops; shift and capture pass on the placed netlist | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist |
-| sign-off | SIGNOFF PASS at every level | not run | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: routing, lvs (first sign-off); the repaired database's sign-off not reached |
+| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,703 scan flops; shift and capture pass on the final netlist; no chain ends on a synchronizer's first stage (sign-off crossings) | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL on routing (one marker) with setup at SS open, at d15b8fe; stage 5_12's sign-off not reached | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: routing, lvs (first sign-off); the repaired database's sign-off not reached |
 
 The design is one level, so the sign-off command's timing is the flat timing, and no own
 flat-timing script runs.
