@@ -314,9 +314,11 @@ extraction rules hold one process corner; the Liberty files differ by corner.
 Each timing model is written in a session that loads one corner only: the
 platform's slow, typical or fast NLDM libraries of the LVT, SLVT and RVT cells,
 the macro's view for that corner and that corner's SPEF. With several corners
-loaded, every model would get the slow corner's clock to output. Revision A's
-models give, for example, 791 ps at SS, 589 ps at TT and 478 ps at FF from the
-rising edge at clk to m_axis_tvalid at a 1.44 fF load. The kit gives the macro a
+loaded, every model would get the slow corner's clock to output. On the previous
+design revision A's models gave, for example, 791 ps at SS, 589 ps at TT and 478 ps at
+FF from the rising edge at clk to m_axis_tvalid at a 1.44 fF load. Run 033 wrote
+revision A's views from the current design's final database; their arcs have not been
+read out for this page. The kit gives the macro a
 typical view only (a read of 218 ps), and its slow and fast views are that view
 scaled like the kit's own flop, by 1.4418 at SS and 0.7471 at FF (Firenze-MSU
 specification, Budgets). Every arc through the macros is therefore an estimate at

@@ -393,7 +393,8 @@ flops whose D logic holds them anyway and 45 never closed. The 24 macro clock ga
 have no flops behind them and are not judged. The shift simulation passed on the
 same netlist.
 
-On the final database of run 015 (revision A, delay-mapped), ``make own_checks`` gave:
+On revision A's database after stage 5_11 of run 033 (commit d15b8fe), ``make own_checks``
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -402,24 +403,28 @@ On the final database of run 015 (revision A, delay-mapped), ``make own_checks``
      - result
    * - scan_shift
      - passes, a pattern flushed through all 16 chains of the final netlist
+   * - scan_capture
+     - passes, 50,748 captured bits compared at scan_out and none wrong (64 from unknown
+       macro reads not compared)
    * - reset_xcheck
      - passes, no control output unknown after reset on the final netlist
    * - idle_power
-     - passes, idle 7.7% of full load (1.82 of 23.6 mW of standard cells, TT, extracted),
+     - passes, idle 7.9% of full load (1.86 of 23.6 mW of standard cells, TT, extracted),
        99.8% of flops behind clock gates (27 ungated)
    * - slvt_share
-     - passes, 21,694 of 83,254 cells (26.1%)
+     - passes, 22,565 of 82,990 cells (27.2%)
    * - utilization
      - passes, core 175.500 x 140.400 um as the formula gives, 64.3% final utilization
    * - identity
-     - passes, 20,000 cycles equal to rtl-first-pass
+     - passes, 20,000 cycles equal to f3097e0
    * - floorplan, placed
      - pass
 
-Run 013 gave the same verdicts on its database (idle 8.1%, SLVT 27.7%, 62.0% final
-utilization). The sign-off command's gate-level runs (gatesim) pass on the synthesized and
-final netlists from three random starts and from all ones (24 of 24 items, runs 013 and
-015).
+On the previous design, runs 015 and 013 gave the same verdicts on their databases (idle
+7.7% and 8.1%, SLVT 26.1% and 27.7%, final utilization 64.3% and 62.0%). The sign-off
+command's gate-level runs (gatesim) pass on the synthesized and final netlists from three
+random starts and from all ones (24 of 24 items, run 033 at commit d15b8fe, and runs 013
+and 015).
 
 Not covered
 -----------

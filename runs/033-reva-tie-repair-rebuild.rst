@@ -297,3 +297,34 @@ and the router's report of 5_11 holds it. The setup miss grew from -55.8 to -62.
 accept_run[3:0] are port registers behind the gate that 5_11 delayed, and their paths
 into the run buffer's malformed counters lost the 40 ps. A new stage 5_12_markers runs
 the marker repair again on 5_11's routing (1d54069).
+
+Marker repair on the port-clock stage's routing (1d54069)
+---------------------------------------------------------
+
+.. code-block:: text
+
+   5_12_markers Router markers read: 2072; shorts between nets: 0; nets to route again: 1 (net21619)
+   5_12_markers Round 1, router markers after the repair: 2075; shorts between nets: 0
+   5_12_markers the router's report holds the same V3 Lef58CutSpacingTable marker on net21619
+                at (52.092, 121.992) to (52.110, 122.016) um
+
+Routed again from its guides, net21619 took its V3 vias to the same place, as run 032's
+cut marker on delaynet_30_clk did. A keep-out over a cut marker's place has not been tried.
+The finish stages ended at 14:28.
+
+Fourth sign-off (e997ddf) and the views
+---------------------------------------
+
+``signoff run signoff/firenze_msu.toml --record`` at 14:30 on the final database:
+**SIGNOFF FAIL** on routing alone (the same V3 cut-spacing marker on net21619 at 52.101,
+122.004 um); slack OPEN (setup at SS -62.2 ps, 1,443 endpoints, 15.81 ns); 26 passed, with
+the third sign-off's figures (hold +20.2, +14.3, +5.1 ps; port skew 50.8 ps at SS; IR VDD
+2.42%, VSS 2.83%; power 79.1 mW; utilization 64.3%). runs/signoff.csv holds its record.
+``make views_a`` wrote revision A's views from the final database beside it (GDS,
+netlists, LEF, Liberty and SPEF at SS, TT and FF, SDC by mode and corner).
+
+Revision B's ECO (``make revb``) had been started at 12:17 on the database after 5_10,
+while its sign-off ran; its edit counted 584 added and 48 moved instances (632 of at most
+800) and its routing had begun when that sign-off failed clocks and routing, and it was
+stopped, since revision B must be built on revision A's final database. It has not been
+run since.

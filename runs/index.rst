@@ -380,14 +380,14 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - 64.3%
    * - :doc:`033-reva-tie-repair-rebuild`
      - 2026-12-26
-     - f3097e0, clean clone, 14 threads (revision A), pulled to d15b8fe for the routed
-       stages 5_9 to 5_11
+     - f3097e0, clean clone, 14 threads (revision A), pulled to 1d54069 for the routed
+       stages 5_9 to 5_12
      - revision A rebuilt on the tie repair, SE on scan_en and the scaled macro views;
-       three routed stages for what sign-off found; third sign-off (d15b8fe): SIGNOFF
-       FAIL on one routing marker, setup at SS open
-     - -62.2 ps (sign-off, func SS, d15b8fe)
+       three routed stages for what sign-off found; sign-off of the final database
+       (e997ddf): SIGNOFF FAIL on one routing marker, setup at SS open; views written
+     - -62.2 ps (sign-off, func SS, e997ddf)
      - -15.8 ns
-     - +5.1 ps (sign-off, func FF, d15b8fe)
+     - +5.1 ps (sign-off, func FF, e997ddf)
      - 0
      - 1 V3 cut-spacing marker confirmed by sign-off's routing check; DRC and LVS pass
      - 12,371.8 um2 (sign-off)

@@ -10,8 +10,8 @@ OpenROAD-flow-scripts and our own Tcl stages.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed revision A of run 033 (the database of the port-clock stage,
-commit d15b8fe), drawn by `make routed_picture` with M2 to M7 in colour and the macro band
+The picture is the routed revision A of run 033 (the final database, after stage
+5_12_markers of commit 1d54069), drawn by `make routed_picture` with M2 to M7 in colour and the macro band
 along the north edge. `doc/floorplan.rst` has the placement by unit.
 
 ## Status
@@ -49,22 +49,22 @@ routed stages were added, each a scripted stage of `make final`:
   arrival at SS (the limit is 55.5 ps); two buffers after that gate bring them to 50.8 ps.
   The same routing took again the signal nets of nine M3 markers that sign-off confirmed.
 - 5_12_markers: the marker repair again, for one V3 cut-spacing marker that the port-clock
-  stage's routing left.
+  stage's routing left. Routed again, the net took its vias to the same place.
 
-The sign-off of the database after 5_11 (commit d15b8fe) failed on that one routing
-marker, and its setup at SS in func missed by 62.2 ps (the pending row); every other check
-passed (crossings, electrical, clocks, hold in both modes at every corner, lvs, drc, ir,
-power, gatesim, equiv, bench, mutants, faults). The worst path was -55.8 ps on a key
+The sign-off of the final database (commit e997ddf) fails on that one routing marker
+(SIGNOFF FAIL), and its setup at SS in func misses by 62.2 ps (the pending row); every
+other check passes (crossings, electrical, clocks, hold in both modes at every corner, lvs,
+drc, ir, power, gatesim, equiv, bench, mutants, faults). Both stand in signoff/pending. The worst path was -55.8 ps on a key
 macro's tie answer before the port-clock stage; that stage moved accept_run[3:0], which
 share the delayed gate, about 40 ps later, and the worst path now starts there. The key
 macro's read is 345.7 ps at SS with the scaled view, and the two halves of the tie loop
 around each key macro's read clock sum to -7.1 to -30.5 ps, which no clock move recovers.
 This is the first attempt on the scaled view, and the miss stands in signoff/pending with
-its figures and cause. Stage 5_12's routing and the sign-off after it were not finished
-when this status was written; the record of run 033 has every stage and sign-off.
+its figures and cause. The record of run 033 has every stage and sign-off, and `make
+views_a` wrote revision A's views from the final database.
 
-Revision B's ECO was started on the database after 5_10 and stopped when its sign-off
-showed that revision A needed more stages; revision B has no database, sign-off, own
+Revision B's ECO was started on the database after 5_10 and stopped when that database's
+sign-off showed that revision A needed more stages; revision B has no database, sign-off, own
 checks or views on the current design.
 
 The targets table gives the current design's figures, and beside them run 025's revision A
@@ -92,9 +92,9 @@ The outline is the one that runs 015 to 032 were built from.
 ## Targets and results
 
 The current design's figures are from run 033 (`make final` in a clean clone of f3097e0
-at 14 threads, with the routed stages of commits 663e624 to d15b8fe), its sign-off at
-commit d15b8fe on the database after stage 5_11, our own checks on that database and the
-bench at commit 8001c50. Run 025's revision A figures (`make signoff` in a clean clone
+at 14 threads, with the routed stages of commits 663e624 to 1d54069), its sign-off at
+commit e997ddf on the final database, our own checks on the database after stage 5_11
+(5_12 routed one net again) and the bench at commit 8001c50. Run 025's revision A figures (`make signoff` in a clean clone
 pulled to 98d23fc) equal run 022's (commit 1834eaf). Run 029's revision B figures come
 from its ECO on run 025's closed revision A (eco/revb.tcl as at 34c1ddc), the first
 sign-off of that database (commit bade2ff, which failed on routing and lvs) and our own
@@ -113,9 +113,9 @@ macro a typical view only.
 | cells | about 48,000 (estimate) | 62,632 at synthesis (delay mapping, FIFO_DEPTH 6); 83,846 placed cells in sign-off's count | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 577 instances added, 53 moved: 630 of at most 800 |
 | outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.0% from the synthesized area with scan flops, 64.3% final | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | kept (sign-off frozen); 64.8% final |
 | pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan` on the placed database passes) | as specified (`make check_floorplan`) | as revision A (frozen) |
-| routing layers | signals M1 to M7, M8 and M9 for power | routed on M1 to M7; sign-off's routing check fails on one V3 cut-spacing marker (net21619) after stage 5_11, which stage 5_12 routes again; DRC and LVS pass | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
+| routing layers | signals M1 to M7, M8 and M9 for power | routed on M1 to M7; sign-off's routing check fails on one V3 cut-spacing marker (net21619 at 52.101, 122.004 um), which stage 5_12 routed again to the same place; DRC and LVS pass | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
 | slew | 0.32 ns | met at every corner (worst 0.309 ns at SS, scan_out_buffer_15/A) | met at every corner | met at every corner |
-| SLVT | at most 35% of cells | 27.2% (22,563 of 82,988) | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
+| SLVT | at most 35% of cells | 27.2% (22,565 of 82,990) | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
 | clock gating | at least 90% of flops behind gates | 99.8%; 398 gates at synthesis (28 in the RTL, 370 inferred) | 99.8% | 99.8% |
 | idle power | at most 15% of full load | 7.9% (standard cells, extracted, TT) | 7.7% (standard cells, extracted, TT) | 7.8% |
 | power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW |
@@ -125,7 +125,7 @@ macro a typical view only.
 | resolver calls saved | | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run, unchanged by the repair | as now | as revision A |
 | full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,703 scan flops; shift and capture pass on the final netlist; no chain ends on a synchronizer's first stage (sign-off crossings) | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL on routing (one marker) with setup at SS open, at d15b8fe; stage 5_12's sign-off not reached | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: routing, lvs (first sign-off); the repaired database's sign-off not reached |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL on routing (one marker), setup at SS open (e997ddf) | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: routing, lvs (first sign-off); the repaired database's sign-off not reached |
 
 The design is one level, so the sign-off command's timing is the flat timing, and no own
 flat-timing script runs.
@@ -150,8 +150,10 @@ placement and floorplan checks.
 the flow up to detailed routing took 1 h 56 min (1 h 8 min of it in global routing with
 its repair), and the ECOs on the routed database are a stage of their own (`make eco`: SLVT
 swap, the key read-clock move, a second SLVT swap, then the skew ECO in two rounds; each
-clock move routes again; then the marker repair, which routes again the nets of shorts and
-cut rule markers); on the machine of run 025 at 8 threads they took about 7 hours; `make clock_eco` stops after the read-clock move. `make signoff` then runs the whole
+clock move routes again; then the test-port and hold stage, the marker repair, which
+routes again the nets of shorts and cut rule markers, the port-clock stage and the marker
+repair once more). On run 033's machine at 14 threads the ECOs after the first routing took
+nearly 6 hours with their extractions, most of it in their routing; `make clock_eco` stops after the read-clock move. `make signoff` then runs the whole
 sign-off and our own checks (`make own_checks`) on revision A (about 50 minutes), builds
 revision B by its ECO (`make revb`, 14 threads), runs its sign-off and our checks on it
 (`make revb_signoff`, `make revb_own_checks`) and writes both revisions' views. `make revb`
@@ -159,7 +161,7 @@ runs revision B's stages: the ECO with its routing, the marker repair, extractio
 swap, the finish stages and the GDS. Run 025 has run `make signoff` through revision A's
 sign-off and checks, and run 029 revision B's ECO, its first sign-off, our checks and both
 revisions' views in the same folder; the second sign-off after the marker repair was not
-reached. Single stages:
+reached. Both runs were on the previous design. Single stages:
 `make macro_views` (the macro's SS and FF views, which every layout stage reads),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make clock_report` (insertion delay and skew, `CLOCK_STAGE=4_cts` or `6_final`),
