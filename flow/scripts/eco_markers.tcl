@@ -42,17 +42,17 @@ if {$report eq ""} {
 }
 # An ECO stage writes its own line in the report when its routing ended without markers
 # (eco/revb.tcl); then nothing is routed again and the database is written as it is.
-lassign [read_markers $report $::env(MARKERS_SCOPE)] markers touched shorts places
+lassign [read_markers $report $::env(MARKERS_SCOPE)] markers touched shorts places cuts
 puts "Router report read: [file tail $report]"
 puts "Marker scope: $::env(MARKERS_SCOPE)"
-puts "Router markers read: $markers; shorts between nets: $shorts; nets to route again: [dict size $touched]"
+puts "Router markers read: $markers; shorts between nets: $shorts; cut rule markers: [llength $cuts]; nets to route again: [dict size $touched]"
 foreach net [dict keys $touched] {
   puts "Routed again: [$net getName]"
 }
 
 # The routing of a round: the fill out, the nets' wires destroyed, global route, then
-# detailed routing with a keep-out over every short's place so far; returns the router's
-# report, or "" when it wrote none (no markers).
+# detailed routing with a keep-out over the place of every short and cut rule marker so
+# far; returns the router's report, or "" when it wrote none (no markers).
 proc route_round {touched places round} {
   global block stem
   global_route -start_incremental
@@ -66,15 +66,21 @@ proc route_round {touched places round} {
   # routing only: routed again without it, run 031's clock net took the same M4 jog across
   # the VSS via stack on a rail row and the router left the same short after two iterations
   # (run 032's first repair). Two pitches wider overlapped two neighbours' M4 wires.
+  # A cut layer has no pitch of its own, so its keep-out takes the pitch of the metal above:
+  # routed again without one, run 033's net21619 put its V3 vias back at the place of its
+  # cut spacing marker.
   set keepouts {}
   set dbu [$block getDbUnitsPerMicron]
   foreach place $places {
     lassign $place name xmin ymin xmax ymax
     set layer [[ord::get_db_tech] findLayer $name]
     if {$layer eq "NULL"} {
-      utl::error FLW 840 "Layer $name of a router short is not in the technology."
+      utl::error FLW 840 "Layer $name of a router marker is not in the technology."
     }
     set margin [$layer getPitch]
+    if {$margin == 0 && [$layer getType] eq "CUT"} {
+      set margin [[$layer getUpperLayer] getPitch]
+    }
     lappend keepouts [odb::dbObstruction_create $block $layer \
       [expr {round($xmin * $dbu) - $margin}] [expr {round($ymin * $dbu) - $margin}] \
       [expr {round($xmax * $dbu) + $margin}] [expr {round($ymax * $dbu) + $margin}]]
@@ -101,11 +107,14 @@ proc route_round {touched places round} {
 
 # Rounds, each in a session of its own (MARKERS_ROUND, from the make rule): every round
 # starts from MARKERS_INPUT and routes the nets of the first report again, with keep-outs over
-# the shorts of that report and of every earlier round's report (${stem}_drc_N.rpt). Run
+# the shorts and cut rule markers of that report and of every earlier round's report
+# (${stem}_drc_N.rpt). Run
 # 032 ran its rounds in one session: the second round's routing, with a keep-out over the
 # first round's short, left that short in the same place to the nanometre, where a new
-# session had honoured the keep-out of the first. A round that leaves a short writes no
-# database; make runs the next round, and a short left by the last one stops the stage.
+# session had honoured the keep-out of the first. A round that leaves a short or a cut rule
+# marker writes no database, and make runs the next round. A short left by the last round
+# stops the stage, since LVS fails on it; a cut marker left by the last round stays in the
+# database written, for sign-off's routing check to report.
 set round $::env(MARKERS_ROUND)
 if {$round == 1} {
   foreach old [glob -nocomplain $::env(REPORTS_DIR)/${stem}_drc_*.rpt] {
@@ -117,8 +126,8 @@ for {set earlier 1} {$earlier < $round} {incr earlier} {
   if {![file exists $earlier_report]} {
     utl::error FLW 841 "Round $round of the marker repair needs round $earlier's report $earlier_report."
   }
-  lassign [read_markers $earlier_report confirmed] earlier_markers earlier_touched earlier_shorts earlier_places
-  foreach place $earlier_places {
+  lassign [read_markers $earlier_report confirmed] earlier_markers earlier_touched earlier_shorts earlier_places earlier_cuts
+  foreach place [concat $earlier_places $earlier_cuts] {
     if {$place ni $places} {
       lappend places $place
     }
@@ -134,14 +143,22 @@ if {[dict size $touched] > 0} {
       lappend fill_records [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
     }
   }
+  foreach place $cuts {
+    if {$place ni $places} {
+      lappend places $place
+    }
+  }
   set after_report [route_round $touched $places $round]
   if {$after_report eq ""} {
     puts "Round $round, router markers after the repair: no report written"
   } else {
-    lassign [read_markers $after_report confirmed] markers_after touched_after shorts_after places_after
-    puts "Round $round, router markers after the repair: $markers_after; shorts between nets: $shorts_after"
+    lassign [read_markers $after_report confirmed] markers_after touched_after shorts_after places_after cuts_after
+    puts "Round $round, router markers after the repair: $markers_after; shorts between nets: $shorts_after; cut rule markers: [llength $cuts_after]"
     foreach place $places_after {
       puts "Round $round, short left: $place"
+    }
+    foreach place $cuts_after {
+      puts "Round $round, cut rule marker left: $place"
     }
     if {$shorts_after > 0} {
       if {$round >= $::env(MARKERS_ROUNDS)} {
@@ -149,6 +166,13 @@ if {[dict size $touched] > 0} {
       }
       puts "Round $round leaves shorts: no database written; the next round routes again."
       exit 0
+    }
+    if {[llength $cuts_after] > 0} {
+      if {$round < $::env(MARKERS_ROUNDS)} {
+        puts "Round $round leaves cut rule markers: no database written; the next round routes again."
+        exit 0
+      }
+      puts "Round $round is the last and leaves [llength $cuts_after] cut rule markers in the database."
     }
   }
   foreach record $fill_records {

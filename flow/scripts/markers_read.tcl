@@ -19,9 +19,10 @@
 # and 146 with the metal markers on one net alone). A cut rule is the same under any wire
 # rule, and sign-off's routing check holds it (run 032: cut spacing on V5 between two vias
 # of delaynet_30_clk).
-# Returns {markers touched shorts places}: the marker count, a dict of the nets, the count of
-# Short markers that name two nets or more, and the place of each such short as
-# {layer xmin ymin xmax ymax} in microns.
+# Returns {markers touched shorts places cuts}: the marker count, a dict of the nets, the
+# count of Short markers that name two nets or more, the place of each such short as
+# {layer xmin ymin xmax ymax} in microns, and in the same form the places of the cut rule
+# markers whose nets are routed again.
 proc read_markers {report {scope all}} {
   if {$scope ni {all confirmed}} {
     utl::error FLW 838 "Unknown marker scope $scope (all or confirmed)."
@@ -33,7 +34,10 @@ proc read_markers {report {scope all}} {
   set markers 0
   set shorts 0
   set places {}
+  set cuts {}
   set short 0
+  set cut 0
+  set routed 0
   set clean 0
   set type ""
   set handle [open $report]
@@ -45,6 +49,8 @@ proc read_markers {report {scope all}} {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set type [string trim $type]
       set short 0
+      set cut [string match -nocase *cut* $type]
+      set routed 0
       incr markers
       continue
     }
@@ -53,6 +59,9 @@ proc read_markers {report {scope all}} {
            $line -> xmin ymin xmax ymax layer]} {
       if {$short} {
         lappend places [list $layer $xmin $ymin $xmax $ymax]
+      }
+      if {$cut && $routed} {
+        lappend cuts [list $layer $xmin $ymin $xmax $ymax]
       }
       continue
     }
@@ -76,15 +85,17 @@ proc read_markers {report {scope all}} {
     set short [expr {$type eq "Short" && [dict size $names] > 1}]
     if {$short} {
       incr shorts
-    } elseif {$scope eq "confirmed" && ![string match -nocase *cut* $type]} {
+    } elseif {$scope eq "confirmed" && !$cut} {
       continue
     }
     foreach net [expr {[dict exists $kinds SIGNAL] ? [dict get $kinds SIGNAL] : {}}] {
       dict set touched $net 1
+      set routed 1
     }
     if {![dict exists $kinds SIGNAL] && [dict exists $kinds CLOCK] && (!$supply || $short)} {
       foreach net [dict get $kinds CLOCK] {
         dict set touched $net 1
+        set routed 1
       }
     }
   }
@@ -95,5 +106,5 @@ proc read_markers {report {scope all}} {
   if {[llength $places] != $shorts} {
     utl::error FLW 839 "$shorts shorts between nets in $report, but [llength $places] places read."
   }
-  return [list $markers $touched $shorts $places]
+  return [list $markers $touched $shorts $places $cuts]
 }

@@ -41,8 +41,9 @@ proc expect_error {label report code} {
 # five markers: a signal net against VDD (the signal net), two clock leaves against each
 # other (both), a clock net against VSS and against VDD (none), a clock leaf against a signal net (the
 # signal net only)
-lassign [read_markers [file join $cases run029_like.rpt]] markers touched shorts places
+lassign [read_markers [file join $cases run029_like.rpt]] markers touched shorts places cuts
 expect "places of shorts" $places {{M3 84.745 75.87 84.763 75.888}}
+expect "places of cut markers" $cuts {}
 expect "markers read" $markers 5
 expect "nets to route again" [names $touched] [lsort {sig_a clk_leaf_a clk_leaf_b {sig\[3\]}}]
 expect "shorts between nets" $shorts 1
@@ -50,17 +51,19 @@ expect "shorts between nets" $shorts 1
 # four markers: a short of a clock net to VSS (the clock net), a spacing marker of a clock net
 # against VDD (none), a cut spacing marker on one clock net alone (the clock net), a short
 # that names one net twice (the net, and no short between nets)
-lassign [read_markers [file join $cases run031_like.rpt]] markers touched shorts places
+lassign [read_markers [file join $cases run031_like.rpt]] markers touched shorts places cuts
 expect "run 031: markers read" $markers 4
 expect "run 031: places of shorts" $places {{M4 89.8580 76.1280 89.9620 76.1520}}
+expect "run 031: places of cut markers" $cuts {{V5 118.6560 123.8080 118.6800 123.8400}}
 expect "run 031: nets to route again" [names $touched] [lsort {clk_moved clk_leaf_a sig_a}]
 expect "run 031: shorts between nets" $shorts 1
 
 # the same report with scope confirmed: the clock net of the short and the clock net of the
 # cut spacing marker, not the clock net in the spacing marker against VDD nor the net of
 # the short that names it twice
-lassign [read_markers [file join $cases run031_like.rpt] confirmed] markers touched shorts
+lassign [read_markers [file join $cases run031_like.rpt] confirmed] markers touched shorts places cuts
 expect "run 031, confirmed: markers read" $markers 4
+expect "run 031, confirmed: places of cut markers" $cuts {{V5 118.6560 123.8080 118.6800 123.8400}}
 expect "run 031, confirmed: nets to route again" [names $touched] [lsort {clk_moved clk_leaf_a}]
 expect "run 031, confirmed: shorts between nets" $shorts 1
 # the run029-like report with scope confirmed: the short's signal net alone
