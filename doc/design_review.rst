@@ -183,9 +183,12 @@ Flow runs are recorded in runs/.
        cycles that a pair takes are given back at once (Firenze-MSU specification,
        msu_output).
      - bench workload at FIFO depths 2 and 6, and portwait
-     - The priority and the hold are in the RTL. The workload run's tie phase in
-       which one run wins with each tie against a random run of its slot group
-       measures them at FIFO depths 2 and 6 (see Verification, Workload).
+     - The priority and the hold are in the RTL. A lone tie within a group costs
+       two cycles at every FIFO depth, and the workload's group-0 phase gives 0.8094
+       at depths 2 and 6. Two ties of one group open at once cost four cycles at
+       depths 4 to 6, but five or six at depths 2 and 3, and the workload's phase of
+       tie pairs gives 0.7759 at depth 2 against the required 0.8 (open, signoff/pending
+       bench_rate_ties_depth2; see Verification, Workload).
    * - R15
      - A core reset alone returns CONFIG.RUNS to 16. A writer that restarts with
        fewer runs leaves the other runs without tlast, and the next batch never

@@ -232,13 +232,18 @@ A tie between runs of different slot groups (run index even against odd) costs
 the node one cycle. A tie within one group costs the output two cycles while no
 other tie of that group is open. Where two ties of one group are open at the same
 time, the second waits for the first one's two key reads and for the output reads
-that fall due meanwhile (up to two), and the pair costs the output four cycles.
+that fall due meanwhile (up to two). At FIFO_DEPTH 4 to 6 such a pair costs the
+output four cycles. At FIFO_DEPTH 2 and 3 the FIFOs on a winning run's path hold
+too few records to cover that wait, and a pair on that path costs up to five
+cycles, or six at depth 2 when neither tie is at the root.
 With fewer than one node decision in 32 tied, the unit sustains at least 0.8
+records per cycle, except at FIFO_DEPTH 2 and 3 when a run that wins alone meets
+such pairs on its path: with a pair in every 16 of its records it gives 0.75 to 0.78
 records per cycle. Each batch end costs the output one cycle. In revision B with
 CONFIG.SHORTCUT = 1, two records that are both coded as full-key matches at a node
 are not a tie and cost no cycle.
 
-These figures hold at every FIFO_DEPTH from 2 to 6. The block is delivered at 6.
+The other figures hold at every FIFO_DEPTH from 2 to 6. The block is delivered at 6.
 
 Registers
 ---------

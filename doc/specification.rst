@@ -358,10 +358,23 @@ finishes its pair before a waiting output read, so a tie within a group costs tw
 cycles even while the output side reads that group every cycle, as long as no
 other tie of that group is open. Where two ties of one group are open at the same
 time, the second waits for the first one's two reads and for the output reads that
-fall due meanwhile (up to two), and the pair costs the output four cycles. Rules 1
-and 2 never meet: a first read is granted only when the output read is of age 0 or
-absent, so in the next cycle, when the second read comes, the output read is of
-age 1 at most.
+fall due meanwhile (up to two). Rules 1 and 2 never meet: a first read is granted
+only when the output read is of age 0 or absent, so in the next cycle, when the
+second read comes, the output read is of age 1 at most.
+
+A pair of open ties costs the output at least four cycles, one for each key read,
+and four only when the lower node raised its tie at least two cycles before the
+upper one. When both come in the same cycle T, the root pushed a record in T - 1
+whose read must be granted by T + 2, and both answers must come by T + 4 for the
+root to lose only four pushes. That is five reads in the four cycles T to T + 3,
+so such a pair costs at least five cycles, whatever the order of the reads. At
+FIFO_DEPTH 4 to 6 the FIFOs of a winning run's path keep the lower node two records
+or more ahead, and a pair costs four cycles. A FIFO of depth 2 in steady flow holds
+its head only, because its full flag comes from flops and blocks the push in a
+cycle that also pops, so both ties of a pair on adjacent levels below the root come
+in one cycle. The node of the lower tie then waits for the upper tie's reads and
+the two output reads, and such a pair costs six cycles at depth 2 (five at depth 3,
+and five at depth 2 when one tie is at the root).
 
 msu_output
 ~~~~~~~~~~
@@ -442,7 +455,9 @@ on that path and a cost of L cycles a tie the rate is 1 / (1 + 4pL). At p just u
 1/32 this gives 0.89 for ties across groups (L = 1) and 0.80 for ties within a group
 (L = 2), which is why a tie may cost no more than two cycles. With runs that win in
 turn the upper nodes have idle cycles and FIFO entries to absorb a stall, and only ties
-at the root cost output cycles.
+at the root cost output cycles. Pairs of open ties within one group that come in one
+cycle cost 2.5 to 3 cycles a tie at FIFO_DEPTH 2 and 3 (msu_keyport), which gives 0.75
+to 0.78 at that tie share and misses the requirement there.
 
 Credits. The loop of a run that wins alone is 13 cycles with a writer that answers a
 credit in four, and 15 with the longest wait at the key port, against the sixteen

@@ -87,6 +87,9 @@ about 2.0 s of simulation on RTL, and the three probe runs about 0.55 s.
      - a tie waiting while the output side reads one slot group every cycle, with the
        exact edge of every credit and m_axis transfer checked in contested key-port
        reads (R2, R14)
+   * - pairs
+     - not a sign-off run: fixed pairs of open ties within group 0 on run 0's path
+       (``+higher``, ``+lower``), whose rate it prints without judging it (R14)
 
 .. list-table:: Runs of firenze_msu_probe_tb
    :header-rows: 1
@@ -113,6 +116,41 @@ ties with a record of another run of slot group 0 at level 2, level 3 or the roo
 share 0.0304). ``make bench_depths`` gave this phase 0.8094 records a cycle at
 FIFO_DEPTH 2 and at 6, against 0.8094 and 0.7847 on the RTL of commit 2ac0a2a, before
 a refused output read held the root's next push.
+
+A last phase runs the same way with two ties of one group open at once. A random run
+wins alone, and after every 14 or 15 of its records one record ties with a run of its
+group at a higher level and the next one with a run of its group at a lower level
+(levels 3 and 2, the root and 2, or the root and 3, at random), for a tie share of
+0.0296. It gives 0.7759 records a cycle at FIFO_DEPTH 2, below the required 0.8, and
+0.8219 at 6 (``make bench_depths``); the depth-2 figure stands in signoff/pending. The
+``pairs`` run measures fixed pairs on run 0's path, and ``make bench_pairs`` runs it at
+depths 2, 3, 4 and 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partners
+     - depth 2
+     - depth 3
+     - depth 4
+     - depth 6
+   * - runs 4 and 2 (levels 3 and 2)
+     - 0.7480
+     - 0.7808
+     - 0.8186
+     - 0.8186
+   * - runs 8 and 2 (the root and level 2)
+     - 0.7808
+     - 0.8176
+     - 0.8176
+     - 0.8176
+   * - runs 8 and 4 (the root and level 3)
+     - 0.7808
+     - 0.7808
+     - 0.8166
+     - 0.8176
+
+With 18 records in a period, 0.818 is four cycles a pair, 0.781 five and 0.748 six.
 
 STATUS.idle
 ~~~~~~~~~~~

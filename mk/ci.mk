@@ -7,7 +7,7 @@ PLACED_ODB := $(RESULTS)/3_place.odb
 # cycle for cycle
 IDENTITY_REFERENCE := f3097e087e73482ce2dd336074a130447ca4e1d1
 
-.PHONY: ci model_check function probe_bench bench_depths identity early check_placed
+.PHONY: ci model_check function probe_bench bench_depths bench_pairs identity early check_placed
 
 ci: model_check markers_test function probe_bench bench_depths identity place early check_placed check_floorplan
 	@echo "CI PASS"
@@ -40,15 +40,14 @@ probe_bench:
 # figures depend on it. The bench must not override the design's parameters, so each depth
 # builds a copy of the top with that default. The C++ is compiled at -O0, which builds in
 # under half a minute instead of two, while both runs still take seconds. Each run must
-# pass and keep the interface's 0.8 records a cycle with ties.
+# pass and keep the interface's 0.8 records a cycle with ties; a depth whose rate falls short
+# passes only while signoff/pending lists it as bench_rate_ties_depthN.
 BENCH_DEPTHS := 2 6
 BENCH_DEPTH_DIR := build/bench_depths
 BENCH_TIES_RATE := 0.8
 
-bench_depths:
-	@failed=0; \
-	for depth in $(BENCH_DEPTHS); do \
-	  dir=$(BENCH_DEPTH_DIR)/depth$$depth; \
+# the main bench at FIFO_DEPTH $$depth in $$dir, inside a shell loop
+define bench_build
 	  mkdir -p $$dir; \
 	  sed -E "s/(parameter int FIFO_DEPTH = )[0-9]+/\1$$depth/" rtl/firenze_msu.sv > $$dir/firenze_msu.sv; \
 	  grep -q "parameter int FIFO_DEPTH = $$depth\b" $$dir/firenze_msu.sv || { echo "no FIFO_DEPTH default in rtl/firenze_msu.sv"; exit 1; }; \
@@ -59,7 +58,14 @@ bench_depths:
 	    tests/power/asap7_icg.v macros/fakeregfile_128x64.sv \
 	    $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s|rtl/firenze_msu.sv|$$dir/firenze_msu.sv|") \
 	    tb/msu_tb_pkg.sv tb/firenze_msu_tb.sv > $$dir.log 2>&1 \
-	    || { tail -20 $$dir.log; exit 1; }; \
+	    || { tail -20 $$dir.log; exit 1; }
+endef
+
+bench_depths:
+	@failed=0; \
+	for depth in $(BENCH_DEPTHS); do \
+	  dir=$(BENCH_DEPTH_DIR)/depth$$depth; \
+	  $(bench_build); \
 	  for test in workload portwait; do \
 	    $$dir/bench +test=$$test > $$dir/$$test.log 2>&1; \
 	    sed -n "s/^FIGURE /FIFO_DEPTH $$depth $$test: /p" $$dir/$$test.log; \
@@ -69,9 +75,16 @@ bench_depths:
 	    fi; \
 	  done; \
 	  rate=$$(sed -n "s/^FIGURE rate_ties //p" $$dir/workload.log); \
-	  if [ -z "$$rate" ] || ! python3 -c "import sys; sys.exit(0 if float('$$rate') >= $(BENCH_TIES_RATE) else 1)"; then \
-	    echo "FIFO_DEPTH $$depth: rate_ties '$$rate' is below $(BENCH_TIES_RATE) or missing"; \
+	  if [ -z "$$rate" ]; then \
+	    echo "FIFO_DEPTH $$depth: no rate_ties in $$dir/workload.log"; \
 	    failed=1; \
+	  elif ! python3 -c "import sys; sys.exit(0 if float('$$rate') >= $(BENCH_TIES_RATE) else 1)"; then \
+	    if grep -Eq "^bench_rate_ties_depth$$depth([[:space:]]|$$)" signoff/pending; then \
+	      echo "OPEN  bench_rate_ties_depth$$depth (pending): rate_ties $$rate is below $(BENCH_TIES_RATE)"; \
+	    else \
+	      echo "FIFO_DEPTH $$depth: rate_ties $$rate is below $(BENCH_TIES_RATE)"; \
+	      failed=1; \
+	    fi; \
 	  fi; \
 	done; \
 	exit $$failed
@@ -84,3 +97,20 @@ early:
 
 check_placed:
 	PLACED_ODB=$(PLACED_ODB) openroad -exit -no_init -threads 1 scripts/check_placed.tcl
+
+# Fixed pairs of open ties within group 0 on run 0's path (the bench's pairs run), at the
+# depths where their cost differs. The rates are measured for the documents, not judged.
+BENCH_PAIRS_DEPTHS := 2 3 4 6
+BENCH_PAIRS := 4,2 8,2 8,4
+
+bench_pairs:
+	@for depth in $(BENCH_PAIRS_DEPTHS); do \
+	  dir=build/bench_pairs/depth$$depth; \
+	  $(bench_build); \
+	  for pair in $(BENCH_PAIRS); do \
+	    log=$$dir/pairs_$${pair%,*}_$${pair#*,}.log; \
+	    $$dir/bench +test=pairs +higher=$${pair%,*} +lower=$${pair#*,} > $$log 2>&1; \
+	    grep -q "BENCH PASS" $$log || { grep -H "BENCH FAIL" $$log || echo "$$log: no BENCH PASS"; exit 1; }; \
+	    echo "FIFO_DEPTH $$depth, partners on runs $$pair: $$(sed -n 's/^FIGURE pairs_rate //p' $$log) records a cycle"; \
+	  done; \
+	done

@@ -392,3 +392,14 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - 1 V3 cut-spacing marker confirmed by sign-off's routing check; DRC and LVS pass
      - 12,371.8 um2 (sign-off)
      - 64.3%
+   * - :doc:`034-tie-pairs-bench`
+     - 2026-12-26
+     - f3097e0's RTL, bench of this run's commit
+     - bench only, FIFO_DEPTH 2 to 6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -633,6 +633,7 @@ module firenze_msu_tb;
     real idle_end;
     bit [31:0] value;
     int first;
+    int winner;
 
     bench.credit_delay = 2;
     bench.credit_delay_max = 2;
@@ -669,6 +670,14 @@ module firenze_msu_tb;
     bench.emit_batch(16);
     bench.ready_mode = READY_AFTER_CREDITS;
     drain("workload, ties within group 0", 40000);
+
+    // the same, with two ties of one group open at once
+    winner = bench.random_below(16);
+    bench.add_phase($sformatf("tie pairs within a group on the path of run %0d", winner), 100, 1000, 1'b1);
+    bench.gen_pair_path(winner, 1000, 32'h999);
+    bench.emit_batch(16);
+    bench.ready_mode = READY_AFTER_CREDITS;
+    drain("workload, tie pairs within a group", 40000);
     check_counters("workload");
 
     foreach (bench.phase_name[p]) begin
@@ -1506,6 +1515,36 @@ module firenze_msu_tb;
     end
   endtask
 
+  // Fixed tie pairs (+winner, +higher, +lower: runs; +period: winner records a pair),
+  // with the writer of the workload's group phases. The rate is measured, not judged.
+  task automatic test_pairs();
+    int winner = 0;
+    int higher = 4;
+    int lower = 2;
+    int period = 16;
+    int batch;
+    real rate;
+
+    void'($value$plusargs("winner=%d", winner));
+    void'($value$plusargs("higher=%d", higher));
+    void'($value$plusargs("lower=%d", lower));
+    void'($value$plusargs("period=%d", period));
+    bench.credit_delay = 4;
+    bench.credit_delay_max = 4;
+    bench.ready_mode = READY_AFTER_CREDITS;
+    bench.add_phase($sformatf("pairs on runs %0d and %0d, run %0d winning", higher, lower, winner), 100, 1400, 1'b1);
+    bench.gen_fixed_pairs(winner, higher, lower, 1500, period, 32'h777);
+    bench.emit_batch(16);
+    drain("pairs", 60000);
+    check_counters("pairs");
+
+    batch = bench.phase_batch[0];
+    rate = bench.window_rate(batch, bench.phase_lo[0], bench.phase_hi[0]);
+    $display("phase %s: ties %0d of %0d decisions (%0.4f), rate %0.4f", bench.phase_name[0], bench.batch_ties[batch],
+             bench.batch_decisions[batch], real'(bench.batch_ties[batch]) / real'(bench.batch_decisions[batch]), rate);
+    $display("FIGURE pairs_rate %0.4f", rate);
+  endtask
+
   task automatic test_portwait();
     real rate;
     real lowest = 1.0e9;
@@ -1711,6 +1750,7 @@ module firenze_msu_tb;
       "cases":        test_cases();
       "random":       test_random();
       "portwait":     test_portwait();
+      "pairs":        test_pairs();
       "clocks":       test_clocks();
       "wrap":         test_wrap();
       default:        fail($sformatf("unknown test %s", test_name));

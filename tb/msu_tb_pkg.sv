@@ -709,6 +709,28 @@ package msu_tb_pkg;
       for (int r = 1; r < 16; r++) batch_keys[r].push_back(key_with(base + 32'h0100_0000 + 32'(r), random32()));
     endfunction
 
+    // record i of a run that wins alone: word 0 fixed, word 1 = 10 * (i + 1)
+    function key_t path_key(bit [31:0] word0, int i);
+      key_t key;
+
+      key = '0;
+      key[255:224] = word0;
+      key[223:192] = 32'(10 * (i + 1));
+      return key;
+    endfunction
+
+    // one record on every run above every record of the batch
+    function void end_above(bit [31:0] word0);
+      key_t key;
+
+      for (int r = 0; r < 16; r++) begin
+        key = '0;
+        key[255:224] = word0;
+        key[223:192] = 32'hFFFF_FF00 + 32'(r);
+        batch_keys[r].push_back(key);
+      end
+    endfunction
+
     // Run 0 wins alone. After every seventh or eighth of its first records, a partner
     // with the same word 1 and a higher word 2 goes to a random other run of slot group
     // 0, so that the two tie within one group at level 2, level 3 or the root. Records
@@ -720,9 +742,7 @@ package msu_tb_pkg;
 
       gap = random_range(7, 8);
       for (int i = 0; i < count; i++) begin
-        key = '0;
-        key[255:224] = word0;
-        key[223:192] = 32'(10 * (i + 1));
+        key = path_key(word0, i);
         batch_keys[0].push_back(key);
         gap--;
         if (gap == 0 && i < partnered) begin
@@ -732,13 +752,63 @@ package msu_tb_pkg;
         end
       end
 
-      // batch ends above every record
-      for (int r = 0; r < 16; r++) begin
-        key = '0;
-        key[255:224] = word0;
-        key[223:192] = 32'hFFFF_FF00 + 32'(r);
-        batch_keys[r].push_back(key);
+      end_above(word0);
+    endfunction
+
+    // a run of the winner's slot group that meets it at the given level, 2 to 4
+    function int group_partner(int winner, int level);
+      return winner ^ ((1 << (level - 1)) + 2 * random_below(1 << (level - 2)));
+    endfunction
+
+    // The winner wins alone. After every 14 or 15 of its records, record p gets a
+    // partner of its group that ties with it at a higher level and record p + 10 one
+    // that ties at a lower level, so that both ties are open at once. With the tie of
+    // every node at its first decision, this keeps the tie share just under 1/32.
+    function void gen_pair_path(int winner, int count, bit [31:0] word0);
+      key_t key;
+      int   gap;
+      int   kind;
+      int   lower = 0;
+      bit   second = 1'b0;
+
+      gap = random_range(14, 15);
+      for (int i = 0; i < count; i++) begin
+        key = path_key(word0, i);
+        batch_keys[winner].push_back(key);
+        key[191:160] = 32'd5;
+        if (second) begin
+          batch_keys[lower].push_back(key);
+          second = 1'b0;
+          gap = random_range(14, 15);
+        end else if (gap == 0 && i + 1 < count) begin
+          // levels (3, 2), (4, 2) or (4, 3)
+          kind = random_below(3);
+          batch_keys[group_partner(winner, kind == 0 ? 3 : 4)].push_back(key);
+          lower = group_partner(winner, kind == 2 ? 3 : 2);
+          second = 1'b1;
+        end else begin
+          gap--;
+        end
       end
+
+      end_above(word0);
+    endfunction
+
+    // The winner wins alone, and in every period of its records the second last gets a
+    // partner on run higher and the last one on run lower. Partners of one group on the
+    // winner's path raise both ties in one cycle at a FIFO depth of 2.
+    function void gen_fixed_pairs(int winner, int higher, int lower, int count, int period, bit [31:0] word0);
+      key_t key;
+
+      for (int i = 0; i < count; i++) begin
+        key = path_key(word0, i);
+        batch_keys[winner].push_back(key);
+        key[191:160] = 32'd5;
+        if (i % period == period - 2) batch_keys[higher].push_back(key);
+        if (i % period == period - 1) batch_keys[lower].push_back(key);
+      end
+
+      end_above(word0);
     endfunction
 
     // run 8 + group wins while pairs of runs of the same group tie below the root

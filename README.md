@@ -16,7 +16,8 @@ along the north edge. `doc/floorplan.rst` has the placement by unit.
 
 ## Status
 
-**Neither revision is signed off on the current design.** 900 MHz at SS is not met, and
+**Neither revision is signed off on the current design.** 900 MHz at SS is not met,
+throughput with ties misses 0.8 at FIFO_DEPTH 2 (the delivered depth, 6, meets it), and
 revision B has not been built on the current revision A.
 
 Commit f3097e0 changed the RTL, the synthesis script and the constraints of the frozen
@@ -34,6 +35,16 @@ design at once, for three faults:
   views are now the typical view scaled like the kit's own flop (1.4418 at SS, 0.7471 at
   FF, `make macro_views`), with the 10% derate on top. Every timing figure that rests on
   the macro's view is an estimate.
+
+Two ties of one slot group open at the same time on the path of a run that wins alone
+cost the output four cycles at FIFO_DEPTH 4 to 6, but five or six at depths 2 and 3, where
+the FIFOs hold no record ahead of the tied nodes. The workload run's phase of such pairs
+gives 0.7759 records a cycle at FIFO_DEPTH 2, below the required 0.8, and 0.8219 at 6
+(`make bench_depths`; fixed pairs in `make bench_pairs`). Under the two-cycle bound on an
+output read's wait, no order of the key port's reads brings such a pair down to four
+cycles (run 034 has the reasoning and three changes tried on copies of the RTL), so the
+RTL is unchanged and the miss at depth 2 stands in signoff/pending. The delivered depth
+is 6.
 
 Revision A was built again from a clean clone of f3097e0 at 14 threads (run 033). Its
 sign-off then found what the new clock-gate wiring and the new layout had left, and three
@@ -121,7 +132,7 @@ macro a typical view only.
 | power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW |
 | static IR drop | within 3% per rail | VDD 2.42% (16.9 mV), VSS 2.83% (19.8 mV) | VDD 2.43%, VSS 2.91% | VDD 2.43% (17.0 mV), VSS 2.91% (20.4 mV) |
 | throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) in revision A, and in revision B with the bit off and on | 1.0 | 1.0 with the bit off and on |
-| throughput, ties | at least 0.8 below one tie in 32 decisions, at every FIFO_DEPTH from 2 to 6 | 0.8094 at FIFO_DEPTH 2 and 6 (tie shares 0.0297 to 0.0304), the same in revision B with the bit off and on | 0.8258 at a tie share of 0.0297, without the phase within one group from a full tree, which gave that RTL 0.7847 | 0.8258 with the bit off and on |
+| throughput, ties | at least 0.8 below one tie in 32 decisions, at every FIFO_DEPTH from 2 to 6 | 0.8094 at FIFO_DEPTH 6 (tie shares 0.0296 to 0.0304); **not met at FIFO_DEPTH 2**: the tie-pair phase gives 0.7759 (0.8219 at 6), pending; before that phase, 0.8094 at 2 and 6 and the same in revision B with the bit off and on | 0.8258 at a tie share of 0.0297, without the phase within one group from a full tree, which gave that RTL 0.7847 | 0.8258 with the bit off and on |
 | resolver calls saved | | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run, unchanged by the repair | as now | as revision A |
 | full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,703 scan flops; shift and capture pass on the final netlist; no chain ends on a synchronizer's first stage (sign-off crossings) | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist |
@@ -141,7 +152,7 @@ It runs the reference model's self-test, the test of the marker repair's reader,
 run` on the lock, design, bench, coverage and mutant checks, the probe bench on RTL
 (clock-gate activity, counter wrap, a STATUS write meeting a drop), the bench's workload
 and portwait runs at FIFO_DEPTH 2 and 6 (`make bench_depths`, which fails below 0.8
-records a cycle with ties), the port-level cycle-identity check against commit f3097e0,
+records a cycle with ties unless signoff/pending lists that depth), the port-level cycle-identity check against commit f3097e0,
 synthesis through placement, `signoff run --early` on the placed database, and our
 placement and floorplan checks.
 
