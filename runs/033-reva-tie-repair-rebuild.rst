@@ -328,3 +328,32 @@ while its sign-off ran; its edit counted 584 added and 48 moved instances (632 o
 800) and its routing had begun when that sign-off failed clocks and routing, and it was
 stopped, since revision B must be built on revision A's final database. It has not been
 run since.
+
+Marker repair with keep-outs over cut markers (d787e26)
+-------------------------------------------------------
+
+The marker repair gained keep-outs over the places of cut rule markers, as it had for
+shorts, and a round that leaves a cut rule marker now routes again. The clone was pulled to
+d787e26, 5_12_markers.odb was moved aside (the earlier final database is kept outside the
+build folder), and ``make final MARKERS_FIRST_ROUND=2`` resumed the repair at its second
+round, from the first round's report, at 14 threads.
+
+.. code-block:: text
+
+   Round 2, keep-out: V3 52.0920 121.9920 52.1100 122.0160, 48 database units wider
+   Round 2, router markers after the repair: 2075; shorts between nets: 0; cut rule markers: 1
+   Round 2, cut rule marker left: V3 52.1580 122.0160 52.1640 122.0400
+   Round 3, keep-out: V3 52.1580 122.0160 52.1640 122.0400, 48 database units wider
+   Round 3, router markers after the repair: 2076; shorts between nets: 0; cut rule markers: 2
+   Round 3 is the last and leaves 2 cut rule markers in the database.
+
+Each round's routing took about 30 minutes. In the router's reports the marker of round 2
+names net21619 against an obstruction, the keep-out itself, and the two of round 3 name
+net21619 against the two keep-outs (a cut spacing and a cut short). The keep-outs are
+destroyed before the database is written, so these markers are not in it, but the reader
+counts them; with that understood the second round would have been the last. That reading
+is not in the stage, since the database below was made without it.
+
+Sign-off's routing check alone on the new final database (``signoff run --only routing``,
+404 s): 6 of 7 items pass, and the seventh fails only because the pending row for the V3
+marker has nothing left to cover. The row was removed (99b17fa).
