@@ -431,8 +431,8 @@ flops whose D logic holds them anyway and 45 never closed. The 24 macro clock ga
 have no flops behind them and are not judged. The shift simulation passed on the
 same netlist.
 
-On revision A's database after stage 5_11 of run 033 (commit d15b8fe), ``make own_checks``
-gave:
+On revision A's final database of run 033 (after stage 5_12, commit d787e26), ``make
+own_checks`` at commit 99b17fa gave:
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +447,7 @@ gave:
    * - reset_xcheck
      - passes, no control output unknown after reset on the final netlist
    * - idle_power
-     - passes, idle 7.9% of full load (1.86 of 23.6 mW of standard cells, TT, extracted),
+     - passes, idle 7.8% of full load (1.85 of 23.6 mW of standard cells, TT, extracted),
        99.8% of flops behind clock gates (27 ungated)
    * - slvt_share
      - passes, 22,565 of 82,990 cells (27.2%)

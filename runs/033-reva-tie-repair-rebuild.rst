@@ -357,3 +357,25 @@ is not in the stage, since the database below was made without it.
 Sign-off's routing check alone on the new final database (``signoff run --only routing``,
 404 s): 6 of 7 items pass, and the seventh fails only because the pending row for the V3
 marker has nothing left to cover. The row was removed (99b17fa).
+
+Fifth sign-off (99b17fa), own checks and views
+----------------------------------------------
+
+``signoff run signoff/firenze_msu.toml --record`` at 17:20 on the new final database, beside
+``make own_checks``:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 647 s
+   OPEN  slack        44 of 45 items passed, 228 s
+           fail setup/func/SS: -0.062218 ns (at least 0), accept_run[3]_reg/QN to
+           u_runbuf.malformed_count[73]_reg/D; 1443 of 26714 endpoints miss, by 15.81 ns in all
+   SIGNOFF OPEN firenze_msu (not signed off): 27 passed; open: slack
+
+Every figure is as at the fourth sign-off (hold +20.2, +14.3, +5.1 ps; port skew 50.8 ps
+at SS; IR VDD 2.42%, VSS 2.83%; power 79.1 mW; utilization 64.3%), except the bench's,
+which now has the tie-pair phase (tie share 0.0296 at the least). Our own checks all pass
+(scan shift and capture with 50,748 bits and none wrong, reset X, idle 7.8%, 99.8% gated,
+SLVT 27.2%, utilization 64.3%, identity with f3097e0, floorplan, placed). ``make views_a``
+and ``make routed_picture`` were made again from this database. Revision B's ECO (``make
+revb``) started at 17:40 on it: 584 instances added and 48 moved, 632 of at most 800.

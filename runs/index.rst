@@ -381,15 +381,16 @@ figure. Utilization counts standard cells, taps and macros against the core.
    * - :doc:`033-reva-tie-repair-rebuild`
      - 2026-12-26
      - f3097e0, clean clone, 14 threads (revision A), pulled to 1d54069 for the routed
-       stages 5_9 to 5_12
+       stages 5_9 to 5_12 and to d787e26 for 5_12's keep-out rounds
      - revision A rebuilt on the tie repair, SE on scan_en and the scaled macro views;
        three routed stages for what sign-off found; sign-off of the final database
-       (e997ddf): SIGNOFF FAIL on one routing marker, setup at SS open; views written
-     - -62.2 ps (sign-off, func SS, e997ddf)
+       (99b17fa): SIGNOFF OPEN, setup at SS open; own checks pass; views written
+     - -62.2 ps (sign-off, func SS, 99b17fa)
      - -15.8 ns
-     - +5.1 ps (sign-off, func FF, e997ddf)
+     - +5.1 ps (sign-off, func FF, 99b17fa)
      - 0
-     - 1 V3 cut-spacing marker confirmed by sign-off's routing check; DRC and LVS pass
+     - sign-off's routing, DRC and LVS pass (the V3 cut-spacing marker of e997ddf's
+       sign-off cleared by 5_12's third round)
      - 12,371.8 um2 (sign-off)
      - 64.3%
    * - :doc:`034-tie-pairs-bench`

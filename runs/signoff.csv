@@ -1,14 +1,14 @@
 name,figure,value
-firenze_msu,bench_cycles,13359
+firenze_msu,bench_cycles,14951
 firenze_msu,bench_full_end_ns,3550.1
 firenze_msu,bench_full_start_ns,436.5
-firenze_msu,bench_idle_end_ns,14855
-firenze_msu,bench_idle_start_ns,10776.9
+firenze_msu,bench_idle_end_ns,16625
+firenze_msu,bench_idle_start_ns,12546.1
 firenze_msu,bench_portwait_rate,0.8407
 firenze_msu,bench_rate_noties,1
 firenze_msu,bench_rate_ties,0.8094
 firenze_msu,bench_tie_share_max,0.0304
-firenze_msu,bench_tie_share_min,0.0297
+firenze_msu,bench_tie_share_min,0.0296
 firenze_msu,cell_area_um2,12371.8
 firenze_msu,core_area_um2,24640.2
 firenze_msu,die_area_um2,26023.6

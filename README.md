@@ -11,7 +11,7 @@ OpenROAD-flow-scripts and our own Tcl stages.
 ![routed layout](doc/images/routed.png)
 
 The picture is the routed revision A of run 033 (the final database, after stage
-5_12_markers of commit 1d54069), drawn by `make routed_picture` with M2 to M7 in colour and the macro band
+5_12_markers of commit d787e26), drawn by `make routed_picture` with M2 to M7 in colour and the macro band
 along the north edge. `doc/floorplan.rst` has the placement by unit.
 
 ## Status
@@ -60,12 +60,13 @@ routed stages were added, each a scripted stage of `make final`:
   arrival at SS (the limit is 55.5 ps); two buffers after that gate bring them to 50.8 ps.
   The same routing took again the signal nets of nine M3 markers that sign-off confirmed.
 - 5_12_markers: the marker repair again, for one V3 cut-spacing marker that the port-clock
-  stage's routing left. Routed again, the net took its vias to the same place.
+  stage's routing left. Routed again without a keep-out, the net took its vias to the same
+  place; with keep-outs over the marker's places (d787e26) its third round cleared it.
 
-The sign-off of the final database (commit e997ddf) fails on that one routing marker
-(SIGNOFF FAIL), and its setup at SS in func misses by 62.2 ps (the pending row); every
-other check passes (crossings, electrical, clocks, hold in both modes at every corner, lvs,
-drc, ir, power, gatesim, equiv, bench, mutants, faults). Both stand in signoff/pending. The worst path was -55.8 ps on a key
+The sign-off of the final database (commit 99b17fa) is SIGNOFF OPEN: its setup at SS in
+func misses by 62.2 ps (the pending row), and every other check passes (routing, crossings,
+electrical, clocks, hold in both modes at every corner, lvs, drc, ir, power, gatesim, equiv,
+bench, mutants, faults). The worst path was -55.8 ps on a key
 macro's tie answer before the port-clock stage; that stage moved accept_run[3:0], which
 share the delayed gate, about 40 ps later, and the worst path now starts there. The key
 macro's read is 345.7 ps at SS with the scaled view, and the two halves of the tie loop
@@ -103,9 +104,9 @@ The outline is the one that runs 015 to 032 were built from.
 ## Targets and results
 
 The current design's figures are from run 033 (`make final` in a clean clone of f3097e0
-at 14 threads, with the routed stages of commits 663e624 to 1d54069), its sign-off at
-commit e997ddf on the final database, our own checks on the database after stage 5_11
-(5_12 routed one net again) and the bench at commit 8001c50. Run 025's revision A figures (`make signoff` in a clean clone
+at 14 threads, with the routed stages of commits 663e624 to d787e26), its sign-off at
+commit 99b17fa on the final database, our own checks on that database and the bench at
+commit 3823b87. Run 025's revision A figures (`make signoff` in a clean clone
 pulled to 98d23fc) equal run 022's (commit 1834eaf). Run 029's revision B figures come
 from its ECO on run 025's closed revision A (eco/revb.tcl as at 34c1ddc), the first
 sign-off of that database (commit bade2ff, which failed on routing and lvs) and our own
@@ -124,11 +125,11 @@ macro a typical view only.
 | cells | about 48,000 (estimate) | 62,632 at synthesis (delay mapping, FIFO_DEPTH 6); 83,846 placed cells in sign-off's count | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 577 instances added, 53 moved: 630 of at most 800 |
 | outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.0% from the synthesized area with scan flops, 64.3% final | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | kept (sign-off frozen); 64.8% final |
 | pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan` on the placed database passes) | as specified (`make check_floorplan`) | as revision A (frozen) |
-| routing layers | signals M1 to M7, M8 and M9 for power | routed on M1 to M7; sign-off's routing check fails on one V3 cut-spacing marker (net21619 at 52.101, 122.004 um), which stage 5_12 routed again to the same place; DRC and LVS pass | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
+| routing layers | signals M1 to M7, M8 and M9 for power | routed on M1 to M7; sign-off's routing, DRC and LVS pass | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
 | slew | 0.32 ns | met at every corner (worst 0.309 ns at SS, scan_out_buffer_15/A) | met at every corner | met at every corner |
 | SLVT | at most 35% of cells | 27.2% (22,565 of 82,990) | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
 | clock gating | at least 90% of flops behind gates | 99.8%; 398 gates at synthesis (28 in the RTL, 370 inferred) | 99.8% | 99.8% |
-| idle power | at most 15% of full load | 7.9% (standard cells, extracted, TT) | 7.7% (standard cells, extracted, TT) | 7.8% |
+| idle power | at most 15% of full load | 7.8% (standard cells, extracted, TT) | 7.7% (standard cells, extracted, TT) | 7.8% |
 | power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW |
 | static IR drop | within 3% per rail | VDD 2.42% (16.9 mV), VSS 2.83% (19.8 mV) | VDD 2.43%, VSS 2.91% | VDD 2.43% (17.0 mV), VSS 2.91% (20.4 mV) |
 | throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) in revision A, and in revision B with the bit off and on | 1.0 | 1.0 with the bit off and on |
@@ -136,7 +137,7 @@ macro a typical view only.
 | resolver calls saved | | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run, unchanged by the repair | as now | as revision A |
 | full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,703 scan flops; shift and capture pass on the final netlist; no chain ends on a synchronizer's first stage (sign-off crossings) | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL on routing (one marker), setup at SS open (e997ddf) | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: routing, lvs (first sign-off); the repaired database's sign-off not reached |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, setup at SS open (99b17fa) | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: routing, lvs (first sign-off); the repaired database's sign-off not reached |
 
 The design is one level, so the sign-off command's timing is the flat timing, and no own
 flat-timing script runs.
