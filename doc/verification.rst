@@ -266,6 +266,9 @@ or for the polls a scratch copy of the bench.
      - the bench's view of the unit cut down to outstanding credits
      - ``BENCH FAIL cycle 7621: STATUS.idle reads 0, but the unit has been empty since cycle 7529``,
        with the batch parked in the output buffer
+   * - make bench_depths
+     - signoff/pending without its bench_rate_ties_depth2 row, on the RTL of f3097e0
+     - ``FIFO_DEPTH 2: rate_ties 0.7759 is below 0.8``, and make stops (exit 2)
 
 All twelve runs of the main bench pass on the first two copies, as the section below
 expects.
@@ -274,7 +277,9 @@ Results
 -------
 
 From the CI function check (``signoff run --only lock,design,bench,coverage,mutants``)
-at commit 165c9e7, on a clean clone:
+at commit 165c9e7, on a clean clone. At commit 3823b87, with the workload's tie-pair
+phase, the same check on a clean clone passed with the same bench figures except
+bench_tie_share_min, 0.0296 (the coverage counts were not read out there):
 
 .. list-table::
    :header-rows: 1
