@@ -18,7 +18,7 @@ along the north edge. `doc/floorplan.rst` has the placement by unit.
 
 **Neither revision is signed off on the current design.** 900 MHz at SS is not met,
 throughput with ties misses 0.8 at FIFO_DEPTH 2 (the delivered depth, 6, meets it), and
-revision B has not been built on the current revision A.
+revision B's ECO on the current revision A has not got past its marker repair.
 
 Commit f3097e0 changed the RTL, the synthesis script and the constraints of the frozen
 design at once, for three faults:
@@ -75,9 +75,11 @@ This is the first attempt on the scaled view, and the miss stands in signoff/pen
 its figures and cause. The record of run 033 has every stage and sign-off, and `make
 views_a` wrote revision A's views from the final database.
 
-Revision B's ECO was started on the database after 5_10 and stopped when that database's
-sign-off showed that revision A needed more stages; revision B has no database, sign-off, own
-checks or views on the current design.
+Revision B's ECO then ran on that final database (run 035): 584 instances added and 48
+moved, 632 of at most 800. Its routing left 23 markers (3 shorts between nets), and the
+marker repair's first round left three other shorts; its further rounds, the finish
+stages, sign-off, own checks and views of revision B were not reached, so revision B has
+no signed-off database on the current design.
 
 The targets table gives the current design's figures, and beside them run 025's revision A
 (SIGNOFF PASS at 98d23fc, a database lost with an earlier machine) and run 029's revision
@@ -133,7 +135,7 @@ macro a typical view only.
 | power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW |
 | static IR drop | within 3% per rail | VDD 2.42% (16.9 mV), VSS 2.83% (19.8 mV) | VDD 2.43%, VSS 2.91% | VDD 2.43% (17.0 mV), VSS 2.91% (20.4 mV) |
 | throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) in revision A, and in revision B with the bit off and on | 1.0 | 1.0 with the bit off and on |
-| throughput, ties | at least 0.8 below one tie in 32 decisions, at every FIFO_DEPTH from 2 to 6 | 0.8094 at FIFO_DEPTH 6 (tie shares 0.0296 to 0.0304); **not met at FIFO_DEPTH 2**: the tie-pair phase gives 0.7759 (0.8219 at 6), pending; before that phase, 0.8094 at 2 and 6 and the same in revision B with the bit off and on | 0.8258 at a tie share of 0.0297, without the phase within one group from a full tree, which gave that RTL 0.7847 | 0.8258 with the bit off and on |
+| throughput, ties | at least 0.8 below one tie in 32 decisions, at every FIFO_DEPTH from 2 to 6 | 0.8094 at FIFO_DEPTH 6 (tie shares 0.0296 to 0.0304), the same in revision B's bench with the bit off and on (`make revb_probe`); **not met at FIFO_DEPTH 2**: the tie-pair phase gives 0.7759 (0.8219 at 6), pending | 0.8258 at a tie share of 0.0297, without the phase within one group from a full tree, which gave that RTL 0.7847 | 0.8258 with the bit off and on |
 | resolver calls saved | | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
 | slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run, unchanged by the repair | as now | as revision A |
 | full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,703 scan flops; shift and capture pass on the final netlist; no chain ends on a synchronizer's first stage (sign-off crossings) | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist |
@@ -144,8 +146,8 @@ flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (33 minutes on a clean clone of 165c9e7
-at 14 threads with an empty HOME, beside run 033's global routing):
+The test command, which CI runs on every landing (41 minutes on a clean clone of 0b61149
+at 14 threads with an empty HOME, beside revision B's detailed routing):
 
     make ci
 
