@@ -28,10 +28,22 @@ between nets, and the marker repair (scope all) routed 10 nets again:
 Round 1 cleared the three shorts of the ECO's routing but left three others at new places,
 and its routing reported 1,270 markers in all, most of them the metal spacing of the
 tree's nets against the rails that every routing of this design leaves and sign-off does
-not confirm. Round 2, with keep-outs over all six places, was routing when this record was
-written (20:10), about 45 minutes a round.
+not confirm. Round 2, with keep-outs over all six places, left one short at yet another
+place:
+
+.. code-block:: text
+
+   Round 2, router markers after the repair: 1270; shorts between nets: 1; cut rule markers: 0
+   Round 2, short left: M3 79.3440 13.2130 79.3470 13.2470
+   Round 2 leaves shorts: no database written; the next round routes again.
+
+Each round took about 45 minutes. Round 3, the last that the stage allows, started at
+20:40 and had not ended when this record was written; a short that it leaves stops the
+stage.
 
 Not reached in this run: the extraction, SLVT swap and finish stages, revision B's sign-off
 (``make revb_signoff``), its own checks and its views. The stage databases are in the
 clone's build folder (5_5_revb.odb and the rounds' router reports), so the repair can
-resume at its next round (``MARKERS_FIRST_ROUND``) should that folder remain.
+resume at its third round (``MARKERS_FIRST_ROUND=3``) should that folder remain. Each round
+has so far moved the ECO's shorts rather than removed them, so a third round alone may not
+be enough.

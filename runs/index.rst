@@ -407,12 +407,12 @@ figure. Utilization counts standard cells, taps and macros against the core.
    * - :doc:`035-revb-on-run033`
      - 2026-12-26
      - 0b61149 in run 033's clone, 14 threads (revision B's ECO)
-     - revision B's ECO routed (632 of 800 instances); marker repair in its second round
+     - revision B's ECO routed (632 of 800 instances); marker repair in its third round
      - \-
      - \-
      - \-
      - \-
      - 23 router markers after the ECO's routing (3 shorts); 3 other shorts after the
-       repair's first round
+       repair's first round, 1 after its second
      - \-
      - \-

@@ -77,9 +77,9 @@ views_a` wrote revision A's views from the final database.
 
 Revision B's ECO then ran on that final database (run 035): 584 instances added and 48
 moved, 632 of at most 800. Its routing left 23 markers (3 shorts between nets), and the
-marker repair's first round left three other shorts; its further rounds, the finish
-stages, sign-off, own checks and views of revision B were not reached, so revision B has
-no signed-off database on the current design.
+marker repair's first two rounds each left shorts at other places (three, then one). Its
+last round, the finish stages, sign-off, own checks and views of revision B were not
+reached, so revision B has no signed-off database on the current design.
 
 The targets table gives the current design's figures, and beside them run 025's revision A
 (SIGNOFF PASS at 98d23fc, a database lost with an earlier machine) and run 029's revision
