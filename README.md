@@ -180,7 +180,8 @@ reached. Both runs were on the previous design. Single stages:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make clock_report` (insertion delay and skew, `CLOCK_STAGE=4_cts` or `6_final`),
 `make routed_picture`, `make placement_picture` (cells by unit and the worst setup path)
-and `make depths` (synthesis at each accepted FIFO depth). `make views_a` writes the
+`make depths` (synthesis at each accepted FIFO depth) and `make bench_pairs` (the bench's
+fixed pairs of open ties at FIFO_DEPTH 2, 3, 4 and 6). `make views_a` writes the
 hand-off views of revision A (GDS, netlists, LEF abstract, Liberty and SPEF at SS, TT and
 FF, SDC by mode) to `build/views/revA`. `make revb_tree` applies the revision B patches in
 `eco/` to a copy of the frozen sources in `build/revb/tree`. Everything is built under
