@@ -122,7 +122,8 @@ wins alone, and after every 14 or 15 of its records one record ties with a run o
 group at a higher level and the next one with a run of its group at a lower level
 (levels 3 and 2, the root and 2, or the root and 3, at random), for a tie share of
 0.0296. It gives 0.7759 records a cycle at FIFO_DEPTH 2, below the required 0.8, and
-0.8219 at 6 (``make bench_depths``); the depth-2 figure stands in signoff/pending. The
+0.8219 at 6 (``make bench_depths`` at commit 3823b87, run 034); the depth-2 figure stands in
+signoff/pending. The
 ``pairs`` run measures fixed pairs on run 0's path, and ``make bench_pairs`` runs it at
 depths 2, 3, 4 and 6:
 
