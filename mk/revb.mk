@@ -62,8 +62,19 @@ $(REVB_RESULTS)/5_5_revb_markers.odb: $(REVB_RESULTS)/5_5_revb.odb flow/scripts/
 	  MARKERS_INPUT=5_5_revb.odb MARKERS_SDC=reva_final.sdc MARKERS_OUTPUT=5_5_revb_markers MARKERS_SCOPE=all \
 	  MARKERS_REPORTS=5_revb_drc.rpt,$(REVB_RESULTS)/5_5_revb_markers.odb,5_5_revb_markers)
 
-$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_5_revb_markers.odb flow/scripts/eco_slvt.tcl flow/scripts/vt_swap.tcl
-	cp $(REVB_RESULTS)/5_5_revb_markers.odb $(REVB_RESULTS)/5_route.odb
+# The repair again, in scope signal, on the markers that its last round left on signal
+# nets: run 035's three rounds each left a spacing and end-of-line marker of net23406 against
+# VSS on M3 in the same place, which they route again but keep no keep-out over, and sign-off's
+# routing check confirmed it. Keep-outs over those places, and a round that leaves such a
+# marker routes again.
+$(REVB_RESULTS)/5_5_revb_rules.odb: $(REVB_RESULTS)/5_5_revb_markers.odb flow/scripts/eco_markers.tcl flow/scripts/markers_read.tcl
+	$(call markers_rounds,$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl \
+	  MARKERS_INPUT=5_5_revb_markers.odb MARKERS_SDC=reva_final.sdc MARKERS_OUTPUT=5_5_revb_rules \
+	  MARKERS_SCOPE=signal MARKERS_CHECK_SCOPE=signal \
+	  MARKERS_REPORTS=5_5_revb_markers_drc.rpt,$(REVB_RESULTS)/5_5_revb_rules.odb,5_5_revb_rules)
+
+$(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_5_revb_rules.odb flow/scripts/eco_slvt.tcl flow/scripts/vt_swap.tcl
+	cp $(REVB_RESULTS)/5_5_revb_rules.odb $(REVB_RESULTS)/5_route.odb
 	cp $(REVB_FLOW_SDC) $(REVB_RESULTS)/5_route.sdc
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_revb_extract
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_6_revb_slvt \

@@ -8,7 +8,10 @@
 #   MARKERS_OUTPUT   stem of the database written and of this stage's router report
 #   MARKERS_SCOPE    all: the nets of every marker that read_markers picks (revision B's
 #                    ECO routing); confirmed: the nets of shorts between nets and of
-#                    markers on one net alone (revision A; markers_read.tcl)
+#                    markers on one net alone (revision A); signal: those and the nets of
+#                    markers on signal nets (revision B's second repair; markers_read.tcl)
+#   MARKERS_CHECK_SCOPE  the scope in which each round's own report and the earlier rounds'
+#                    reports are read; confirmed when unset
 #   MARKERS_ROUND    this round, from 1 (below)
 #
 # The nets that read_markers picks (markers_read.tcl) have their wires destroyed and are
@@ -45,14 +48,15 @@ if {$report eq ""} {
 lassign [read_markers $report $::env(MARKERS_SCOPE)] markers touched shorts places cuts
 puts "Router report read: [file tail $report]"
 puts "Marker scope: $::env(MARKERS_SCOPE)"
-puts "Router markers read: $markers; shorts between nets: $shorts; cut rule markers: [llength $cuts]; nets to route again: [dict size $touched]"
+puts "Router markers read: $markers; shorts between nets: $shorts; cut and signal rule markers: [llength $cuts]; nets to route again: [dict size $touched]"
 foreach net [dict keys $touched] {
   puts "Routed again: [$net getName]"
 }
 
 # The routing of a round: the fill out, the nets' wires destroyed, global route, then
-# detailed routing with a keep-out over the place of every short and cut rule marker so
-# far; returns the router's report, or "" when it wrote none (no markers).
+# detailed routing with a keep-out over the place of every short and cut rule marker so far
+# (in scope signal, of every marker on a signal net too); returns the router's report, or ""
+# when it wrote none (no markers).
 proc route_round {touched places round} {
   global block stem
   global_route -start_incremental
@@ -116,6 +120,10 @@ proc route_round {touched places round} {
 # stops the stage, since LVS fails on it; a cut marker left by the last round stays in the
 # database written, for sign-off's routing check to report.
 set round $::env(MARKERS_ROUND)
+set check_scope confirmed
+if {[info exists ::env(MARKERS_CHECK_SCOPE)]} {
+  set check_scope $::env(MARKERS_CHECK_SCOPE)
+}
 if {$round == 1} {
   foreach old [glob -nocomplain $::env(REPORTS_DIR)/${stem}_drc_*.rpt] {
     file delete -force $old
@@ -126,7 +134,7 @@ for {set earlier 1} {$earlier < $round} {incr earlier} {
   if {![file exists $earlier_report]} {
     utl::error FLW 841 "Round $round of the marker repair needs round $earlier's report $earlier_report."
   }
-  lassign [read_markers $earlier_report confirmed] earlier_markers earlier_touched earlier_shorts earlier_places earlier_cuts
+  lassign [read_markers $earlier_report $check_scope] earlier_markers earlier_touched earlier_shorts earlier_places earlier_cuts
   foreach place [concat $earlier_places $earlier_cuts] {
     if {$place ni $places} {
       lappend places $place
@@ -152,13 +160,13 @@ if {[dict size $touched] > 0} {
   if {$after_report eq ""} {
     puts "Round $round, router markers after the repair: no report written"
   } else {
-    lassign [read_markers $after_report confirmed] markers_after touched_after shorts_after places_after cuts_after
-    puts "Round $round, router markers after the repair: $markers_after; shorts between nets: $shorts_after; cut rule markers: [llength $cuts_after]"
+    lassign [read_markers $after_report $check_scope] markers_after touched_after shorts_after places_after cuts_after
+    puts "Round $round, router markers after the repair: $markers_after; shorts between nets: $shorts_after; cut and signal rule markers: [llength $cuts_after]"
     foreach place $places_after {
       puts "Round $round, short left: $place"
     }
     foreach place $cuts_after {
-      puts "Round $round, cut rule marker left: $place"
+      puts "Round $round, cut or signal rule marker left: $place"
     }
     if {$shorts_after > 0} {
       if {$round >= $::env(MARKERS_ROUNDS)} {
@@ -169,10 +177,10 @@ if {[dict size $touched] > 0} {
     }
     if {[llength $cuts_after] > 0} {
       if {$round < $::env(MARKERS_ROUNDS)} {
-        puts "Round $round leaves cut rule markers: no database written; the next round routes again."
+        puts "Round $round leaves cut or signal rule markers: no database written; the next round routes again."
         exit 0
       }
-      puts "Round $round is the last and leaves [llength $cuts_after] cut rule markers in the database."
+      puts "Round $round is the last and leaves [llength $cuts_after] cut or signal rule markers in the database."
     }
   }
   foreach record $fill_records {

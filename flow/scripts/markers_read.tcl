@@ -19,13 +19,19 @@
 # and 146 with the metal markers on one net alone). A cut rule is the same under any wire
 # rule, and sign-off's routing check holds it (run 032: cut spacing on V5 between two vias
 # of delaynet_30_clk).
+# Scope "signal" takes what "confirmed" takes, and also every other marker but a recheck that
+# names a signal net beside a supply net or another signal net: a signal net has no
+# non-default rule, so sign-off holds its spacing and end-of-line rules as the router does
+# (run 035: VSS to net23406 on M3 in the router's report after each of the three rounds of
+# revision B's repair, and in sign-off's routing check). Their places count as those of cut
+# rule markers: keep-outs over them, and a round that leaves one routes again.
 # Returns {markers touched shorts places cuts}: the marker count, a dict of the nets, the
 # count of Short markers that name two nets or more, the place of each such short as
 # {layer xmin ymin xmax ymax} in microns, and in the same form the places of the cut rule
-# markers whose nets are routed again.
+# markers (and in scope signal of the markers on signal nets) whose nets are routed again.
 proc read_markers {report {scope all}} {
-  if {$scope ni {all confirmed}} {
-    utl::error FLW 838 "Unknown marker scope $scope (all or confirmed)."
+  if {$scope ni {all confirmed signal}} {
+    utl::error FLW 838 "Unknown marker scope $scope (all, confirmed or signal)."
   }
   if {![file exists $report]} {
     utl::error FLW 831 "No router report at $report."
@@ -83,9 +89,13 @@ proc read_markers {report {scope all}} {
     }
     set supply [expr {[dict exists $kinds POWER] || [dict exists $kinds GROUND]}]
     set short [expr {$type eq "Short" && [dict size $names] > 1}]
+    if {$scope eq "signal" && !$short && $type ne "Recheck" && [dict exists $kinds SIGNAL]
+        && ($supply || [llength [dict get $kinds SIGNAL]] > 1)} {
+      set cut 1
+    }
     if {$short} {
       incr shorts
-    } elseif {$scope eq "confirmed" && !$cut} {
+    } elseif {$scope in {confirmed signal} && !$cut} {
       continue
     }
     foreach net [expr {[dict exists $kinds SIGNAL] ? [dict get $kinds SIGNAL] : {}}] {

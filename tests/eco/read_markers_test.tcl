@@ -70,6 +70,22 @@ expect "run 031, confirmed: shorts between nets" $shorts 1
 lassign [read_markers [file join $cases run029_like.rpt] confirmed] markers touched shorts
 expect "run 029, confirmed: nets to route again" [names $touched] sig_a
 
+# six markers after a round of revision B's repair (run 035): spacing of a signal net to VSS
+# and end-of-line of two signal nets (both taken in scope signal, with their places), a clock
+# net against VDD and against a signal net (the tree's rule, not taken), a recheck and a short
+# against the repair's own keep-out (one net: not a short between nets)
+lassign [read_markers [file join $cases run035_like.rpt] signal] markers touched shorts places cuts
+expect "run 035, signal: markers read" $markers 6
+expect "run 035, signal: nets to route again" [names $touched] [lsort {sig_a {sig\[3\]}}]
+expect "run 035, signal: shorts between nets" $shorts 0
+expect "run 035, signal: places of shorts" $places {}
+expect "run 035, signal: places kept out" $cuts \
+  {{M3 25.0650 41.0570 25.0740 41.0710} {M2 30.0000 12.0000 30.0180 12.0180}}
+# the same report with scope confirmed takes none of them
+lassign [read_markers [file join $cases run035_like.rpt] confirmed] markers touched shorts places cuts
+expect "run 035, confirmed: nets to route again" [names $touched] {}
+expect "run 035, confirmed: places kept out" $cuts {}
+
 lassign [read_markers [file join $cases clean.rpt]] markers touched shorts
 expect "clean routing: markers" $markers 0
 expect "clean routing: nets" [dict size $touched] 0
@@ -77,7 +93,7 @@ expect "clean routing: shorts" $shorts 0
 
 expect_error "empty report" [file join $cases empty.rpt] 0833
 expect_error "missing report" [file join $cases no_such_report.rpt] 0831
-if {[catch {read_markers [file join $cases clean.rpt] signal} message]} {
+if {[catch {read_markers [file join $cases clean.rpt] every} message]} {
   expect "unknown scope" [regexp -- "FLW-0838" $message] 1
 } else {
   expect "unknown scope" "no error" "FLW-0838"
