@@ -87,7 +87,7 @@ Flow runs are recorded in runs/.
        expected). The specification lets software write CONFIG only while the unit
        is idle, so the enable cannot change under a waiting tie. Sign-off's gate-level
        simulation ran revision B's bench, the ties run among its runs, on revision B's
-       synthesized and ECO netlists and passed (run 029, first sign-off of revision B)
+       synthesized and ECO netlists and passed (run 035, sign-off at 49cfeec)
    * - R7
      - Run 3 sends sixteen records with offset 9. None returns a credit, so the
        writer can never send run 3's tlast and the merge stops. A core reset with

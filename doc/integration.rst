@@ -284,10 +284,9 @@ file names as REVB_ODB and REVB_GDS. ``make views`` takes any routed database
 through VIEW_ODB, VIEW_GDS and VIEW_NAME. Every step runs in an OpenROAD session
 of its own with at most four threads, and it stops with an error when one of its
 inputs is missing. The logs go to ``logs`` in the same folder. Revision A's views
-were first built and checked on the run 015 database. Run 029 built revision A's
-from run 025's signed-off database (16 minutes beside revision B's routing) and
-revision B's from the database of its first sign-off, which failed on routing and
-LVS (13 minutes); neither set was kept, since that machine's build folder was lost.
+were first built and checked on the run 015 database. On the current design, run 033
+built revision A's from its final database and run 035 revision B's from the database of
+its second sign-off (SIGNOFF OPEN, setup at SS open).
 The three SPEF files of a revision are equal, since the platform's
 extraction rules hold one process corner; the Liberty files differ by corner.
 

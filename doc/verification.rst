@@ -544,10 +544,9 @@ run prints the difference as ``FIGURE shortcut_calls_saved``.
 Results
 ~~~~~~~
 
-From ``signoff run signoff/firenze_msu_eco.toml --only bench,coverage,mutants``, which
-reads ``build/revb/design.json`` (paths into the patched tree), run again in run 024 on
-the RTL whose shortcut term has no ``tie_done`` mask: every figure below came out as
-before the change, and the draw held the same two mutants of the new logic.
+From revision B's sign-off in run 035 (``signoff run signoff/firenze_msu_eco.toml`` at
+commit 49cfeec), which reads ``build/revb/design.json`` (paths into the patched tree), but
+the simulation time, which is run 024's.
 
 .. list-table::
    :header-rows: 1
@@ -557,18 +556,17 @@ before the change, and the draw held the same two mutants of the new logic.
    * - bench, twelve runs, both passes
      - pass
    * - bench_rate_noties, bench_rate_ties
-     - 1.0 and 0.8258, the same in both passes
+     - 1.0 and 0.8094, the same in both passes
    * - tie share of the tie phases
-     - 0.0297 in both passes
+     - 0.0296 to 0.0304 in both passes
    * - portwait rate
-     - 0.8085 in both passes
+     - 0.8407 in both passes
    * - shortcut_calls_saved
-     - 971 (1,172 resolver calls in 1,893 cycles with the bit clear, 201 in 800 cycles with
-       it set, for the same 598 records)
+     - 971
    * - line coverage
-     - 99.57% (462 of 464)
+     - 99.57% (466 of 468)
    * - branch coverage
-     - 98.98% (291 of 294)
+     - 98.99% (293 of 296)
    * - mutants caught, all
      - 28 of 30 (one more proved equivalent)
    * - mutants caught, control
@@ -576,7 +574,7 @@ before the change, and the draw held the same two mutants of the new logic.
    * - ports with the bit clear, cycle for cycle against the first passing RTL
        (``scripts/check_identity.sh``), 20,000 cycles
      - passes
-   * - simulation time of the twelve runs
+   * - simulation time of the twelve runs (run 024)
      - 3.8 s of CPU, against 1.9 s for the revision A bench
 
 The draw holds two mutants of the new logic, and both are caught: ``end_r | less |
@@ -628,8 +626,8 @@ run: nodes with an absent side, which decide while the unit is idle and whose en
 settles the decision without the compare. The probe judges decisions between two
 records since then, which are the only ones that read the compare's results.
 
-Not run on revision B: gate-level simulation of its netlists, the probe bench (tests
-``clocks`` and ``wrap``, which run one pass only), and the sign-off design check, which
-on the patched tree misses ``flow/config.mk`` because the tree holds no flow folder. The
+Sign-off's gate-level simulation runs revision B's bench on its synthesized and final
+netlists (run 035: 24 of 24 pass). Not run on revision B: the probe bench (tests
+``clocks`` and ``wrap``, which run one pass only). The
 workload's tie phases contain no full-key matches, so its rates are the same in both
 passes, and the throughput gain of the shortcut shows only in the cycle counts above.

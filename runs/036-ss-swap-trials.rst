@@ -29,37 +29,43 @@ Run 033's flow swapped last at 5_6, before the skew rounds, the test-port stage 
 port-clock stage. In sign-off, 38 of the 1,443 failing paths start at accept_run[3:0], whose
 worst path carries two hold buffers (HB4xp67, 333 ps at SS together) on the register's stem
 and the port-clock stage's delay on its launch; the other 1,405 start at a key macro's read
-data. After this swap the probe below finds 418 failing paths, all from key macros' read
-data.
+data. After this swap a scratch STA probe (OpenROAD sessions with one corner each, on
+trial 1's database and extraction; not a project file) finds 418 failing paths, all from
+key macros' read data.
 
-Trial 2: more paths a endpoint, each corner in its own session
----------------------------------------------------------------
+Trial 2: more paths an endpoint, each corner in its own session
+--------------------------------------------------------------
 
-A scratch STA probe (OpenROAD sessions with one corner's Liberty and SPEF each, the SPEF
-from the flow's extraction of trial 1) took trial 1's database and, in five rounds, swapped
-to SLVT every LVT or RVT cell on up to 200 paths to each endpoint with less than 5 ps of
-slack at SS, then undid any swap on a hold path with less than 3 ps at FF. The probe is
-not a project file; its figures are for the next attempt's design only.
+``flow/analysis/swap_paths.tcl`` took trial 1's database and extraction and, in five
+rounds of two OpenROAD sessions each (``make orfs-run`` with ``CORNERS=slow`` for the setup
+pass and ``CORNERS=fast`` for the hold pass, 4 threads), swapped to SLVT every LVT or RVT
+cell on up to 200 paths to each endpoint with less than 5 ps of slack at SS, then undid
+any swap on a hold path with less than 3 ps at the fast corner. The scratch probe had
+given the same setup figures before the script was written.
 
 .. code-block:: text
 
-   round  worst setup at SS  TNS at SS   SLVT share
-   start  -42.07 ps          -3,365 ps   27.96%
-   1      -41.35 ps          -2,806 ps   28.02%
-   2      -36.82 ps          -1,528 ps   28.14%
-   3      -31.93 ps            -663 ps   28.20%
-   5      -31.75 ps            -653 ps   28.34%
+   pass      swap list   worst setup at SS   TNS at SS   SLVT share   candidates
+   round 1          0    -42.07 ps           -3,365.0 ps  27.96%       50
+   round 2         50    -41.35 ps           -2,806.5 ps  28.02%      101
+   round 3        151    -36.82 ps           -1,527.7 ps  28.14%       54
+   round 4        205    -31.93 ps             -663.2 ps  28.20%       64
+   round 5        269    -31.80 ps             -649.8 ps  28.28%       52
+   end            321    -31.75 ps             -652.7 ps  28.34%        2
 
-Worst hold at FF stayed +5.13 ps in every round, and no swap was undone: the cells on the
-key macros' answer paths have 90 ps or more of hold slack at FF. The flow's stage takes one
-path an endpoint, and each key read-data bit has its own first cells, so it reaches only a
-few of the 64 parallel paths into an endpoint each round.
+No swap was undone. The fast corner's hold in these sessions reads -3.72 ps with no swap
+at all and stayed there, on a path that no swap touches; it times the flow's SDC, in which
+scan_en and test_mode are free, where sign-off reads +5.1 ps at FF in func and shift, and
+the flow's two-corner session of trial 1 +5.1 ps. The cells on the key macros' answer
+paths have 90 ps or more of hold slack at the fast corner (the probe, at FF). The flow's stage
+takes one path an endpoint, and each key read-data bit has its own first cells, so it
+reaches only a few of the 64 parallel paths into an endpoint each round.
 
 The tie loop after trial 1
 --------------------------
 
 On trial 1's database the worst slack into each key macro's read address (request half)
-and out of its read data (answer half), from the same probe:
+and out of its read data (answer half), from the scratch probe at SS:
 
 .. code-block:: text
 

@@ -405,14 +405,30 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
    * - :doc:`035-revb-on-run033`
-     - 2026-12-26
-     - 0b61149 in run 033's clone, 14 threads (revision B's ECO)
-     - revision B's ECO routed (632 of 800 instances); marker repair in its third round
+     - 2026-12-26 and 27
+     - 99b17fa in run 033's clone, 14 threads (revision B's ECO); resumed at 432f88e (third
+       repair round, finish) and 0fe976a (the signal-rule stage)
+     - revision B's ECO (632 of 800 instances), marker repair in three rounds, the
+       signal-rule stage, finish; sign-off at 49cfeec: SIGNOFF OPEN, setup at SS open
+     - -43.0 ps (sign-off, func SS, 49cfeec)
+     - -3.16 ns
+     - +5.5 ps (sign-off, func FF, 49cfeec)
+     - 0
+     - sign-off's routing, DRC and LVS pass (23 router markers after the ECO's routing,
+       3 shorts; the repair's third round cleared the shorts, the signal-rule stage the
+       spacing marker of net23406 against VSS)
+     - 12,476.3 um2 (sign-off)
+     - 64.8%
+   * - :doc:`036-ss-swap-trials`
+     - 2026-12-26 and 27
+     - 432f88e (trial 1) and flow/analysis/swap_paths.tcl as committed with the record
+       (trial 2), on a copy of run 033's final database in a scratch folder
+     - SLVT trials for setup at SS, no layout
+     - -42.1 ps (trial 1, flow extraction); -31.8 ps (trial 2)
+     - -3.37 ns; -0.65 ns
+     - +5.1 ps (trial 1, both corners in one session); trial 2's swaps left the fast
+       corner's -3.72 ps (one corner a session, flow SDC) unchanged
      - \-
      - \-
-     - \-
-     - \-
-     - 23 router markers after the ECO's routing (3 shorts); 3 other shorts after the
-       repair's first round, 1 after its second
      - \-
      - \-

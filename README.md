@@ -16,9 +16,9 @@ along the north edge. `doc/floorplan.rst` has the placement by unit.
 
 ## Status
 
-**Neither revision is signed off on the current design.** 900 MHz at SS is not met,
-throughput with ties misses 0.8 at FIFO_DEPTH 2 (the delivered depth, 6, meets it), and
-revision B's ECO on the current revision A has not got past its marker repair.
+**Neither revision is signed off.** Both sign-offs are SIGNOFF OPEN with 900 MHz at SS
+the open item (revision A -62.2 ps, revision B -43.0 ps), and throughput with ties misses
+0.8 at FIFO_DEPTH 2 (the delivered depth, 6, meets it).
 
 Commit f3097e0 changed the RTL, the synthesis script and the constraints of the frozen
 design at once, for three faults:
@@ -69,22 +69,25 @@ electrical, clocks, hold in both modes at every corner, lvs, drc, ir, power, gat
 bench, mutants, faults). The worst path was -55.8 ps on a key
 macro's tie answer before the port-clock stage; that stage moved accept_run[3:0], which
 share the delayed gate, about 40 ps later, and the worst path now starts there. The key
-macro's read is 345.7 ps at SS with the scaled view, and the two halves of the tie loop
-around each key macro's read clock sum to -7.1 to -30.5 ps, which no clock move recovers.
-This is the first attempt on the scaled view, and the miss stands in signoff/pending with
-its figures and cause. The record of run 033 has every stage and sign-off, and `make
-views_a` wrote revision A's views from the final database.
+macro's read is 345.7 ps at SS with the scaled view. This is the first attempt on the
+scaled view, and the miss stands in signoff/pending with its figures and cause. The record
+of run 033 has every stage and sign-off, and `make views_a` wrote revision A's views from
+the final database. Trials on a copy of that database (run 036) found the way to a second
+attempt without a rebuild from synthesis: the flow's SLVT stage run again gives -42.1 ps,
+a swap over many paths an endpoint -31.8 ps, and the two halves of the tie loop around
+each key read clock then sum to +3.5 to +53.5 ps, so a read-clock move can close the rest.
+That attempt, and revision B's ECO again on its result, are not made yet.
 
-Revision B's ECO then ran on that final database (run 035): 584 instances added and 48
-moved, 632 of at most 800. Its routing left 23 markers (3 shorts between nets), and the
-marker repair's first two rounds each left shorts at other places (three, then one). Its
-last round, the finish stages, sign-off, own checks and views of revision B were not
-reached, so revision B has no signed-off database on the current design.
-
-The targets table gives the current design's figures, and beside them run 025's revision A
-(SIGNOFF PASS at 98d23fc, a database lost with an earlier machine) and run 029's revision
-B, both on the RTL before f3097e0 and with the macro's old corner timing. Those two columns
-describe the previous design.
+Revision B's ECO ran on run 033's final database (run 035): 584 instances added and 48
+moved, 632 of at most 800. Its routing left 23 markers (3 shorts between nets); the marker
+repair's third round cleared the shorts, and a second repair stage in scope signal (commit
+0fe976a) routed net23406 again with a keep-out over its spacing and end-of-line marker
+against VSS, which every round had left and the first sign-off confirmed. The sign-off of
+the final database (commit 49cfeec) is SIGNOFF OPEN: setup at SS misses by 43.0 ps on a key
+macro's tie answer, as in revision A (revision B keeps revision A's clock tree), and every
+other check that applies passes, routing, LVS and DRC among them. Our own checks on it
+pass (idle power 7.9%, SLVT 28.5%, scan shift and capture, identity with f3097e0 with the
+bit clear), and `make views_b` wrote its views.
 
 ## RTL
 
@@ -105,49 +108,45 @@ The outline is the one that runs 015 to 032 were built from.
 
 ## Targets and results
 
-The current design's figures are from run 033 (`make final` in a clean clone of f3097e0
-at 14 threads, with the routed stages of commits 663e624 to d787e26), its sign-off at
-commit 99b17fa on the final database, our own checks on that database and the bench at
-commit 3823b87. Run 025's revision A figures (`make signoff` in a clean clone
-pulled to 98d23fc) equal run 022's (commit 1834eaf). Run 029's revision B figures come
-from its ECO on run 025's closed revision A (eco/revb.tcl as at 34c1ddc), the first
-sign-off of that database (commit bade2ff, which failed on routing and lvs) and our own
-checks on it. Timing in runs 025 and 029 took the macro at its typical view plus 10% at
-every corner, so their slack figures are estimates on a model that the current design no
-longer uses. Every figure through the macros is an estimate, since the kit gives the
-macro a typical view only.
+Revision A's figures are from run 033 (`make final` in a clean clone of f3097e0 at 14
+threads, with the routed stages of commits 663e624 to d787e26), its sign-off at commit
+99b17fa on the final database, our own checks on that database and the bench at commit
+3823b87. Revision B's are from run 035 (its ECO on that final database, the marker repair
+and the signal-rule stage of commit 0fe976a), its sign-off at commit 49cfeec and our own
+checks on it (`make revb_own_checks`). Every figure through the macros is an estimate,
+since the kit gives the macro a typical view only.
 
-| target | specification | revision A, run 033 (current design) | revision A, run 025 | revision B, run 029 |
-|---|---|---|---|---|
-| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | **not met**: -62.2 ps at SS (1,443 endpoints), +211.9 ps TT, +287.9 ps FF (estimate) | +4.7 ps at SS, +198.4 ps TT, +274.4 ps FF (estimate) | +5.0 ps at SS, +197.8 ps TT, +274.0 ps FF (estimate) |
-| hold, every corner | 8 ps uncertainty | +20.2 ps SS, +14.3 ps TT, +5.1 ps FF in func and shift (estimate) | +6.4 ps SS, +8.3 ps TT, +2.2 ps FF in func and shift; 11,221 hold cells (estimate) | +7.3 ps SS, +9.2 ps TT, +3.0 ps FF in func and shift |
-| removal, shift | not negative | +57.7 ps SS, +34.7 ps TT, +17.6 ps FF | +68.9 ps SS, +42.2 ps TT, +23.1 ps FF | +68.6 ps SS, +42.0 ps TT, +22.9 ps FF |
-| APB, scan shift | 100 MHz | setup +584.5 ps at SS | setup +487.0 ps at SS | setup +465.4 ps at SS |
-| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | constraints pass; port registers within 50.8 ps of the mean clock arrival at SS (limit 55.5) | met; constraints pass | constraints pass |
-| cells | about 48,000 (estimate) | 62,632 at synthesis (delay mapping, FIFO_DEPTH 6); 83,846 placed cells in sign-off's count | 48,165 at the first synthesis with FIFO_DEPTH 6 (the sizing point); 63,295 at synthesis with delay mapping | 577 instances added, 53 moved: 630 of at most 800 |
-| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.0% from the synthesized area with scan flops, 64.3% final | 175.5 x 140.4 um core, 52.2% at the floorplan, 64.3% final | kept (sign-off frozen); 64.8% final |
-| pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan` on the placed database passes) | as specified (`make check_floorplan`) | as revision A (frozen) |
-| routing layers | signals M1 to M7, M8 and M9 for power | routed on M1 to M7; sign-off's routing, DRC and LVS pass | sign-off routing and DRC pass; the router's own count is 2,067 markers, which sign-off does not confirm (runs 020, 022) | fails: 6 of 10 routing rule items and 1 short in LVS, from 26 router markers; DRC passes; the repair's sign-off not reached |
-| slew | 0.32 ns | met at every corner (worst 0.309 ns at SS, scan_out_buffer_15/A) | met at every corner | met at every corner |
-| SLVT | at most 35% of cells | 27.2% (22,565 of 82,990) | 26.1% (21,727 of 83,270) | 26.6% (22,330 of 83,847) |
-| clock gating | at least 90% of flops behind gates | 99.8%; 398 gates at synthesis (28 in the RTL, 370 inferred) | 99.8% | 99.8% |
-| idle power | at most 15% of full load | 7.8% (standard cells, extracted, TT) | 7.7% (standard cells, extracted, TT) | 7.8% |
-| power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW |
-| static IR drop | within 3% per rail | VDD 2.42% (16.9 mV), VSS 2.83% (19.8 mV) | VDD 2.43%, VSS 2.91% | VDD 2.43% (17.0 mV), VSS 2.91% (20.4 mV) |
-| throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) in revision A, and in revision B with the bit off and on | 1.0 | 1.0 with the bit off and on |
-| throughput, ties | at least 0.8 below one tie in 32 decisions, at every FIFO_DEPTH from 2 to 6 | 0.8094 at FIFO_DEPTH 6 (tie shares 0.0296 to 0.0304), the same in revision B's bench with the bit off and on (`make revb_probe`); **not met at FIFO_DEPTH 2**: the tie-pair phase gives 0.7759 (0.8219 at 6), pending | 0.8258 at a tie share of 0.0297, without the phase within one group from a full tree, which gave that RTL 0.7847 | 0.8258 with the bit off and on |
-| resolver calls saved | | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
-| slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run, unchanged by the repair | as now | as revision A |
-| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,703 scan flops; shift and capture pass on the final netlist; no chain ends on a synchronizer's first stage (sign-off crossings) | 16 chains, 12,702 scan flops, shift passes on the final netlist | two flops added to existing chains; shift passes on the ECO netlist |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, setup at SS open (99b17fa) | SIGNOFF PASS (runs 022 and 025) | SIGNOFF FAIL: routing, lvs (first sign-off); the repaired database's sign-off not reached |
+| target | specification | revision A, run 033 | revision B, run 035 |
+|---|---|---|---|
+| core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | **not met**: -62.2 ps at SS (1,443 endpoints), +211.9 ps TT, +287.9 ps FF (estimate) | **not met**: -43.0 ps at SS (367 endpoints), +211.8 ps TT, +287.1 ps FF (estimate) |
+| hold, every corner | 8 ps uncertainty | +20.2 ps SS, +14.3 ps TT, +5.1 ps FF in func and shift (estimate) | +19.2 ps SS, +12.1 ps TT, +5.5 ps FF in func and shift (estimate) |
+| removal, shift | not negative | +57.7 ps SS, +34.7 ps TT, +17.6 ps FF | +58.0 ps SS, +35.0 ps TT, +17.8 ps FF |
+| APB, scan shift | 100 MHz | setup +584.5 ps at SS | setup +574.1 ps at SS |
+| port budgets | records in 500 ps, ready 445 ps, records out 445 ps, credits 555 ps, APB 4 ns | constraints pass; port registers within 50.8 ps of the mean clock arrival at SS (limit 55.5) | constraints pass; within 50.6 ps at SS |
+| cells | about 48,000 (estimate) | 62,632 at synthesis (delay mapping, FIFO_DEPTH 6); 83,846 placed cells in sign-off's count | 584 instances added, 48 moved: 632 of at most 800; 84,430 placed cells |
+| outline | rectangle 1.25:1, 52% starting utilization | 175.5 x 140.4 um core, 52.0% from the synthesized area with scan flops, 64.3% final | kept (sign-off frozen); 64.8% final |
+| pins | records and credits west, output east, APB, scan, clocks south | as specified (`make check_floorplan` on the placed database passes) | as revision A (frozen) |
+| routing layers | signals M1 to M7, M8 and M9 for power | routed on M1 to M7; sign-off's routing, DRC and LVS pass | sign-off's routing, DRC and LVS pass |
+| slew | 0.32 ns | met at every corner (worst 0.309 ns at SS, scan_out_buffer_15/A) | met at every corner |
+| SLVT | at most 35% of cells | 27.2% (22,565 of 82,990) | 28.5% (23,807 of 83,574) |
+| clock gating | at least 90% of flops behind gates | 99.8%; 398 gates at synthesis (28 in the RTL, 370 inferred) | 99.8% (12,682 of 12,709 flops) |
+| idle power | at most 15% of full load | 7.8% (standard cells, extracted, TT) | 7.9% (standard cells, extracted, TT) |
+| power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW (the same estimate) |
+| static IR drop | within 3% per rail | VDD 2.42% (16.9 mV), VSS 2.83% (19.8 mV) | VDD 2.42% (16.9 mV), VSS 2.83% (19.8 mV) |
+| throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) | 1.0 with the bit off and on |
+| throughput, ties | at least 0.8 below one tie in 32 decisions, at every FIFO_DEPTH from 2 to 6 | 0.8094 at FIFO_DEPTH 6 (tie shares 0.0296 to 0.0304); **not met at FIFO_DEPTH 2**: the tie-pair phase gives 0.7759 (0.8219 at 6), pending | 0.8094 with the bit off and on (sign-off's bench); the tie-pair phase 0.8219 with the bit off and on (`make revb_probe`) |
+| resolver calls saved | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
+| slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run | as revision A |
+| full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,703 scan flops; shift and capture pass on the final netlist; no chain ends on a synchronizer's first stage (sign-off crossings) | 16 chains, 12,705 scan flops (the two new flops on existing chains); shift and capture pass on the final netlist |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, setup at SS open (99b17fa) | SIGNOFF OPEN, setup at SS open (49cfeec) |
 
 The design is one level, so the sign-off command's timing is the flat timing, and no own
 flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (41 minutes on a clean clone of 0b61149
-at 14 threads with an empty HOME, beside revision B's detailed routing):
+The test command, which CI runs on every landing (40 minutes on a clean clone of 0fe976a
+at 14 threads with an empty HOME, beside revision B's stages and sign-off):
 
     make ci
 
@@ -171,11 +170,11 @@ nearly 6 hours with their extractions, most of it in their routing; `make clock_
 sign-off and our own checks (`make own_checks`) on revision A (about 50 minutes), builds
 revision B by its ECO (`make revb`, 14 threads), runs its sign-off and our checks on it
 (`make revb_signoff`, `make revb_own_checks`) and writes both revisions' views. `make revb`
-runs revision B's stages: the ECO with its routing, the marker repair, extraction and SLVT
-swap, the finish stages and the GDS. Run 025 has run `make signoff` through revision A's
-sign-off and checks, and run 029 revision B's ECO, its first sign-off, our checks and both
-revisions' views in the same folder; the second sign-off after the marker repair was not
-reached. Both runs were on the previous design. Single stages:
+runs revision B's stages: the ECO with its routing, the marker repair, the marker repair
+again in scope signal (markers on signal nets), extraction and SLVT swap, the finish
+stages and the GDS. On the current design, runs 033 and 035 made each of these steps in
+one clone, in several sittings (their records say where each resumed); no single `make
+signoff` has run through on it. Single stages:
 `make macro_views` (the macro's SS and FF views, which every layout stage reads),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make clock_report` (insertion delay and skew, `CLOCK_STAGE=4_cts` or `6_final`),
