@@ -367,8 +367,9 @@ resolver register's clock onto clknet_0_clk_resolver_regs, and its routing left 
 with an M4 jog across a VSS via stack on a rail row: one short, kept by the second round's
 routing, on which sign-off's LVS failed. Routed again without a keep-out (run 032) the net
 took the same jog; with one it left a 4 nm overlap with a VDD stripe on M6 instead.
-Revision B's marker repair is the same script over every marker of its ECO's routing
-(``eco/README.rst``).
+Revision B's marker repair is the same script over every marker of its ECO's routing,
+followed by a second stage in scope ``signal`` for the markers that it leaves on signal
+nets (``eco/README.rst``).
 
 After the marker repair, ``eco_port_clock.tcl`` (make stage 5_11_port_clock, added in run
 033) works on its own extraction. Sign-off holds every register on a port path within 5%

@@ -94,12 +94,16 @@ shorted to a supply net; clock nets in a spacing or end-of-line marker against a
 keep their wires. It stops on a marker net that is not in the database, on a report
 without markers, and on a short between nets that its routing still leaves after three
 rounds (each round adds a keep-out over the last round's shorts). No cell is added or
-moved there.
+moved there. A third stage, 5_5_revb_rules, runs the same script in scope ``signal`` on the
+second's database and last report: the nets of every marker on a signal net beside a
+supply net or another signal net are routed again with a keep-out over its place, for up to
+three rounds (run 035: the spacing and end-of-line marker of net23406 against VSS on M3,
+which every round of the second stage left and sign-off's routing check confirmed).
 
 ``make revb`` runs it on a copy of revision A's final database in build/revb/flow, then the
-marker repair, and the flow's finish stages after them (fill, final report, netlist, parasitics, GDS), with revision
+two marker repair stages, and the flow's finish stages after them (fill, final report, netlist, parasitics, GDS), with revision
 A's SLVT swap (flow/scripts/eco_slvt.tcl on a fresh extraction, within 34% of the cells)
-between the marker repair and the finish;
+between the marker repair stages and the finish;
 ``make revb_synth`` synthesizes the patched RTL with the flow's own script for the
 equivalence check; ``make revb_signoff`` runs ``signoff/firenze_msu_eco.toml``, which
 reads build/revb/design.json (written by ``make revb_tree`` with paths into the patched
