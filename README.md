@@ -72,11 +72,12 @@ share the delayed gate, about 40 ps later, and the worst path now starts there. 
 macro's read is 345.7 ps at SS with the scaled view. This is the first attempt on the
 scaled view, and the miss stands in signoff/pending with its figures and cause. The record
 of run 033 has every stage and sign-off, and `make views_a` wrote revision A's views from
-the final database. Trials on a copy of that database (run 036) found the way to a second
-attempt without a rebuild from synthesis: the flow's SLVT stage run again gives -42.1 ps,
-a swap over many paths an endpoint -31.8 ps, and the two halves of the tie loop around
-each key read clock then sum to +3.5 to +53.5 ps, so a read-clock move can close the rest.
-That attempt, and revision B's ECO again on its result, are not made yet.
+the final database. Trials on a copy of that database (run 036) point to a second attempt
+without a rebuild from synthesis: the flow's SLVT stage run again gives -42.1 ps, a swap
+over many paths an endpoint -31.8 ps, and the two halves of the tie loop around each key
+read clock then sum to +3.5 to +53.5 ps, so a read-clock move after such a swap may close
+the rest (for group 0's lane 0 the move must fall within 3.6 ps). That attempt, and
+revision B's ECO again on its result, are not made yet.
 
 Revision B's ECO ran on run 033's final database (run 035): 584 instances added and 48
 moved, 632 of at most 800. Its routing left 23 markers (3 shorts between nets); the marker
