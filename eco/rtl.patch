@@ -20,7 +20,7 @@
    );
  
    // macro ports, indexed by group
-@@ -341,6 +345,7 @@
+@@ -342,6 +346,7 @@
      ) u_node (
        .clk            (clk_tree),
        .rst            (core_rst),
@@ -28,7 +28,7 @@
        .push_l         (leaf_push[2*i]),
        .data_l         (leaf_data[2*i]),
        .full_l         (node_full_l[i]),
-@@ -383,6 +388,7 @@
+@@ -388,6 +393,7 @@
      ) u_node (
        .clk            (clk_tree),
        .rst            (core_rst),
@@ -56,7 +56,7 @@
  
    input  logic              push_l,
    input  entry_t            data_l,
-@@ -106,15 +108,27 @@
+@@ -107,15 +109,27 @@
    assign less   = order[1];
    assign same   = order[0];
  
@@ -72,15 +72,15 @@
 +  assign shortcut     = shortcut_enable & decide & ~absent_l & ~absent_r
 +                      & full_match_l & full_match_r;
 +
-   // decision
+   // decision, where the root's hold stops pushes but not its tie request
    logic win_l;
    logic win_r;
    logic send_end;
  
--  assign win_l    = decide & ~end_l & (end_r | less);
-+  assign win_l    = decide & ~end_l & (end_r | less | shortcut);
-   assign win_r    = decide & ~end_r & (end_l | (~less & ~same));
-   assign send_end = decide & end_l & end_r & ~absent;
+-  assign win_l    = decide & ~out_hold & ~end_l & (end_r | less);
++  assign win_l    = decide & ~out_hold & ~end_l & (end_r | less | shortcut);
+   assign win_r    = decide & ~out_hold & ~end_r & (end_l | (~less & ~same));
+   assign send_end = decide & ~out_hold & end_l & end_r & ~absent;
 -  assign tie_req  = decide & ~end_l & ~end_r & same;
 +  assign tie_req  = decide & ~end_l & ~end_r & same & ~shortcut;
  

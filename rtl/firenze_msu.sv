@@ -334,6 +334,7 @@ module firenze_msu
   logic [NODES-1:0][RANK_W-1:0]  tie_rank_l;
   logic [NODES-1:0][RANK_W-1:0]  tie_rank_r;
   logic                          output_full;
+  logic                          output_hold;
 
   for (genvar i = 0; i < 8; i++) begin : n1
     msu_node #(
@@ -355,6 +356,7 @@ module firenze_msu
       .out_push       (node_push[i]),
       .out_data       (node_data[i]),
       .out_full       ((i % 2 == 0) ? node_full_l[8 + i/2] : node_full_r[8 + i/2]),
+      .out_hold       (1'b0),
       .tie_req        (tie_req[i]),
       .tie_slot_l     (tie_slot_l[i]),
       .tie_slot_r     (tie_slot_r[i]),
@@ -371,11 +373,14 @@ module firenze_msu
     localparam int LEFT  = 2 * (p - 8);
     localparam int RIGHT = 2 * (p - 8) + 1;
     logic parent_full;
+    logic parent_hold;
 
     if (p == NODES - 1) begin : root
       assign parent_full = output_full;
+      assign parent_hold = output_hold;
     end else begin : inner
       assign parent_full = (p % 2 == 0) ? node_full_l[8 + p/2] : node_full_r[8 + p/2];
+      assign parent_hold = 1'b0;
     end
 
     msu_node #(
@@ -397,6 +402,7 @@ module firenze_msu
       .out_push       (node_push[p]),
       .out_data       (node_data[p]),
       .out_full       (parent_full),
+      .out_hold       (parent_hold),
       .tie_req        (tie_req[p]),
       .tie_slot_l     (tie_slot_l[p]),
       .tie_slot_r     (tie_slot_r[p]),
@@ -414,6 +420,8 @@ module firenze_msu
   logic [1:0]                    resolver_ready;
   logic [1:0]                    resolver_start;
   logic [1:0][NODE_W-1:0]        resolver_node;
+  logic [1:0]                    resolver_root;
+  logic [1:0][1:0]               resolver_urgent;
   logic [1:0][SLOT_W-1:0]        resolver_slot_a;
   logic [1:0][SLOT_W-1:0]        resolver_slot_b;
   logic [1:0][1:0]               resolver_start_read;
@@ -447,6 +455,7 @@ module firenze_msu
     .resolver_ready      (resolver_ready),
     .resolver_start      (resolver_start),
     .resolver_node       (resolver_node),
+    .resolver_root       (resolver_root),
     .resolver_slot_a     (resolver_slot_a),
     .resolver_slot_b     (resolver_slot_b),
     .resolver_start_read (resolver_start_read),
@@ -468,12 +477,14 @@ module firenze_msu
       .ready       (resolver_ready[k]),
       .start       (resolver_start[k]),
       .node        (resolver_node[k]),
+      .root        (resolver_root[k]),
       .slot_a      (resolver_slot_a[k]),
       .slot_b      (resolver_slot_b[k]),
       .start_read  (resolver_start_read[k]),
       .start_addr  (resolver_start_addr[k]),
       .read        (resolver_read[k]),
       .second      (resolver_second[k]),
+      .urgent      (resolver_urgent[k]),
       .read_addr   (resolver_addr[k]),
       .grant       (resolver_grant[k]),
       .key_rdata   (key_rdata),
@@ -492,6 +503,7 @@ module firenze_msu
     msu_keyport u_keyport (
       .resolver_read   ({resolver_read[1][g], resolver_read[0][g]}),
       .resolver_second ({resolver_second[1][g], resolver_second[0][g]}),
+      .resolver_urgent ({resolver_urgent[1][g], resolver_urgent[0][g]}),
       .resolver_addr   ({resolver_addr[1][g], resolver_addr[0][g]}),
       .resolver_grant  ({resolver_grant[1][g], resolver_grant[0][g]}),
       .output_read     (output_read[g]),
@@ -510,6 +522,7 @@ module firenze_msu
     .push             (node_push[NODES-1]),
     .push_data        (node_data[NODES-1]),
     .full             (output_full),
+    .hold             (output_hold),
     .root_tie         (tie_req[NODES-1]),
     .read             (output_read),
     .read_age         (output_age),

@@ -27,6 +27,7 @@ module msu_node
   output logic              out_push,
   output entry_t            out_data,
   input  logic              out_full,
+  input  logic              out_hold,
 
   output logic              tie_req,
   output logic [SLOT_W-1:0] tie_slot_l,
@@ -106,14 +107,14 @@ module msu_node
   assign less   = order[1];
   assign same   = order[0];
 
-  // decision
+  // decision, where the root's hold stops pushes but not its tie request
   logic win_l;
   logic win_r;
   logic send_end;
 
-  assign win_l    = decide & ~end_l & (end_r | less);
-  assign win_r    = decide & ~end_r & (end_l | (~less & ~same));
-  assign send_end = decide & end_l & end_r & ~absent;
+  assign win_l    = decide & ~out_hold & ~end_l & (end_r | less);
+  assign win_r    = decide & ~out_hold & ~end_r & (end_l | (~less & ~same));
+  assign send_end = decide & ~out_hold & end_l & end_r & ~absent;
   assign tie_req  = decide & ~end_l & ~end_r & same;
 
   // Pops without a tie come from the rank compare. The resolver's winner side comes

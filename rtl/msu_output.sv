@@ -12,6 +12,7 @@ module msu_output
   input  logic                       push,
   input  entry_t                     push_data,
   output logic                       full,
+  output logic                       hold,
   input  logic                       root_tie,
 
   output logic [1:0]                 read,
@@ -123,9 +124,10 @@ module msu_output
 
   // A refused read holds the root's next push. Each key-port cycle that a resolver
   // takes from the output side is so given back at once, and the reads behind it
-  // are not left due for good, ahead of the next tie of their group. A root that
-  // waits for its own tie pushes nothing anyway, and is not held, so that its tie
-  // request stays up until the answer.
+  // are not left due for good, ahead of the next tie of their group. The hold stops
+  // pushes only, so the root can still raise its own tie and take the port while
+  // the refused reads wait. A refusal while the root waits for its tie sets no hold,
+  // because that wait already costs the pushes.
   logic hold_q;
 
   always_ff @(posedge clk) begin
@@ -135,7 +137,8 @@ module msu_output
       hold_q <= reading & ~granted & ~root_tie;
   end
 
-  assign full = full_q | hold_q;
+  assign full = full_q;
+  assign hold = hold_q;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
     logic pushed;

@@ -12,6 +12,7 @@ module msu_resolver
   output logic                   ready,
   input  logic                   start,
   input  logic [NODE_W-1:0]      node,
+  input  logic                   root,
   input  logic [SLOT_W-1:0]      slot_a,
   input  logic [SLOT_W-1:0]      slot_b,
   input  logic [1:0]             start_read,
@@ -19,6 +20,7 @@ module msu_resolver
 
   output logic [1:0]             read,
   output logic [1:0]             second,
+  output logic [1:0]             urgent,
   output logic [1:0][ADDR_W-1:0] read_addr,
   input  logic [1:0]             grant,
   input  logic [1:0][KEY_W-1:0]  key_rdata,
@@ -82,6 +84,7 @@ module msu_resolver
 
     assign read[g]      = start_read[g] | open_read_a[g] | open_read_b[g];
     assign second[g]    = second_a[g] | second_b[g];
+    assign urgent[g]    = (start_read[g] & root) | ((open_read_a[g] | open_read_b[g]) & (node_held == NODE_W'(NODES - 1)));
     assign read_addr[g] = open_read_a[g] ? slot_addr(slot_a_held)
                         : open_read_b[g] ? slot_addr(slot_b_held)
                         : start_addr[g];

@@ -20,6 +20,7 @@ module msu_tie_arbiter
   input  logic [1:0]                   resolver_ready,
   output logic [1:0]                   resolver_start,
   output logic [1:0][NODE_W-1:0]       resolver_node,
+  output logic [1:0]                   resolver_root,
   output logic [1:0][SLOT_W-1:0]       resolver_slot_a,
   output logic [1:0][SLOT_W-1:0]       resolver_slot_b,
   output logic [1:0][1:0]              resolver_start_read,
@@ -252,6 +253,8 @@ module msu_tie_arbiter
     assign resolver_start_addr[1][g] = give_read[ADDR_W*g +: ADDR_W];
   end
 
+  assign resolver_root[0]   = first[NODES-1];
+  assign resolver_root[1]   = give[1][NODES-1];
   assign resolver_node[0]   = first_node;
   assign resolver_slot_a[0] = first_slot_a;
   assign resolver_slot_b[0] = first_slot_b;
