@@ -66,16 +66,20 @@ route: $(MACRO_VIEWS)
 
 # ECOs on the routed database, each from its own extraction, ahead of fill and GDS: SLVT on
 # the paths that fail, then earlier read clocks for the key macros whose answer half is
-# short, then SLVT again on what the clock move leaves, then clock skew for the endpoints
-# that are still short, in two rounds with an extraction between them, and last the marker
-# repair, which routes again the nets of the markers that the last routing left (a short
-# there fails sign-off's LVS). A swap keeps the wires, so the clock ECOs time the swapped
-# database on the extraction before the swap.
+# short, then SLVT again on what the clock move leaves, and last the marker repair, which
+# routes again the nets of the markers that the last routing left (a short there fails
+# sign-off's LVS). A swap keeps the wires, so the clock ECO times the swapped database on
+# the extraction before the swap. After its rounds on one path an endpoint, each swap takes
+# up to ECO_SWAP_PATHS paths an endpoint within ECO_SWAP_PATHS_MARGIN of failing, because a
+# key macro's 64 read-data bits have their own first cells and one path an endpoint reaches
+# few of them (run 036: -31.8 ps after such rounds, against -42.1 ps before them).
+# The two clock-skew rounds of run 033 (flow/scripts/eco_skew.tcl) lost slack where their
+# estimates promised a gain, and are no longer made.
+ECO_SWAP_PATHS := 200
+ECO_SWAP_PATHS_MARGIN := 5
 ECO_ODB := $(RESULTS)/5_4_eco.odb
 CLOCK_ODB := $(RESULTS)/5_5_clock.odb
 SLVT2_ODB := $(RESULTS)/5_6_eco.odb
-SKEW1_ODB := $(RESULTS)/5_7_skew.odb
-SKEW2_ODB := $(RESULTS)/5_8_skew.odb
 PORTS_ODB := $(RESULTS)/5_9_ports.odb
 MARKERS_ODB := $(RESULTS)/5_10_markers.odb
 PORT_CLOCK_ODB := $(RESULTS)/5_11_port_clock.odb
@@ -89,7 +93,8 @@ $(RESULTS)/5_3_fillcell.odb: | $(MACRO_VIEWS)
 $(ECO_ODB): $(RESULTS)/5_3_fillcell.odb
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SLVT_OUTPUT=5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SLVT_OUTPUT=5_4_eco.odb \
+	  ECO_SWAP_PATHS=$(ECO_SWAP_PATHS) ECO_SWAP_PATHS_MARGIN=$(ECO_SWAP_PATHS_MARGIN)
 	cp $(ECO_ODB) $(RESULTS)/5_route.odb
 
 clock_eco: $(CLOCK_ODB)
@@ -101,20 +106,12 @@ $(CLOCK_ODB): $(ECO_ODB)
 $(SLVT2_ODB): $(CLOCK_ODB)
 	cp $(CLOCK_ODB) $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_SLVT_OUTPUT=5_6_eco.odb
-
-$(SKEW1_ODB): $(SLVT2_ODB)
-	cp $(SLVT2_ODB) $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_skew.tcl RUN_LOG_NAME_STEM=5_7_skew ECO_SKEW_OUTPUT=5_7_skew
-
-$(SKEW2_ODB): $(SKEW1_ODB)
-	cp $(SKEW1_ODB) $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_skew_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_skew.tcl RUN_LOG_NAME_STEM=5_8_skew ECO_SKEW_OUTPUT=5_8_skew
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_SLVT_OUTPUT=5_6_eco.odb \
+	  ECO_SWAP_PATHS=$(ECO_SWAP_PATHS) ECO_SWAP_PATHS_MARGIN=$(ECO_SWAP_PATHS_MARGIN)
 
 # scan chain ends, port buffers and hold, on their own extraction (flow/scripts/eco_test_ports.tcl)
-$(PORTS_ODB): $(SKEW2_ODB)
-	cp $(SKEW2_ODB) $(RESULTS)/5_route.odb
+$(PORTS_ODB): $(SLVT2_ODB)
+	cp $(SLVT2_ODB) $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_ports_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_test_ports.tcl RUN_LOG_NAME_STEM=5_9_ports ECO_PORTS_OUTPUT=5_9_ports
 
@@ -133,11 +130,11 @@ done; \
 test -f $(2)
 endef
 
-# the report of the last routing: a skew round that moved nothing routes nothing
+# the reports of the routings since the detailed route
 $(MARKERS_ODB): $(PORTS_ODB)
 	$(call markers_rounds,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_markers.tcl \
 	  MARKERS_INPUT=5_9_ports.odb MARKERS_SDC=5_route.sdc MARKERS_OUTPUT=5_10_markers MARKERS_SCOPE=confirmed \
-	  MARKERS_REPORTS="5_9_ports_drc.rpt 5_8_skew_drc.rpt 5_7_skew_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt",$(MARKERS_ODB),5_10_markers)
+	  MARKERS_REPORTS="5_9_ports_drc.rpt 5_5_clock_drc.rpt 5_route_drc.rpt",$(MARKERS_ODB),5_10_markers)
 
 # port registers' clocks and the nets of the router's markers above M2, on their own
 # extraction (flow/scripts/eco_port_clock.tcl)

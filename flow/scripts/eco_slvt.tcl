@@ -42,6 +42,24 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
   }
 }
 
+# The paths that are left, many an endpoint and with a small margin, so that the parallel
+# paths from a key macro's read data are reached as well (run 036: -42.1 ps after the rounds
+# above, -31.8 ps after five of these)
+if {[info exists ::env(ECO_SWAP_PATHS)] && $::env(ECO_SWAP_PATHS) > 1} {
+  for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
+    if {[sta::worst_slack_cmd max] >= 0} {
+      break
+    }
+    set swapped [swap_to_slvt $::env(ECO_SWAP_PATHS_MARGIN) $::env(ECO_SWAP_SHARE) $::env(ECO_HOLD_FLOOR) 1 \
+      $::env(ECO_SWAP_PATHS)]
+    read_extracted
+    report_corners "Round $round of $::env(ECO_SWAP_PATHS) paths an endpoint"
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
 # slew, from the extracted parasitics
 if {[swap_slew_drivers] > 0} {
   read_extracted

@@ -14,7 +14,7 @@ proc hold_slack {name} {
   return $slack
 }
 
-proc swap_to_slvt {margin share {hold_floor ""} {passes 4}} {
+proc swap_to_slvt {margin share {hold_floor ""} {passes 4} {paths 1}} {
   set block [ord::get_db_block]
   set cells 0
   set slvt 0
@@ -35,7 +35,7 @@ proc swap_to_slvt {margin share {hold_floor ""} {passes 4}} {
     # worst paths first, so that the limit leaves out the least critical cells
     set names [dict create]
     set ranked {}
-    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count $paths] {
       lappend ranked [list [get_property $path slack] $path]
     }
     foreach entry [lsort -real -index 0 $ranked] {
