@@ -443,8 +443,6 @@ module firenze_msu
   logic [ADDR_W-1:0]             output_addr;
 
   msu_tie_arbiter u_tie_arbiter (
-    .clk                 (clk_resolver),
-    .rst                 (core_rst),
     .tie_req             (tie_req),
     .tie_slot_l          (tie_slot_l),
     .tie_slot_r          (tie_slot_r),

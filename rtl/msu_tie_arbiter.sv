@@ -1,14 +1,11 @@
-// Tie arbiter. Waiting nodes are given to free resolvers in round-robin order,
-// starting after the node served last, and up to two nodes are given in one cycle,
+// Tie arbiter. Waiting nodes are given to free resolvers in a fixed order, the
+// node nearest the root first, and up to two nodes are given in one cycle,
 // combinationally in the cycle of the request. A node stays masked while its
 // resolver serves it, including the answer cycle in which its tie_req is still
 // high. Each resolver's answer is routed back to the node it serves.
 module msu_tie_arbiter
   import msu_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         rst,
-
   input  logic [NODES-1:0]             tie_req,
   input  logic [NODES-1:0][SLOT_W-1:0] tie_slot_l,
   input  logic [NODES-1:0][SLOT_W-1:0] tie_slot_r,
@@ -46,19 +43,21 @@ module msu_tie_arbiter
     end
   end
 
-  // Round-robin order is the waiting nodes above the last one given, then the
-  // rest. We lay both parts out as one 30-bit vector in that order, so the first
-  // and second requests are found by parallel prefix counts that saturate at two,
-  // in five levels. The two halves of each result are then merged.
-  localparam int ORDER_W = 2 * NODES;
+  // A node nearer the root goes first, because the records that its tie holds up
+  // are needed at the root sooner. Node numbers grow towards the root, so the order
+  // is the waiting vector reversed, and the first and second requests are found by
+  // parallel prefix counts that saturate at two, in four levels.
+  localparam int ORDER_W = NODES;
   localparam int LEVELS  = $clog2(ORDER_W);
 
-  logic [NODES-1:0]   above;
   logic [NODES-1:0]   waiting;
   logic [ORDER_W-1:0] order;
 
   assign waiting = tie_req & ~served[0] & ~served[1];
-  assign order   = {waiting & ~above, waiting & above};
+
+  for (genvar j = 0; j < ORDER_W; j++) begin : rank
+    assign order[j] = waiting[NODES-1-j];
+  end
 
   // at least one and at least two requests at or below each position
   logic [LEVELS:0][ORDER_W-1:0] one_upto;
@@ -120,15 +119,13 @@ module msu_tie_arbiter
   logic             waiting_one;
   logic             waiting_two;
 
-  assign first       = first_order[NODES-1:0] | first_order[ORDER_W-1:NODES];
-  assign second      = second_order[NODES-1:0] | second_order[ORDER_W-1:NODES];
+  for (genvar n = 0; n < NODES; n++) begin : pick
+    assign first[n]  = first_order[NODES-1-n];
+    assign second[n] = second_order[NODES-1-n];
+  end
+
   assign waiting_one = |waiting;
   assign waiting_two = count_tree_two[COUNT_LEVELS][0];
-
-  logic [1:0][NODES-1:0] give;
-
-  assign give[0] = first;
-  assign give[1] = resolver_ready[0] ? second : first;
 
   assign resolver_start[0] = resolver_ready[0] & waiting_one;
   assign resolver_start[1] = resolver_ready[1] & (resolver_ready[0] ? waiting_two : waiting_one);
@@ -187,7 +184,7 @@ module msu_tie_arbiter
   end
 
   // The reads of the first and second waiting node come from a find-first tree over
-  // the same 30-bit order, which carries the reads along with the counts. This is
+  // the same order, which carries the reads along with the counts. This is
   // shorter than the one-hot selects above followed by an AND-OR over the nodes,
   // and it feeds the key-port addresses. A subtree's first and second are only
   // valid with its counts, so the counts at the top mask the result.
@@ -202,7 +199,7 @@ module msu_tie_arbiter
   for (genvar j = 0; j < LEAVES; j++) begin : leaf
     if (j < ORDER_W) begin : used
       assign tree_one[0][j]   = order[j];
-      assign tree_first[0][j] = node_read[j % NODES];
+      assign tree_first[0][j] = node_read[NODES-1-j];
     end else begin : padding
       assign tree_one[0][j]   = 1'b0;
       assign tree_first[0][j] = '0;
@@ -253,36 +250,14 @@ module msu_tie_arbiter
     assign resolver_start_addr[1][g] = give_read[ADDR_W*g +: ADDR_W];
   end
 
-  assign resolver_root[0]   = first[NODES-1];
-  assign resolver_root[1]   = give[1][NODES-1];
+  assign resolver_root[0]   = waiting[NODES-1];
+  assign resolver_root[1]   = ~resolver_ready[0] & waiting[NODES-1];
   assign resolver_node[0]   = first_node;
   assign resolver_slot_a[0] = first_slot_a;
   assign resolver_slot_b[0] = first_slot_b;
   assign resolver_node[1]   = resolver_ready[0] ? second_node : first_node;
   assign resolver_slot_a[1] = resolver_ready[0] ? second_slot_a : first_slot_a;
   assign resolver_slot_b[1] = resolver_ready[0] ? second_slot_b : first_slot_b;
-
-  // round-robin pointer, kept as the mask of nodes above the last one given
-  logic [NODES-1:0] last;
-  logic [NODES-1:0] above_next;
-
-  assign last = resolver_start[1] ? give[1] : give[0];
-
-  for (genvar n = 0; n < NODES; n++) begin : pointer
-    if (n == 0) begin : lowest
-      assign above_next[n] = 1'b0;
-    end else begin : higher
-      assign above_next[n] = |last[n-1:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      above <= '0;
-    end else if (|resolver_start) begin
-      above <= above_next;
-    end
-  end
 
   // Answers back to the nodes. A node reads the ranks and winner side only with
   // its tie_done, so they are selected but not cleared.
