@@ -179,16 +179,21 @@ Flow runs are recorded in runs/.
      - A resolver's second read goes ahead of an output read of age 1, and an output
        read of age 2 goes first of all, so its wait stays bounded at two cycles
        (Firenze-MSU specification, msu_keyport). A refused output read holds the
-       root's next push, except while the root waits for its own tie, so the key-port
-       cycles that a pair takes are given back at once (Firenze-MSU specification,
-       msu_output).
-     - bench workload at FIFO depths 2 and 6, and portwait
-     - The priority and the hold are in the RTL. A lone tie within a group costs
-       two cycles at every FIFO depth, and the workload's group-0 phase gives 0.8094
-       at depths 2 and 6. Two ties of one group open at once cost four cycles at
-       depths 4 to 6, but five or six at depths 2 and 3, and the workload's phase of
-       tie pairs gives 0.7759 at depth 2 against the required 0.8 (open, signoff/pending
-       bench_rate_ties_depth2; see Verification, Workload).
+       root's pushes in the next cycle, except while the root waits for its own tie,
+       so the key-port cycles that a tie takes are given back at once; the hold stops
+       pushes only, so a held root still raises its tie (msu_output). The root's tie
+       reads go ahead of every other tie's, and the tie arbiter serves the node
+       nearest the root first (msu_tie_arbiter and msu_resolver).
+     - bench workload at every FIFO depth from 2 to 6 (``make bench_depths``), its
+       phases of tie pairs at the root and below one per distance from 1 to 7, and
+       portwait; fixed pairs in ``make bench_pairs``
+     - In the RTL of commit c22d206. A lone tie within a group costs two cycles at
+       every FIFO depth, and a pair of open ties four at depths 5 and 6, at every
+       distance from 1 to 7 records. The workload's lowest tie rate is 0.8094 at
+       depths 4, 5 and 6, against 0.7752 on the RTL before (the phase five records
+       apart, depth 6). Open at depths 2 and 3 (0.7564 and 0.7974, pairs one record
+       apart), and at depth 4 for fixed pairs below the root two records apart
+       (0.7817): signoff/pending bench_rate_ties_depth2 and bench_rate_ties_depth3.
    * - R15
      - A core reset alone returns CONFIG.RUNS to 16. A writer that restarts with
        fewer runs leaves the other runs without tlast, and the next batch never

@@ -164,8 +164,9 @@ Records leave as soon as the merge can decide them, which needs a record or the
 batch end of every active run. An active run that sends nothing therefore stops
 the merge, and the last record of a batch leaves only after every active run's
 s_axis_tlast has arrived. No bound is given on how long the merge takes to decide
-a record, beyond the round robin of tie requests (see Requests that meet). In
-simulation it took about 120 cycles when every decision of every node tied. Runs
+a record. In simulation it took about 120 cycles when every decision of every
+node tied, with the round-robin tie order that the arbiter had before its fixed
+order. Runs
 can interleave freely on the input, and records of the next batch of a run can
 arrive before the current batch has left. A record whose code is wrong but not
 malformed (offset 8 with a non-zero value, say) is merged by its code as given,
@@ -231,17 +232,24 @@ codes of two records meeting at a node are equal, makes that node read both keys
 A tie between runs of different slot groups (run index even against odd) costs
 the node one cycle. A tie within one group costs the output two cycles while no
 other tie of that group is open. Where two ties of one group are open at the same
-time, the second waits for the first one's two key reads and for the output reads
-that fall due meanwhile (up to two). At FIFO_DEPTH 4 to 6 such a pair costs the
-output four cycles. At FIFO_DEPTH 2 and 3 the FIFOs on a winning run's path hold
-too few records to cover that wait, and a pair on that path costs up to five
-cycles, or six at depth 2 when neither tie is at the root.
+time, a tie at the root waits only for output reads that are two cycles late, and
+any other tie waits for the first one's two key reads and for the output reads
+that fall due meanwhile (up to two). A pair of ties of one group on a winning
+run's path, 1 to 7 of its records apart, costs the output four cycles at
+FIFO_DEPTH 5 and 6. At FIFO_DEPTH 2 to 4 the FIFOs on that path hold too few
+records to cover the lower node's wait when both ties are raised in the same
+cycle, which happens for pairs one record apart at depths 2 and 3 and for pairs
+below the root two records apart at depth 4. Such a pair costs five cycles, or six
+at depth 2 when its lower tie is at level 2.
 With fewer than one node decision in 32 tied, the unit sustains at least 0.8
-records per cycle, except at FIFO_DEPTH 2 and 3 when a run that wins alone meets
-such pairs on its path: with a pair in every 16 of its records it gives 0.75 to 0.78
-records per cycle. Each batch end costs the output one cycle. In revision B with
-CONFIG.SHORTCUT = 1, two records that are both coded as full-key matches at a node
-are not a tie and cost no cycle.
+records per cycle at FIFO_DEPTH 5 and 6. At FIFO_DEPTH 2 to 4, a run that wins
+alone and meets the pairs named above on its path, a pair in every 16 of its
+records, gives 0.75 to 0.78 records per cycle. Where ties are far
+denser, each tie within a group costs more: with a tie on every record of a run
+that wins alone, at levels 2 and 3 in turn, the unit gives 0.44 records a cycle at
+FIFO_DEPTH 6 (2.5 cycles a tie). Each batch end costs the output one cycle. In
+revision B with CONFIG.SHORTCUT = 1, two records that are both coded as full-key
+matches at a node are not a tie and cost no cycle.
 
 The other figures hold at every FIFO_DEPTH from 2 to 6. The block is delivered at 6.
 
@@ -381,16 +389,18 @@ outcomes are fixed as follows.
      - never in the same cycle: a slot is read only after its write has completed,
        and written again only after its credit has been returned
    * - key read port of one slot group, wanted by the output side and by the two tie resolvers
-     - in order of priority: an output read of age 2, the second read of a resolver
-       that holds one key (resolver 0 before 1), an output read of age 1, a
+     - in order of priority: an output read of age 2, a key read of the root's tie,
+       the second read of a resolver that holds one key (resolver 0 before 1), an
+       output read of age 1, a
        resolver's first read (resolver 0 before 1), and an output read of age 0. An
        output read's age counts the edges that have passed from the first edge at
        which it could be read (the second edge after its record won the merge) on,
        and saturates at 2, so no output read waits longer than two cycles. A
        refused output read stops the root node from passing on a winner in the
-       next cycle, unless the root is waiting for its own tie
+       next cycle, unless the root is waiting for its own tie, but the root can
+       still raise its own tie in that cycle
    * - tie requests from the fifteen nodes
-     - served round-robin by the two resolvers, so a node waits behind at most fourteen others
+     - served by the two resolvers in a fixed order, the node nearest the root first
    * - credit port, wanted by a slot release and by a malformed record
      - the slot release goes first; malformed credits wait, in a free order
    * - CONFIG write against a batch in progress

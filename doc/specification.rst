@@ -267,6 +267,11 @@ reaches the key macros' address pins in that same cycle, and it stays high until
 node pushes there, so the room is still there when the answer comes. ``busy`` is
 set while either FIFO holds an entry or a tie is waiting.
 
+The root has one more input, ``out_hold`` (the output unit's ``hold``), which
+stops its pushes and sentinels but not its decisions, so a held root still raises
+its tie and its resolver can read keys while the output side catches up. The other
+nodes have the input tied low.
+
 A sentinel that ends a batch leaves as one sentinel, and the next batch's heads
 are coded against the base again, which is what the node's previous output (the
 sentinel) stands for.
@@ -281,7 +286,7 @@ are::
 
    shortcut = shortcut_enable & decide & ~absent_l & ~absent_r
             & ({head_l.end_mark, rank_l} == '0) & ({head_r.end_mark, rank_r} == '0);
-   win_l    = decide & ~end_l & (end_r | less | shortcut);
+   win_l    = decide & ~out_hold & ~end_l & (end_r | less | shortcut);
    tie_req  = decide & ~end_l & ~end_r & same & ~shortcut;
 
 Everything else in the node, win_r and send_end included, is as in revision A. The
@@ -311,10 +316,14 @@ The TIES counter counts resolver answers (``count_tie`` is the resolvers'
 msu_tie_arbiter and msu_resolver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The arbiter gives waiting nodes to free resolvers in round-robin order, starting
-after the node served last, and never gives a node that a resolver already
-serves. For every node it prepares, from the head slots, which key groups a new tie
-would read and at which addresses, so that the round robin only carries these along
+The arbiter gives waiting nodes to free resolvers in a fixed order, the node
+nearest the root first (the root, then n3, n2 and n1, each level in node order),
+and never gives a node that a resolver already serves. A tie nearer the root holds
+up records that the root needs sooner, so with two ties raised in one cycle the
+upper one's record is not kept waiting behind the lower one's. The root's tie
+always goes to resolver 0 when it is free. The arbiter marks it (``root``), and
+the resolver that serves it marks every key read of that tie ``urgent``. For every node it prepares, from the head slots, which key groups a new tie
+would read and at which addresses, so that the fixed order only carries these along
 to the resolver and the key port. A resolver takes a new tie in the cycle it is given (``start``), so in the
 tie cycle the resolver already asks its key ports for the next edge. Slot a is the
 left head, slot b the right.
@@ -347,34 +356,43 @@ One combinational arbiter for each group's key port. It ranks the output read by
 its age (see msu_output). Its priority order, from highest:
 
 #. an output read of age 2;
+#. a read of the root's tie (marked ``urgent``);
 #. a resolver read marked ``second`` (the resolver holds one key already),
    resolver 0 before resolver 1;
 #. an output read of age 1;
 #. a resolver's first read, resolver 0 before resolver 1;
 #. an output read of age 0.
 
-The first rule bounds the output's wait at two cycles. Under rule 2 a resolver
-finishes its pair before a waiting output read, so a tie within a group costs two
-cycles even while the output side reads that group every cycle, as long as no
-other tie of that group is open. Where two ties of one group are open at the same
-time, the second waits for the first one's two reads and for the output reads that
-fall due meanwhile (up to two). Rules 1 and 2 never meet: a first read is granted
-only when the output read is of age 0 or absent, so in the next cycle, when the
-second read comes, the output read is of age 1 at most.
+The first rule bounds the output's wait at two cycles. The root's tie comes next,
+because no FIFO covers a stall at the root, while a node below it runs on from its
+FIFOs for a few cycles. Under rule 3 a resolver finishes its pair before a waiting
+output read, so a tie within a group costs two cycles even while the output side
+reads that group every cycle, as long as no other tie of that group is open. A
+first read below the root is granted only when the output read is of age 0 or
+absent, so in the next cycle, when its second read comes, the output read is of
+age 1 at most and rules 1 and 3 never meet. The root's first read can go ahead of
+an output read of age 1, which then takes the next cycle before the root's second
+read.
 
-A pair of open ties costs the output at least four cycles, one for each key read,
-and four only when the lower node raised its tie at least two cycles before the
-upper one. When both come in the same cycle T, the root pushed a record in T - 1
-whose read must be granted by T + 2, and both answers must come by T + 4 for the
-root to lose only four pushes. That is five reads in the four cycles T to T + 3,
-so such a pair costs at least five cycles, whatever the order of the reads. At
-FIFO_DEPTH 4 to 6 the FIFOs of a winning run's path keep the lower node two records
-or more ahead, and a pair costs four cycles. A FIFO of depth 2 in steady flow holds
-its head only, because its full flag comes from flops and blocks the push in a
-cycle that also pops, so both ties of a pair on adjacent levels below the root come
-in one cycle. The node of the lower tie then waits for the upper tie's reads and
-the two output reads, and such a pair costs six cycles at depth 2 (five at depth 3,
-and five at depth 2 when one tie is at the root).
+Where two ties of one group are open at the same time, the second waits for the
+first one's two reads and for the output reads that fall due meanwhile (up to
+two), unless it is the root's. The usual case is a winning run that meets a tie
+at the root and, a few records later, one at a node below, which that node sees
+first because it runs ahead of the root by about FIFO_DEPTH - 1 records. The
+lower tie takes the port for one or two cycles, and the refused output reads
+hold the root (see msu_output). The root still raises its own tie while held and
+takes the port ahead of the lower tie's second read, so the root's tie is
+answered while the refused reads wait their two cycles, and the lower tie's
+second read follows. The pair then costs the output four cycles, one for each key
+read, and the lower node's longer wait is covered by its FIFOs to the root.
+
+A FIFO of depth d in steady flow holds d - 1 records, because its full flag comes
+from flops and blocks the push in a cycle that also pops. At FIFO_DEPTH 2 to 4 the
+two ties of a pair are then raised in the same cycle when they are one record
+apart (depths 2 and 3) or, below the root, two records apart (depth 4). The lower
+node waits for the upper tie's reads and for the output reads that fall due, and
+its FIFOs to the root cannot cover that wait: the pair costs five cycles, or six
+at depth 2 when its lower tie is at level 2.
 
 msu_output
 ~~~~~~~~~~
@@ -391,10 +409,10 @@ pointer and the capture pointer load in every cycle in which an entry waits to b
 read, with the grant only choosing their next value, so their clock gates see an
 early enable.
 
-A read that the port refuses holds the root's next push: ``full`` rises for the
-following cycle. The exception is a refusal while the root waits for its own tie
-(``root_tie``), because its tie request must stay up until the answer and a root
-that waits pushes nothing anyway. Each key-port cycle that a resolver takes from
+A read that the port refuses holds the root's next push: ``hold`` rises for the
+following cycle. The hold stops the root's pushes, not its decisions, so a held
+root can still raise its own tie. The exception is a refusal while the root waits
+for its own tie (``root_tie``), because a root that waits pushes nothing anyway. Each key-port cycle that a resolver takes from
 the output side is thus given back at once, and the output reads behind it do not
 pile up at age 2 ahead of the next tie of their group. The hold delays no read
 already in the buffer, so a slot is released within four cycles of the root's
@@ -490,7 +508,7 @@ that rests on the macro's view is an estimate. Three paths set the cycle:
      - head registers, 36-bit rank compare, select, pop, next head of the node and, through
        a push into an empty FIFO, the head of its parent
    * - tie request
-     - head registers, rank equality, round robin over fifteen nodes, resolver, key-port
+     - head registers, rank equality, fixed order over fifteen nodes, resolver, key-port
        priority, address pins of four key macros across the band (setup 50 ps in the
        typical view, 72 ps at SS)
    * - tie answer

@@ -117,39 +117,98 @@ share 0.0304). ``make bench_depths`` gave this phase 0.8094 records a cycle at
 FIFO_DEPTH 2 and at 6, against 0.8094 and 0.7847 on the RTL of commit 2ac0a2a, before
 a refused output read held the root's next push.
 
-A last phase runs the same way with two ties of one group open at once. A random run
-wins alone, and after every 14 or 15 of its records one record ties with a run of its
-group at a higher level and the next one with a run of its group at a lower level
-(levels 3 and 2, the root and 2, or the root and 3, at random), for a tie share of
-0.0296. It gives 0.7759 records a cycle at FIFO_DEPTH 2, below the required 0.8, and
-0.8219 at 6 (``make bench_depths`` at commit 3823b87, run 034); the depth-2 figure stands in
-signoff/pending. The
-``pairs`` run measures fixed pairs on run 0's path, and ``make bench_pairs`` runs it at
-depths 2, 3, 4 and 6:
+A phase runs the same way with two ties of one group open at once. A random run
+wins alone, and every 16 or 17 of its records one record ties with a run of its group
+at a higher level and a record 1 to 7 records later with a run of its group at a lower
+level (levels 3 and 2, the root and 2, or the root and 3, at random), for a tie share of
+0.0296. Seven short phases then do the same with the upper tie always at the root and
+the lower one at level 2 or 3, one phase for each distance from 1 to 7 records (tie
+shares 0.0292 to 0.0298), because only some distances cost a cycle and a mix of them
+hides it. On the RTL before commit 203d6e1 the phase five records apart gave 0.7752 at
+FIFO_DEPTH 6 and four records apart 0.7899, below the required 0.8. ``make bench_depths``
+at commit c22d206 gives the workload's lowest tie rate as:
 
 .. list-table::
    :header-rows: 1
 
-   * - partners
+   * - FIFO_DEPTH
+     - rate_ties
+     - lowest phase
+   * - 2
+     - 0.7564
+     - root and below, 1 record apart
+   * - 3
+     - 0.7974
+     - root and below, 1 record apart
+   * - 4, 5, 6
+     - 0.8094
+     - ties within group 0 on the path of run 0
+
+Depths 2 and 3 stand in signoff/pending. The ``pairs`` run measures fixed pairs on run
+0's path, a pair in every 16 of its records, with the distance from the first tie to the
+second as ``+distance``, and ``make bench_pairs`` runs it at every depth (commit
+c22d206):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partners, distance
      - depth 2
      - depth 3
      - depth 4
+     - depth 5
      - depth 6
-   * - runs 4 and 2 (levels 3 and 2)
-     - 0.7480
+   * - runs 4 and 2 (levels 3 and 2), 1
+     - 0.7484
      - 0.7808
      - 0.8186
      - 0.8186
-   * - runs 8 and 2 (the root and level 2)
-     - 0.7808
-     - 0.8176
-     - 0.8176
-     - 0.8176
-   * - runs 8 and 4 (the root and level 3)
-     - 0.7808
-     - 0.7808
+     - 0.8186
+   * - runs 4 and 2, 2
      - 0.8166
      - 0.8176
+     - 0.7817
+     - 0.8186
+     - 0.8186
+   * - runs 4 and 2, 3
+     - 0.8176
+     - 0.8176
+     - 0.8186
+     - 0.8186
+     - 0.8186
+   * - runs 8 and 2 (the root and level 2), 1
+     - 0.7484
+     - 0.8176
+     - 0.8176
+     - 0.8176
+     - 0.8176
+   * - runs 8 and 2, 2
+     - 0.7812
+     - 0.8176
+     - 0.8176
+     - 0.8176
+     - 0.8176
+   * - runs 8 and 2, 5 and 6
+     - 0.8176
+     - 0.8186
+     - 0.8186
+     - 0.8186
+     - 0.8186
+   * - runs 8 and 4 (the root and level 3), 1
+     - 0.7812
+     - 0.7812
+     - 0.8166
+     - 0.8176
+     - 0.8176
+   * - runs 8 and 4, 4 and 5
+     - 0.8176
+     - 0.8176
+     - 0.8176
+     - 0.8176 and 0.8186
+     - 0.8176 and 0.8186
+
+Before commit 203d6e1, runs 8 and 2 five or six records apart gave 0.7831 at depth 6,
+and runs 8 and 4 four or five apart 0.7827 and 0.7831.
 
 With 18 records in a period, 0.818 is four cycles a pair, 0.781 five and 0.748 six.
 
@@ -268,8 +327,8 @@ or for the polls a scratch copy of the bench.
      - ``BENCH FAIL cycle 7621: STATUS.idle reads 0, but the unit has been empty since cycle 7529``,
        with the batch parked in the output buffer
    * - make bench_depths
-     - signoff/pending without its bench_rate_ties_depth2 row, on the RTL of f3097e0
-     - ``FIFO_DEPTH 2: rate_ties 0.7759 is below 0.8``, and make stops (exit 2)
+     - signoff/pending without a bench_rate_ties_depth3 row, on the RTL of c22d206
+     - ``FIFO_DEPTH 3: rate_ties 0.7974 is below 0.8``, and make stops (exit 2)
 
 All twelve runs of the main bench pass on the first two copies, as the section below
 expects.
@@ -278,9 +337,8 @@ Results
 -------
 
 From the CI function check (``signoff run --only lock,design,bench,coverage,mutants``)
-at commit 165c9e7, on a clean clone. At commit 3823b87, with the workload's tie-pair
-phase, the same check on a clean clone passed with the same bench figures except
-bench_tie_share_min, 0.0296 (the coverage counts were not read out there):
+on the RTL of commit c22d206 with the bench of the commit that follows it, in the working
+tree (run 037's notes):
 
 .. list-table::
    :header-rows: 1
@@ -295,23 +353,23 @@ bench_tie_share_min, 0.0296 (the coverage counts were not read out there):
      - 0.8094
      - at least 0.8
    * - bench_tie_share_min, bench_tie_share_max
-     - 0.0297, 0.0304
+     - 0.0292, 0.0304
      - 0.028 to 0.0312
    * - portwait rate
      - 0.8407
      -
    * - line coverage
-     - 99.57% (464 of 466)
+     - 99.57% (460 of 462)
      - at least 90%
    * - branch coverage
-     - 98.99% (293 of 296)
+     - 98.98% (292 of 295)
      - at least 90%
    * - mutants caught, all
      - 28 of 30 by the main bench, 30 of 30 with the probe bench (one more proved
        equivalent)
      - at least 85%
    * - mutants caught, control
-     - 20 of 20 (three more proved equivalent)
+     - 20 of 20 (two more proved equivalent)
      - at least 70%
 
 The lines not reached are msu_apb's refusal of a new access while the previous

@@ -5,7 +5,7 @@ PLACED_ODB := $(RESULTS)/3_place.odb
 
 # the first RTL revision that passes with the same-group tie repair, which later RTL matches
 # cycle for cycle
-IDENTITY_REFERENCE := f3097e087e73482ce2dd336074a130447ca4e1d1
+IDENTITY_REFERENCE := c22d2061457731bb676a788c2dbbd1673060ea76
 
 .PHONY: ci model_check function probe_bench bench_depths bench_pairs identity early check_placed
 
@@ -36,13 +36,13 @@ probe_bench:
 	  grep -q "BENCH PASS" $(PROBE_DIR)/$$test.log || exit 1; \
 	done
 
-# The main bench at the smallest and largest accepted FIFO depth, with the runs whose
+# The main bench at every accepted FIFO depth, with the runs whose
 # figures depend on it. The bench must not override the design's parameters, so each depth
 # builds a copy of the top with that default. The C++ is compiled at -O0, which builds in
 # under half a minute instead of two, while both runs still take seconds. Each run must
 # pass and keep the interface's 0.8 records a cycle with ties; a depth whose rate falls short
 # passes only while signoff/pending lists it as bench_rate_ties_depthN.
-BENCH_DEPTHS := 2 6
+BENCH_DEPTHS := 2 3 4 5 6
 BENCH_DEPTH_DIR := build/bench_depths
 BENCH_TIES_RATE := 0.8
 
@@ -99,18 +99,25 @@ check_placed:
 	PLACED_ODB=$(PLACED_ODB) openroad -exit -no_init -threads 1 scripts/check_placed.tcl
 
 # Fixed pairs of open ties within group 0 on run 0's path (the bench's pairs run), at the
-# depths where their cost differs. The rates are measured for the documents, not judged.
-BENCH_PAIRS_DEPTHS := 2 3 4 6
-BENCH_PAIRS := 4,2 8,2 8,4
+# depths where their cost differs. An entry names the runs of the higher-level and the
+# lower-level partner and, optionally, the distance in winner records from the first tie
+# to the second (1, adjacent records, when left out). The rates are measured for the
+# documents, not judged.
+BENCH_PAIRS_DEPTHS := 2 3 4 5 6
+BENCH_PAIRS := 4,2 4,2,2 4,2,3 8,2 8,2,2 8,2,5 8,2,6 8,4 8,4,4 8,4,5
 
 bench_pairs:
 	@for depth in $(BENCH_PAIRS_DEPTHS); do \
 	  dir=build/bench_pairs/depth$$depth; \
 	  $(bench_build); \
 	  for pair in $(BENCH_PAIRS); do \
-	    log=$$dir/pairs_$${pair%,*}_$${pair#*,}.log; \
-	    $$dir/bench +test=pairs +higher=$${pair%,*} +lower=$${pair#*,} > $$log 2>&1; \
+	    set -- $$(echo $$pair | tr , " "); \
+	    higher=$$1; \
+	    lower=$$2; \
+	    distance=$${3:-1}; \
+	    log=$$dir/pairs_$${higher}_$${lower}_$$distance.log; \
+	    $$dir/bench +test=pairs +higher=$$higher +lower=$$lower +distance=$$distance > $$log 2>&1; \
 	    grep -q "BENCH PASS" $$log || { grep -H "BENCH FAIL" $$log || echo "$$log: no BENCH PASS"; exit 1; }; \
-	    echo "FIFO_DEPTH $$depth, partners on runs $$pair: $$(sed -n 's/^FIGURE pairs_rate //p' $$log) records a cycle"; \
+	    echo "FIFO_DEPTH $$depth, partners on runs $$higher,$$lower at distance $$distance: $$(sed -n 's/^FIGURE pairs_rate //p' $$log) records a cycle"; \
 	  done; \
 	done

@@ -47,8 +47,8 @@ module msu_keyport
 
   // Every request is granted to someone, so ren needs no grant. In the address
   // select a late output read, known from flops, decides first. The root's reads
-  // come next, and a new tie's first read follows the round robin late in the
-  // cycle, so the other classes from flops are settled apart and chosen last.
+  // come next, and a new tie's first read follows the arbiter late in the cycle,
+  // so the other classes from flops are settled apart and chosen last.
   logic              settled;
   logic [ADDR_W-1:0] settled_addr;
   logic [ADDR_W-1:0] first_addr;

@@ -432,3 +432,14 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
      - \-
      - \-
+   * - :doc:`037-tie-pairs-root-first`
+     - 2026-12-27
+     - c22d206 (RTL), 728ed36 (flow)
+     - in progress (see the record)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,661.0 um2 at synthesis, with the macros
+     - 51.4% at the floorplan

@@ -195,5 +195,5 @@ sources.VSS = [
 [[fault]]
 name = "keyport_priority"
 patch = "tests/faults/keyport_priority.patch"
-command = "bash scripts/check_identity.sh f3097e087e73482ce2dd336074a130447ca4e1d1"
+command = "bash scripts/check_identity.sh c22d2061457731bb676a788c2dbbd1673060ea76"
 says = "IDENTITY FAIL"

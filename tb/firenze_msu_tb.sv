@@ -634,6 +634,7 @@ module firenze_msu_tb;
     bit [31:0] value;
     int first;
     int winner;
+    string apart;
 
     bench.credit_delay = 2;
     bench.credit_delay_max = 2;
@@ -671,13 +672,26 @@ module firenze_msu_tb;
     bench.ready_mode = READY_AFTER_CREDITS;
     drain("workload, ties within group 0", 40000);
 
-    // the same, with two ties of one group open at once
+    // the same, with pairs of ties of one group 1 to 7 records apart
     winner = bench.random_below(16);
-    bench.add_phase($sformatf("tie pairs within a group on the path of run %0d", winner), 100, 1000, 1'b1);
+    bench.add_phase($sformatf("tie pairs within a group on the path of run %0d, 1 to 7 records apart", winner), 100, 1000, 1'b1);
     bench.gen_pair_path(winner, 1000, 32'h999);
     bench.emit_batch(16);
     bench.ready_mode = READY_AFTER_CREDITS;
     drain("workload, tie pairs within a group", 40000);
+
+    // Pairs at the root and at level 2 or 3, one phase for each distance, because only
+    // some distances cost an extra cycle and a mix of them hides it.
+    for (int distance = 1; distance <= 7; distance++) begin
+      winner = bench.random_below(16);
+      apart = $sformatf("%0d records apart", distance);
+      if (distance == 1) apart = "1 record apart";
+      bench.add_phase($sformatf("tie pairs at the root and below, %s, run %0d winning", apart, winner), 100, 600, 1'b1);
+      bench.gen_root_pairs(winner, 600, distance, 32'hBBB);
+      bench.emit_batch(16);
+      bench.ready_mode = READY_AFTER_CREDITS;
+      drain({"workload, tie pairs ", apart}, 40000);
+    end
     check_counters("workload");
 
     foreach (bench.phase_name[p]) begin
@@ -1515,13 +1529,15 @@ module firenze_msu_tb;
     end
   endtask
 
-  // Fixed tie pairs (+winner, +higher, +lower: runs; +period: winner records a pair),
-  // with the writer of the workload's group phases. The rate is measured, not judged.
+  // Fixed tie pairs (+winner, +higher, +lower: runs; +period: winner records a pair;
+  // +distance: winner records from the first tie of a pair to the second), with the
+  // writer of the workload's group phases. The rate is measured, not judged.
   task automatic test_pairs();
     int winner = 0;
     int higher = 4;
     int lower = 2;
     int period = 16;
+    int distance = 1;
     int batch;
     real rate;
 
@@ -1529,11 +1545,13 @@ module firenze_msu_tb;
     void'($value$plusargs("higher=%d", higher));
     void'($value$plusargs("lower=%d", lower));
     void'($value$plusargs("period=%d", period));
+    void'($value$plusargs("distance=%d", distance));
     bench.credit_delay = 4;
     bench.credit_delay_max = 4;
     bench.ready_mode = READY_AFTER_CREDITS;
-    bench.add_phase($sformatf("pairs on runs %0d and %0d, run %0d winning", higher, lower, winner), 100, 1400, 1'b1);
-    bench.gen_fixed_pairs(winner, higher, lower, 1500, period, 32'h777);
+    bench.add_phase($sformatf("pairs on runs %0d and %0d at distance %0d, run %0d winning", higher, lower, distance, winner),
+                    100, 1400, 1'b1);
+    bench.gen_fixed_pairs(winner, higher, lower, 1600, period, 32'h777, distance);
     bench.emit_batch(16);
     drain("pairs", 60000);
     check_counters("pairs");

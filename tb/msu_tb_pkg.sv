@@ -731,6 +731,19 @@ package msu_tb_pkg;
       end
     endfunction
 
+    // One record on every run above every record of the batch, each with a word 0 of
+    // its own. Nodes without the batch's word 0 on both sides then skip the tie that
+    // end_above gives every node at its first decision.
+    function void end_apart(bit [31:0] word0);
+      key_t key;
+
+      for (int r = 0; r < 16; r++) begin
+        key = '0;
+        key[255:224] = word0 + 32'(r + 1);
+        batch_keys[r].push_back(key);
+      end
+    endfunction
+
     // Run 0 wins alone. After every seventh or eighth of its first records, a partner
     // with the same word 1 and a higher word 2 goes to a random other run of slot group
     // 0, so that the two tie within one group at level 2, level 3 or the root. Records
@@ -760,51 +773,85 @@ package msu_tb_pkg;
       return winner ^ ((1 << (level - 1)) + 2 * random_below(1 << (level - 2)));
     endfunction
 
-    // The winner wins alone. After every 14 or 15 of its records, record p gets a
-    // partner of its group that ties with it at a higher level and record p + 10 one
-    // that ties at a lower level, so that both ties are open at once. With the tie of
-    // every node at its first decision, this keeps the tie share just under 1/32.
+    // The winner wins alone. Every 16 or 17 of its records, record p gets a partner of
+    // its group that ties with it at a higher level and record p + distance, 1 to 7
+    // records on, one that ties at a lower level. Pairs never overlap, and with the tie
+    // of every node at its first decision the tie share stays just under 1/32.
     function void gen_pair_path(int winner, int count, bit [31:0] word0);
       key_t key;
-      int   gap;
       int   kind;
       int   lower = 0;
-      bit   second = 1'b0;
+      int   next;
+      int   distance;
+      int   second = -1;
 
-      gap = random_range(14, 15);
+      next = random_range(14, 15);
+      distance = random_range(1, 7);
       for (int i = 0; i < count; i++) begin
         key = path_key(word0, i);
         batch_keys[winner].push_back(key);
         key[191:160] = 32'd5;
-        if (second) begin
+        if (i == second) begin
           batch_keys[lower].push_back(key);
-          second = 1'b0;
-          gap = random_range(14, 15);
-        end else if (gap == 0 && i + 1 < count) begin
+        end else if (i == next && i + distance < count) begin
           // levels (3, 2), (4, 2) or (4, 3)
           kind = random_below(3);
           batch_keys[group_partner(winner, kind == 0 ? 3 : 4)].push_back(key);
           lower = group_partner(winner, kind == 2 ? 3 : 2);
-          second = 1'b1;
-        end else begin
-          gap--;
+          second = i + distance;
+          next = i + random_range(16, 17);
+          distance = random_range(1, 7);
         end
       end
 
       end_above(word0);
     endfunction
 
-    // The winner wins alone, and in every period of its records the second last gets a
-    // partner on run higher and the last one on run lower. Partners of one group on the
-    // winner's path raise both ties in one cycle at a FIFO depth of 2.
-    function void gen_fixed_pairs(int winner, int higher, int lower, int count, int period, bit [31:0] word0);
+    // The winner wins alone. Every 15 or 16 of its records, record p gets a partner of
+    // its group that ties with it at the root and record p + distance one that ties at
+    // level 2 or level 3, drawn per pair. end_apart leaves the first-decision tie only
+    // to nodes with partners on both sides, which keeps this short batch under a tie
+    // share of 1/32 at that density.
+    function void gen_root_pairs(int winner, int count, int distance, bit [31:0] word0);
       key_t key;
+      int   lower = 0;
+      int   next;
+      int   second = -1;
 
+      if (distance < 1 || distance > 14) fail($sformatf("bench: pair distance %0d is outside 1 to 14", distance));
+      next = random_range(14, 15);
       for (int i = 0; i < count; i++) begin
         key = path_key(word0, i);
         batch_keys[winner].push_back(key);
         key[191:160] = 32'd5;
-        if (i % period == period - 2) batch_keys[higher].push_back(key);
+        if (i == second) begin
+          batch_keys[lower].push_back(key);
+        end else if (i == next && i + distance < count) begin
+          batch_keys[group_partner(winner, 4)].push_back(key);
+          lower = group_partner(winner, random_range(2, 3));
+          second = i + distance;
+          next = i + random_range(15, 16);
+        end
+      end
+
+      end_apart(word0);
+    endfunction
+
+    // The winner wins alone, and in every period of its records record p gets a partner
+    // on run higher and the last one, record p + distance, a partner on run lower.
+    // Partners of one group on the winner's path at distance 1 raise both ties in one
+    // cycle at a FIFO depth of 2.
+    function void gen_fixed_pairs(int winner, int higher, int lower, int count, int period, bit [31:0] word0,
+                                  int distance = 1);
+      key_t key;
+
+      if (distance < 1 || distance >= period)
+        fail($sformatf("bench: pair distance %0d is outside 1 to %0d", distance, period - 1));
+      for (int i = 0; i < count; i++) begin
+        key = path_key(word0, i);
+        batch_keys[winner].push_back(key);
+        key[191:160] = 32'd5;
+        if (i % period == period - 1 - distance) batch_keys[higher].push_back(key);
         if (i % period == period - 1) batch_keys[lower].push_back(key);
       end
 

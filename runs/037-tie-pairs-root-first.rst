@@ -1,0 +1,108 @@
+037 tie pairs at the root and below, and revision A again
+=======================================================
+
+Pairs of ties within one slot group on a winning run's path missed 0.8 records a cycle at
+the delivered FIFO_DEPTH 6 when the upper tie was at the root and the lower one a few
+records later: fixed pairs on runs 8 and 2 five or six records apart gave 0.7831 (a pair
+in every 16 records, 18 records in 23 cycles). The lower node runs about FIFO_DEPTH - 1
+records ahead of the root, so its tie comes first. Its two key reads refuse two output
+reads, the refused reads held the root as full, and a held root raised no tie, so the
+root's tie came up only after the refused reads had gone, behind an output read of age 2.
+The root then lost five pushes for the pair, and the port idled in the root's answer
+cycle.
+
+In any order of the reads under the two-cycle bound on an output read, once the lower tie
+has both reads and the root has pushed in the same cycle as its first one, the root's tie
+cannot be answered before five pushes are lost. The root's tie must therefore be raised
+while the root is held and must take the port before the lower tie's second read.
+
+Changes (bench figures at commit c22d206)
+-----------------------------------------
+
+- 203d6e1: the output's hold is a port of its own and stops only the root's pushes and
+  sentinels, so a held root still raises its tie. The arbiter marks the root's tie, the
+  resolver marks its reads urgent, and the key port grants them after an output read of
+  age 2 and ahead of a second read, an output read of age 1 and any first read.
+- c22d206: the tie arbiter serves waiting nodes in a fixed order, nearest the root first,
+  in place of the round robin. With two ties below the root raised in one cycle, the round
+  robin could serve the lower one first, and the upper one's record then reached the root
+  after both. The arbiter loses its pointer flops and its clock.
+
+Fixed pairs (``make bench_pairs``, ``+test=pairs``), records a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partners, distance, FIFO_DEPTH
+     - f3097e0
+     - 203d6e1
+     - c22d206
+   * - runs 8 and 2, 5 and 6, depth 6
+     - 0.7831
+     - 0.8186
+     - 0.8186
+   * - runs 8 and 4, 4 and 5, depth 6
+     - 0.7827, 0.7831
+     - 0.8176, 0.8186
+     - 0.8176, 0.8186
+   * - runs 4 and 2, 2, depth 3
+     - 0.7480
+     - 0.7480
+     - 0.8176
+   * - runs 4 and 2, 3, depth 4
+     - 0.7488
+     - 0.7488
+     - 0.8186
+   * - runs 8 and 2, 1, depth 2
+     - 0.7808
+     - 0.7484
+     - 0.7484
+
+The workload run has a new phase for each distance from 1 to 7 records, upper tie at the
+root, lower one at level 2 or 3 at random. On f3097e0 at FIFO_DEPTH 6 its phase five
+records apart gave 0.7752 (four apart 0.7899), so bench_rate_ties failed; at c22d206 the
+lowest tie rate is 0.8094 at depths 4, 5 and 6, 0.7974 at 3 and 0.7564 at 2 (``make
+bench_depths``). Every bench run passes at depth 6 (portwait 0.8407 with its exact
+edges), the identity check against c22d206 passes, and the planted key-port fault
+fails it (``IDENTITY FAIL: ports differ``). Revision B's tree (``make revb_tree``) with
+CONFIG.SHORTCUT clear is identical to c22d206 over the identity check's 20,000 cycles.
+The function check (``make function`` on the working tree, c22d206 with the new bench)
+gave SIGNOFF PARTIAL with lock, design, bench, coverage and mutants passing: lines 460
+of 462, branches 292 of 295, mutants 30 of 30 (28 by the main bench alone), control 20 of
+20.
+
+What failed or is left
+----------------------
+
+- Depths 2 and 3 miss 0.8 in the workload, and depth 4 for fixed pairs below the root two
+  records apart (0.7817): a FIFO of depth d holds d - 1 records in steady flow, so such a
+  pair's two ties come in one cycle and its lower node's wait is not covered. Both stand
+  in signoff/pending.
+- At depth 2 the pair at the root and level 2 one record apart now costs six cycles where
+  it cost five (0.7808 to 0.7484): the root's reads go first, while the lower tie's record
+  is the next one the root needs. Serving the lower tie first there would give five,
+  still above the four that 0.8 allows, so the order is the same at every depth.
+- With a tie on every record of a run that wins alone, levels 2 and 3 in turn (``+period=2
+  +distance=1``), the unit gives 0.4444 records a cycle at depths 3 and 6, 0.5000 at 4 and
+  0.4000 at 2, the same as on f3097e0 at depths 2, 4 and 6 (depth 3 was not run there).
+- Revision B's bench (its tree from ``make revb_tree``, depth 6): workload with the bit
+  off and on 0.8094, ties 971 resolver calls saved, portwait and random pass.
+
+Flow changes for the second attempt at SS
+-----------------------------------------
+
+Commit 728ed36 adds, after each routed SLVT stage's rounds on one path an endpoint, rounds
+over up to 200 paths an endpoint within 5 ps (run 036's trial 2), and drops the two skew
+rounds, which lost 6.8 ps in run 033.
+
+Revision A again
+----------------
+
+A clean clone of c22d206 runs ``make final`` at 14 threads from 03:40 UTC on 2026-12-27,
+with build/ linked to an empty folder.
+
+.. code-block:: text
+
+   1_2_yosys   61,591 cells, 11,661.0 um2 with the macros (run 033: 62,644, 11,821.5)
+   2_1         Outline: cells 9283.7 um2 with scan flops, macros 3370.8 um2,
+               core 175.500 x 140.400 um (51.4%, aspect 1.250)

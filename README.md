@@ -16,87 +16,52 @@ along the north edge. `doc/floorplan.rst` has the placement by unit.
 
 ## Status
 
-**Neither revision is signed off.** Both sign-offs are SIGNOFF OPEN with 900 MHz at SS
-the open item (revision A -62.2 ps, revision B -43.0 ps), and throughput with ties misses
-0.8 at FIFO_DEPTH 2 (the delivered depth, 6, meets it).
+**Neither revision is signed off, and neither is laid out from the current RTL.**
+Commits 203d6e1 and c22d206 changed the RTL of the frozen design for pairs of ties within
+one slot group (below), so revision A is built again from a clean clone of c22d206 (run
+037, in progress at 14 threads), and revision B's ECO then runs again on its result. The
+layouts of runs 033 and 035 are of the RTL before that change (commit f3097e0). Their
+sign-offs were SIGNOFF OPEN with 900 MHz at SS the open item (revision A -62.2 ps, revision
+B -43.0 ps), and their figures in the table below stand until run 037 and its revision B
+replace them.
 
-Commit f3097e0 changed the RTL, the synthesis script and the constraints of the frozen
-design at once, for three faults:
+Throughput with ties meets 0.8 records a cycle at FIFO_DEPTH 4, 5 and 6 in the workload run,
+and the delivered depth is 6. It misses at depths 2 and 3 (0.7564 and 0.7974), and at depth
+4 fixed pairs of ties below the root two records apart give 0.7817; these stand in
+signoff/pending.
 
-- A tie within one slot group could wait behind output reads that were late only because
-  of the tie before it. With a lone winning run and each tie against a random run of its
-  slot group, the unit gave 0.7847 records a cycle at FIFO_DEPTH 6, below the required
-  0.8. A refused output read now holds the root's next push, and the bench's new tie
-  phase gives 0.8094 at FIFO_DEPTH 2 and 6 (`make bench_depths`).
-- Every clock gate's test pin was on test_mode, so in capture every gate was open and no
-  enable was tested. SE is now on scan_en, and our scan capture check
-  (`scripts/scan_capture_sim.sh`) judges the enables on the stitched netlist.
-- The macro's slow and fast timing was its typical view stretched by 10%. Its SS and FF
-  views are now the typical view scaled like the kit's own flop (1.4418 at SS, 0.7471 at
-  FF, `make macro_views`), with the 10% derate on top. Every timing figure that rests on
-  the macro's view is an estimate.
+A pair of ties within one group on a winning run's path, the upper one at the root and the
+lower one a few records later, used to cost the output five cycles at the delivered depth
+(0.7831 records a cycle for a pair in every 16 records, 0.7752 in the workload's new
+phase at five records apart). The lower node runs ahead of the root and raises its tie
+first, the refused output reads held the root as full, and a held root could not raise its
+own tie until those reads had gone. Now the output's hold stops only the root's pushes, the
+root's tie reads go ahead of every other tie's at the key port, and the tie arbiter serves
+the node nearest the root first, so such a pair costs four cycles at FIFO_DEPTH 5 and 6
+(`make bench_depths`, `make bench_pairs`; run 037 has the figures at every depth). The
+two-cycle bound on an output read and the four cycles from the root's decision to a slot's
+release are unchanged.
 
-Two ties of one slot group open at the same time on the path of a run that wins alone
-cost the output four cycles at FIFO_DEPTH 4 to 6, but five or six at depths 2 and 3, where
-the FIFOs hold no record ahead of the tied nodes. The workload run's phase of such pairs
-gives 0.7759 records a cycle at FIFO_DEPTH 2, below the required 0.8, and 0.8219 at 6
-(`make bench_depths`; fixed pairs in `make bench_pairs`). Under the two-cycle bound on an
-output read's wait, no order of the key port's reads brings such a pair down to four
-cycles (run 034 has the reasoning and three changes tried on copies of the RTL), so the
-RTL is unchanged and the miss at depth 2 stands in signoff/pending. The delivered depth
-is 6.
+For the second attempt at 900 MHz at SS, each routed SLVT stage now adds rounds over up to
+200 paths an endpoint (run 036's trial: -42.1 to -31.8 ps on run 033's final database), and
+the two clock-skew rounds, which lost slack in run 033, are no longer made
+(`flow/scripts/eco_skew.tcl` stays in the tree, and `make final` at commit 5e24b7f runs
+it).
 
-Revision A was built again from a clean clone of f3097e0 at 14 threads (run 033). Its
-sign-off then found what the new clock-gate wiring and the new layout had left, and three
-routed stages were added, each a scripted stage of `make final`:
-
-- 5_9_ports (`flow/scripts/eco_test_ports.tcl`): the pclk scan chain ended on a
-  synchronizer's first stage, four input ports met logic without a buffer, and hold missed
-  by 16.1 ps in shift (scan_en into the APB flops) and by 8.1 ps at FF in func (key macro
-  write data). The shift constraints also applied the clock crossings' 1.111 ns bound to
-  scan_en's paths; they are now bounded to the 10 ns shift cycle from the port.
-- 5_11_port_clock (`flow/scripts/eco_port_clock.tcl`): slot group 0's 361 write-side port
-  registers, behind one inferred clock gate, came up to 87.9 ps before the mean clock
-  arrival at SS (the limit is 55.5 ps); two buffers after that gate bring them to 50.8 ps.
-  The same routing took again the signal nets of nine M3 markers that sign-off confirmed.
-- 5_12_markers: the marker repair again, for one V3 cut-spacing marker that the port-clock
-  stage's routing left. Routed again without a keep-out, the net took its vias to the same
-  place; with keep-outs over the marker's places (d787e26) its third round cleared it.
-
-The sign-off of the final database (commit 99b17fa) is SIGNOFF OPEN: its setup at SS in
-func misses by 62.2 ps (the pending row), and every other check passes (routing, crossings,
-electrical, clocks, hold in both modes at every corner, lvs, drc, ir, power, gatesim, equiv,
-bench, mutants, faults). The worst path was -55.8 ps on a key
-macro's tie answer before the port-clock stage; that stage moved accept_run[3:0], which
-share the delayed gate, about 40 ps later, and the worst path now starts there. The key
-macro's read is 345.7 ps at SS with the scaled view. This is the first attempt on the
-scaled view, and the miss stands in signoff/pending with its figures and cause. The record
-of run 033 has every stage and sign-off, and `make views_a` wrote revision A's views from
-the final database. Trials on a copy of that database (run 036) point to a second attempt
-without a rebuild from synthesis: the flow's SLVT stage run again gives -42.1 ps, a swap
-over many paths an endpoint -31.8 ps, and the two halves of the tie loop around each key
-read clock then sum to +3.5 to +53.5 ps, so a read-clock move after such a swap may close
-the rest (for group 0's lane 0 the move must fall within 3.6 ps). That attempt, and
-revision B's ECO again on its result, are not made yet.
-
-Revision B's ECO ran on run 033's final database (run 035): 584 instances added and 48
-moved, 632 of at most 800. Its routing left 23 markers (3 shorts between nets); the marker
-repair's third round cleared the shorts, and a second repair stage in scope signal (commit
-0fe976a) routed net23406 again with a keep-out over its spacing and end-of-line marker
-against VSS, which every round had left and the first sign-off confirmed. The sign-off of
-the final database (commit 49cfeec) is SIGNOFF OPEN: setup at SS misses by 43.0 ps on a key
-macro's tie answer, as in revision A (revision B keeps revision A's clock tree), and every
-other check that applies passes, routing, LVS and DRC among them. Our own checks on it
-pass (idle power 7.9%, SLVT 28.5%, scan shift and capture, identity with f3097e0 with the
-bit clear), and `make views_b` wrote its views.
+Revision A's earlier repairs are in run 033's record: the hold on a refused output read, SE
+of every clock gate on scan_en, the macro's SS and FF views scaled from its typical one, and
+the routed stages 5_9_ports, 5_11_port_clock and 5_12_markers. Revision B's ECO, its marker
+repair and the signal-rule stage are in run 035's record.
 
 ## RTL
 
-The RTL was frozen at commit 2ef1baf, and commit f3097e0 changed it for the repairs above:
-`rtl/msu_output.sv` (the hold on a refused read), `rtl/msu_clock_gate.sv` and
-`rtl/msu_sram.sv` (SE on scan_en) and their wiring in `rtl/firenze_msu.sv`. The identity
-check now compares against f3097e0, and revision B with CONFIG.SHORTCUT clear matches it
-cycle for cycle (20,000 cycles). Synthesized as `make` does it (run 033, f3097e0):
+The RTL was frozen at commit 2ef1baf. Commit f3097e0 changed it for the repairs of run 033,
+and commits 203d6e1 and c22d206 for the pairs of ties: `rtl/msu_output.sv` (the hold as a
+port of its own), `rtl/msu_node.sv` (the root's pushes held, not its tie request),
+`rtl/msu_tie_arbiter.sv` (fixed order, the root's flag), `rtl/msu_resolver.sv` and
+`rtl/msu_keyport.sv` (the root's reads first) and their wiring in `rtl/firenze_msu.sv`. The
+identity check compares against c22d206. Synthesized as `make` does it (run 033, f3097e0;
+run 037's figures replace these when it reaches them):
 
 | item | value |
 |---|---|
@@ -135,9 +100,9 @@ since the kit gives the macro a typical view only.
 | power at full load | | 79.1 mW (macros at the specification's 2.0 mW estimate) | 79.2 mW (the same estimate) |
 | static IR drop | within 3% per rail | VDD 2.42% (16.9 mV), VSS 2.83% (19.8 mV) | VDD 2.42% (16.9 mV), VSS 2.83% (19.8 mV) |
 | throughput, no ties | one record a cycle | 1.0 (bench_rate_noties) | 1.0 with the bit off and on |
-| throughput, ties | at least 0.8 below one tie in 32 decisions, at every FIFO_DEPTH from 2 to 6 | 0.8094 at FIFO_DEPTH 6 (tie shares 0.0296 to 0.0304); **not met at FIFO_DEPTH 2**: the tie-pair phase gives 0.7759 (0.8219 at 6), pending | 0.8094 with the bit off and on (sign-off's bench); the tie-pair phase 0.8219 with the bit off and on (`make revb_probe`) |
+| throughput, ties | at least 0.8 below one tie in 32 decisions, at every FIFO_DEPTH from 2 to 6 | current RTL (c22d206, `make bench_depths`): 0.8094 at FIFO_DEPTH 4, 5 and 6 (tie shares 0.0292 to 0.0304); **not met at 2 and 3** (0.7564, 0.7974), and fixed pairs below the root give 0.7817 at 4, pending. Run 033's RTL gave 0.7752 at 6 in the workload's new pair phases | run 035's RTL: 0.8094 with the bit off and on in sign-off's bench at the time, which had no phase of pairs at the root and below |
 | resolver calls saved | | | 971 in the ties run (FIGURE shortcut_calls_saved) |
-| slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design; exact edges checked in the portwait run | as revision A |
+| slot release | within 5 cycles of the root decision | 2 nominal, 4 at most by design (an output read of age 2 goes first); exact edges checked in the portwait run | as revision A |
 | full scan | every flop but the four reset-synchronizer flops | 16 chains, 12,703 scan flops; shift and capture pass on the final netlist; no chain ends on a synchronizer's first stage (sign-off crossings) | 16 chains, 12,705 scan flops (the two new flops on existing chains); shift and capture pass on the final netlist |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, setup at SS open (99b17fa) | SIGNOFF OPEN, setup at SS open (49cfeec) |
 
@@ -154,8 +119,9 @@ at 14 threads with an empty HOME, beside revision B's stages and sign-off):
 It runs the reference model's self-test, the test of the marker repair's reader, `signoff
 run` on the lock, design, bench, coverage and mutant checks, the probe bench on RTL
 (clock-gate activity, counter wrap, a STATUS write meeting a drop), the bench's workload
-and portwait runs at FIFO_DEPTH 2 and 6 (`make bench_depths`, which fails below 0.8
-records a cycle with ties unless signoff/pending lists that depth), the port-level cycle-identity check against commit f3097e0,
+and portwait runs at every FIFO_DEPTH from 2 to 6 (`make bench_depths`, which fails below
+0.8 records a cycle with ties unless signoff/pending lists that depth), the port-level
+cycle-identity check against commit c22d206,
 synthesis through placement, `signoff run --early` on the placed database, and our
 placement and floorplan checks.
 
@@ -163,8 +129,7 @@ placement and floorplan checks.
 (runs up to 030 ran at 8) and up to 31 GB of memory at 8 threads. On the machine of run 031
 the flow up to detailed routing took 1 h 56 min (1 h 8 min of it in global routing with
 its repair), and the ECOs on the routed database are a stage of their own (`make eco`: SLVT
-swap, the key read-clock move, a second SLVT swap, then the skew ECO in two rounds; each
-clock move routes again; then the test-port and hold stage, the marker repair, which
+swap, the key read-clock move, which routes again, a second SLVT swap; then the test-port and hold stage, the marker repair, which
 routes again the nets of shorts and cut rule markers, the port-clock stage and the marker
 repair once more). On run 033's machine at 14 threads the ECOs after the first routing took
 nearly 6 hours with their extractions, most of it in their routing; `make clock_eco` stops after the read-clock move. `make signoff` then runs the whole
@@ -181,7 +146,7 @@ signoff` has run through on it. Single stages:
 `make clock_report` (insertion delay and skew, `CLOCK_STAGE=4_cts` or `6_final`),
 `make routed_picture`, `make placement_picture` (cells by unit and the worst setup path)
 `make depths` (synthesis at each accepted FIFO depth) and `make bench_pairs` (the bench's
-fixed pairs of open ties at FIFO_DEPTH 2, 3, 4 and 6). `make views_a` writes the
+fixed pairs of open ties at every FIFO_DEPTH from 2 to 6). `make views_a` writes the
 hand-off views of revision A (GDS, netlists, LEF abstract, Liberty and SPEF at SS, TT and
 FF, SDC by mode) to `build/views/revA`. `make revb_tree` applies the revision B patches in
 `eco/` to a copy of the frozen sources in `build/revb/tree`. Everything is built under
