@@ -44,7 +44,7 @@ $(REVB_RESULTS)/reva_final.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc
 
 # The ECO and its incremental routing, then revision A's SLVT swap on the paths that the
 # extraction shows failing (a swap keeps footprint and pins, so the wires stay), within 34%
-# of the cells, below the specification's 35%. The swap's result is the routed database
+# of the cells, below the specification's 35%, with its rounds over many paths an endpoint. The swap's result is the routed database
 # that the flow's finish stages start from. Those read the SDC beside it, which is revision
 # B's flow constraints (with the two-cycle paths from CONFIG.SHORTCUT): with revision A's
 # there, the finish report read -51.9 ps at SS on such a path (run 029).
@@ -78,7 +78,8 @@ $(REVB_RESULTS)/5_route.odb: $(REVB_RESULTS)/5_5_revb_rules.odb flow/scripts/eco
 	cp $(REVB_FLOW_SDC) $(REVB_RESULTS)/5_route.sdc
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_revb_extract
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slvt.tcl RUN_LOG_NAME_STEM=5_6_revb_slvt \
-	  ECO_SLVT_OUTPUT=5_6_revb_slvt.odb ECO_SWAP_SHARE=$(REVB_SWAP_SHARE)
+	  ECO_SLVT_OUTPUT=5_6_revb_slvt.odb ECO_SWAP_SHARE=$(REVB_SWAP_SHARE) \
+	  ECO_SWAP_PATHS=$(ECO_SWAP_PATHS) ECO_SWAP_PATHS_MARGIN=$(ECO_SWAP_PATHS_MARGIN)
 	cp $(REVB_RESULTS)/5_6_revb_slvt.odb $(REVB_RESULTS)/5_route.odb
 
 # fill, final report, netlist and parasitics, then the merged GDS, as the flow's finish makes them
