@@ -531,15 +531,22 @@ module firenze_msu_tb;
   // offered one cycle later in each trial. The other flag must clear. The flag of
   // the drop reads 0 while the drop came first and 1 from the trial where the two
   // meet on. firenze_msu_probe_tb finds that trial from the flag registers.
+  //
+  // The sweep runs twice for each kind. The write reaches clk through a synchronizer
+  // whose latency steps by one cycle as pclk drifts against clk (about once in 11 us),
+  // and a step that falls on the meeting trial skips it. The second sweep starts about
+  // 5 us later, so at most one of the two meets such a step.
   task automatic status_race_sweep();
     bit [31:0] value;
     bit        flag;
     bit        seen [2];
     bit        previous;
+    int        kind;
     int        other;
     longint    at;
 
-    for (int kind = STATUS_OVERFLOW; kind <= STATUS_MALFORMED; kind++) begin
+    for (int sweep = 0; sweep < 2 * (STATUS_MALFORMED - STATUS_OVERFLOW + 1); sweep++) begin
+      kind = STATUS_OVERFLOW + sweep / 2;
       other = kind == STATUS_OVERFLOW ? STATUS_MALFORMED : STATUS_OVERFLOW;
       seen = '{1'b0, 1'b0};
       previous = 1'b0;
