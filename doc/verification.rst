@@ -337,8 +337,7 @@ Results
 -------
 
 From the CI function check (``signoff run --only lock,design,bench,coverage,mutants``)
-on the RTL of commit c22d206 with the bench of the commit that follows it, in the working
-tree (run 037's notes):
+in ``make ci`` on a clean clone of commit 6d1551b (RTL of c22d206):
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +435,8 @@ timing check runs.
    * - check
      - command
      - seen failing on
-   * - ports cycle for cycle equal to the first RTL revision with the same-group tie
-       repair (commit f3097e0), 20,000 cycles of traffic, counter reads and
+   * - ports cycle for cycle equal to the first RTL revision with the repair of tie
+       pairs (commit c22d206), 20,000 cycles of traffic, counter reads and
        backpressure
      - ``make identity``
      - a key-port priority changed in a copy (the planted fault keyport_priority)

@@ -66,10 +66,15 @@ bench_depths``). Every bench run passes at depth 6 (portwait 0.8407 with its exa
 edges), the identity check against c22d206 passes, and the planted key-port fault
 fails it (``IDENTITY FAIL: ports differ``). Revision B's tree (``make revb_tree``) with
 CONFIG.SHORTCUT clear is identical to c22d206 over the identity check's 20,000 cycles.
-The function check (``make function`` on the working tree, c22d206 with the new bench)
-gave SIGNOFF PARTIAL with lock, design, bench, coverage and mutants passing: lines 460
-of 462, branches 292 of 295, mutants 30 of 30 (28 by the main bench alone), control 20 of
-20.
+``make ci`` on a clean clone of 6d1551b with an empty HOME passed in 42 minutes: the
+function check with design, bench, coverage and mutants passing (lines 460 of 462,
+branches 292 of 295, mutants 30 of 30 with 28 by the main bench alone, control 20 of
+20), the probe bench, bench_depths at every depth with depths 2 and 3 open as pending,
+identity, placement and the early sign-off. Before 6d1551b the probe bench's errors run
+failed on the new timing: no STATUS race trial put a malformed drop in the clear's cycle,
+because the write's synchronizer latency stepped by one cycle between the two trials
+around the meeting point (drop minus clear -1, then +1). The sweep now runs twice for
+each kind.
 
 What failed or is left
 ----------------------
@@ -99,7 +104,16 @@ Revision A again
 ----------------
 
 A clean clone of c22d206 runs ``make final`` at 14 threads from 03:40 UTC on 2026-12-27,
-with build/ linked to an empty folder.
+with build/ linked to an empty folder. During placement the clone was pulled to 4bdbcc2
+for the read-clock stage's rule of one gate a tree net (the routed stages read their
+scripts when they start). That pull also brought commit 9beeed9's change to a comment in
+rtl/msu_keyport.sv, and the file's date was set back to 03:35, before synthesis, so that
+make does not synthesize again for a change that leaves the design as it is.
+
+``make revb_trial`` on this run's placed database (3_place.odb, ideal clocks) found every
+object that revision B's ECO edits in the new netlist: 574 instances added and 54 moved,
+628 of at most 800. It then stopped, as on any unrouted database, because the wire-end
+step needs a gcell grid (FLW-0814).
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 # Marker repair on a routed database, in both revisions: the markers that the last
 # routing left, mended.
 #
-#   MARKERS_INPUT    database in RESULTS_DIR (revision A: 5_8_skew.odb; B: 5_5_revb.odb)
+#   MARKERS_INPUT    database in RESULTS_DIR (revision A: 5_9_ports.odb; B: 5_5_revb.odb)
 #   MARKERS_SDC      its constraints in RESULTS_DIR
 #   MARKERS_REPORTS  router reports in REPORTS_DIR, newest routing first; the first that
 #                    exists is read (a clock ECO that moved nothing writes none)

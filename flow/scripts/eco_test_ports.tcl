@@ -1,4 +1,4 @@
-# Test-port and hold ECO on the routed database, after the skew rounds and before the
+# Test-port and hold ECO on the routed database, after the second SLVT swap and before the
 # marker repair: scan chain ends, port buffers and hold, as sign-off judges them.
 #
 # - Scan chain ends. A chain must not end on a synchronizer's first stage (sign-off's

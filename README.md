@@ -111,8 +111,8 @@ flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (40 minutes on a clean clone of 0fe976a
-at 14 threads with an empty HOME, beside revision B's stages and sign-off):
+The test command, which CI runs on every landing (42 minutes on a clean clone of 6d1551b
+at 14 threads with an empty HOME, beside revision A's layout):
 
     make ci
 
