@@ -473,9 +473,9 @@ on that path and a cost of L cycles a tie the rate is 1 / (1 + 4pL). At p just u
 1/32 this gives 0.89 for ties across groups (L = 1) and 0.80 for ties within a group
 (L = 2), which is why a tie may cost no more than two cycles. With runs that win in
 turn the upper nodes have idle cycles and FIFO entries to absorb a stall, and only ties
-at the root cost output cycles. Pairs of open ties within one group that come in one
-cycle cost 2.5 to 3 cycles a tie at FIFO_DEPTH 2 and 3 (msu_keyport), which gives 0.75
-to 0.78 at that tie share and misses the requirement there.
+at the root cost output cycles. Pairs of open ties within one group whose two ties are
+raised in one cycle cost 2.5 to 3 cycles a tie at FIFO_DEPTH 2 to 4 (msu_keyport), which
+gives 0.75 to 0.78 at that tie share and misses the requirement there.
 
 Credits. The loop of a run that wins alone is 13 cycles with a writer that answers a
 credit in four, and 15 with the longest wait at the key port, against the sixteen

@@ -60,17 +60,16 @@ and commits 203d6e1 and c22d206 for the pairs of ties: `rtl/msu_output.sv` (the 
 port of its own), `rtl/msu_node.sv` (the root's pushes held, not its tie request),
 `rtl/msu_tie_arbiter.sv` (fixed order, the root's flag), `rtl/msu_resolver.sv` and
 `rtl/msu_keyport.sv` (the root's reads first) and their wiring in `rtl/firenze_msu.sv`. The
-identity check compares against c22d206. Synthesized as `make` does it (run 033, f3097e0;
-run 037's figures replace these when it reaches them):
+identity check compares against c22d206. Synthesized as `make` does it (run 037, c22d206):
 
 | item | value |
 |---|---|
-| standard cells at synthesis | 8,450.7 um2 (62,644 cells), 9,445.3 um2 with scan flops |
+| standard cells at synthesis | 8,290.2 um2 (61,591 cells), 9,283.7 um2 with scan flops (run 033, f3097e0: 8,450.7 um2, 62,644 cells) |
 | macros | 3,370.8 um2 (12 x 8.36 x 33.6 um) |
-| core at 52% and 1.25:1 | 175.500 x 140.400 um, (2.160, 2.160) to (177.660, 142.560) |
+| core, 1.25:1 | 175.500 x 140.400 um, (2.160, 2.160) to (177.660, 142.560), 51.4% from the synthesized area with scan flops |
 | die | 179.820 x 144.720 um |
 
-The outline is the one that runs 015 to 032 were built from.
+The outline is the one that runs 015 to 033 were built from.
 
 ## Targets and results
 
