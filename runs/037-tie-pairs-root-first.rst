@@ -100,13 +100,54 @@ Commit 728ed36 adds, after each routed SLVT stage's rounds on one path an endpoi
 over up to 200 paths an endpoint within 5 ps (run 036's trial 2), and drops the two skew
 rounds, which lost 6.8 ps in run 033.
 
+The read-clock move's estimate
+------------------------------
+
+Commit 4bdbcc2 let a tree net take at most one moved read gate, since run 033's stage had
+put seven of its eight gates on delaynet_25_clk. Extractions of run 033's databases before
+and after that stage (5_4_eco.odb and 5_5_clock.odb, in a scratch folder) give the gain at
+each read gate's output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read gate
+     - new tap
+     - stage's estimate
+     - extracted gain
+     - placement parasitics, all eight moved
+   * - group 0, lanes 0 to 3
+     - delaynet_25_clk
+     - 32.6, 28.2, 25.7, 21.2 ps
+     - 11.7, 12.7, 17.1, 16.7 ps
+     - -2.5, 3.4, 16.0, 13.3 ps
+   * - group 1, lanes 0, 1, 3
+     - delaynet_25_clk
+     - 32.0, 37.4, 23.7 ps
+     - 12.5, 22.5, 17.6 ps
+     - -0.4, 32.5, 15.4 ps
+   * - group 1, lane 2
+     - delaynet_24_clk
+     - 42.5 ps
+     - 62.4 ps
+     - 76.2 ps
+
+The shared net gave less than each estimate, and the lone move more. An estimate from
+placement parasitics with the other moves in place came closer (8 ps off on average,
+against 14), but run on the database before the move it found a gain of 5 ps or more for
+two gates only, where the extraction shows 12 to 62 ps for all eight, so it would have
+moved two gates instead of eight. With one gate a net, the other gates go to lower taps
+or stay, and a lone move can overshoot the request half by 20 ps, as group 1 lane 2's did.
+Neither change was shown to do better than run 033's stage, which took the worst slack from
+-61.4 to -49.0 ps, so the stage is as it was in run 033 again (commit after 4bdbcc2).
+
 Revision A again
 ----------------
 
 A clean clone of c22d206 runs ``make final`` at 14 threads from 03:40 UTC on 2026-12-27,
-with build/ linked to an empty folder. During placement the clone was pulled to 4bdbcc2
-for the read-clock stage's rule of one gate a tree net (the routed stages read their
-scripts when they start). That pull also brought commit 9beeed9's change to a comment in
+with build/ linked to an empty folder. During placement the clone was pulled to 4bdbcc2,
+and later to the commit that takes that rule back (the routed stages read their scripts
+when they start). That pull also brought commit 9beeed9's change to a comment in
 rtl/msu_keyport.sv, and the file's date was set back to 03:35, before synthesis, so that
 make does not synthesize again for a change that leaves the design as it is.
 

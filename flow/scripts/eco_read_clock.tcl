@@ -12,11 +12,6 @@
 # must leave the request half at least ECO_READ_CLOCK_MARGIN or at least what the answer half
 # keeps.
 #
-# A tree net takes at most one moved gate, because each estimate counts only its own gate's
-# wire and not the load that other moved gates add to the same net. In run 033 seven of the
-# eight gates went to delaynet_25_clk, and group 1 lane 0's gained about 20 ps of the 32
-# estimated.
-#
 # Only clock wires change: no cell is added or moved. The touched clock nets are routed again
 # (global route, then detailed route). The stage runs after the SLVT ECO, whose swaps keep
 # every wire, on the parasitics extracted before it: before the swaps the request half of
@@ -37,18 +32,8 @@ set margin $::env(ECO_READ_CLOCK_MARGIN)
 
 source [file join [file dirname [info script]] clock_queries.tcl]
 
-proc report_loop {tag} {
-  foreach macro [get_cells {group*.lane*.u_key.u_macro}] {
-    set name [get_full_name $macro]
-    puts [format "%s %s: request %.1f ps, answer %.1f ps" $tag $name \
-      [worst_ps -to [get_pins [list $name/raddr_in* $name/ren_in]]] \
-      [worst_ps -through [get_pins $name/rdata_out*]]]
-  }
-}
-
 clock_edit_begin
 set touched [dict create]
-set taken [dict create]
 set moves 0
 foreach macro [get_cells {group*.lane*.u_key.u_macro}] {
   set name [get_full_name $macro]
@@ -88,9 +73,6 @@ foreach macro [get_cells {group*.lane*.u_key.u_macro}] {
     if {$request - $gain < $floor} {
       break
     }
-    if {[dict exists $taken [$net getName]]} {
-      continue
-    }
     if {abs($gain - $split) < abs($best_gain - $split)} {
       set best_net $net
       set best_gain $gain
@@ -104,7 +86,6 @@ foreach macro [get_cells {group*.lane*.u_key.u_macro}] {
     [[$clock_pin getNet] getName] [$best_net getName] $best_gain]
   dict set touched [$clock_pin getNet] 1
   dict set touched $best_net 1
-  dict set taken [$best_net getName] 1
   $clock_pin disconnect
   $clock_pin connect $best_net
   incr moves
