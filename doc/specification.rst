@@ -317,7 +317,7 @@ msu_tie_arbiter and msu_resolver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The arbiter gives waiting nodes to free resolvers in a fixed order, the node
-nearest the root first (the root, then n3, n2 and n1, each level in node order),
+nearest the root first (the root, then n3, n2 and n1, each level from its highest node number down),
 and never gives a node that a resolver already serves. A tie nearer the root holds
 up records that the root needs sooner, so with two ties raised in one cycle the
 upper one's record is not kept waiting behind the lower one's. The root's tie

@@ -139,14 +139,14 @@ two gates only, where the extraction shows 12 to 62 ps for all eight, so it woul
 moved two gates instead of eight. With one gate a net, the other gates go to lower taps
 or stay, and a lone move can overshoot the request half by 20 ps, as group 1 lane 2's did.
 Neither change was shown to do better than run 033's stage, which took the worst slack from
--61.4 to -49.0 ps, so the stage is as it was in run 033 again (commit after 4bdbcc2).
+-61.4 to -49.0 ps, so the stage is as it was in run 033 again (e45ee0a).
 
 Revision A again
 ----------------
 
 A clean clone of c22d206 runs ``make final`` at 14 threads from 03:40 UTC on 2026-12-27,
 with build/ linked to an empty folder. During placement the clone was pulled to 4bdbcc2,
-and later to the commit that takes that rule back (the routed stages read their scripts
+and later to e45ee0a, which takes that rule back (the routed stages read their scripts
 when they start). That pull also brought commit 9beeed9's change to a comment in
 rtl/msu_keyport.sv, and the file's date was set back to 03:35, before synthesis, so that
 make does not synthesize again for a change that leaves the design as it is.
