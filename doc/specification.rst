@@ -316,15 +316,16 @@ The TIES counter counts resolver answers (``count_tie`` is the resolvers'
 msu_tie_arbiter and msu_resolver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The arbiter gives waiting nodes to free resolvers in a fixed order, the node
-nearest the root first (the root, then n3, n2 and n1, each level from its highest node number down),
-and never gives a node that a resolver already serves. A tie nearer the root holds
-up records that the root needs sooner, so with two ties raised in one cycle the
-upper one's record is not kept waiting behind the lower one's. The root's tie
-always goes to resolver 0 when it is free. The arbiter marks it (``root``), and
-the resolver that serves it marks every key read of that tie ``urgent``. For every node it prepares, from the head slots, which key groups a new tie
-would read and at which addresses, so that the fixed order only carries these along
-to the resolver and the key port. A resolver takes a new tie in the cycle it is given (``start``), so in the
+The arbiter gives waiting nodes to free resolvers in a fixed order, the node nearest
+the root first (the root, then n3, n2 and n1, each level from its highest node number
+down), and never gives a node that a resolver already serves. A tie nearer the root
+holds up records that the root needs sooner, so with two ties raised in one cycle the
+upper one's record is not kept waiting behind the lower one's. The root's tie always
+goes to resolver 0 when it is free. The arbiter marks it (``root``), and the resolver
+that serves it marks every key read of that tie ``urgent``. For every node it
+prepares, from the head slots, which key groups a new tie would read and at which
+addresses, so that the fixed order only carries these along to the resolver and the
+key port. A resolver takes a new tie in the cycle it is given (``start``), so in the
 tie cycle the resolver already asks its key ports for the next edge. Slot a is the
 left head, slot b the right.
 
