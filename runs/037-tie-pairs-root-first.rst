@@ -161,3 +161,55 @@ step needs a gcell grid (FLW-0814).
    1_2_yosys   61,591 cells, 11,661.0 um2 with the macros (run 033: 62,644, 11,821.5)
    2_1         Outline: cells 9283.7 um2 with scan flops, macros 3370.8 um2,
                core 175.500 x 140.400 um (51.4%, aspect 1.250)
+   3_5         10 min 27 s; worst slack max -218.7 before place_repair.tcl, -32.4 after it
+               (run 033: -213.3, -22.2)
+   4_1_cts     51 min 28 s (beside a CI run); 784, 792 and 799 hold buffers in its last rounds
+   4_1_cts     worst slack max -81.1   worst slack min -89.0   (before repair)
+   4_1_cts     worst slack max -73.9   worst slack min -16.7   (run 033: -47.5, -0.6)
+   5_1_grt     worst slack max -93.4   worst slack min -12.7   (before repair; run 033: -68.0)
+   5_1_grt     51 min 37 s; worst slack max -108.7, worst slack min 1.5 (run 033: -77.1, 10.9)
+   5_1_grt     no overflow on any layer; 631,689 um of wire (run 033: 647,147)
+   5_2_route   [INFO DRT-0199] Number of violations = 18663, 2260, 1435, 32, 13, 13, 0
+               elapsed 1:23:45, peak 30184128 KB
+   5_4_eco     Extracted, slow: setup -104.4 ps, TNS -170898.4 ps, hold -25.5 ps
+               (run 033: -66.3, -50141.5, -2.7)
+   5_4_eco     Extracted, fast: setup 248.0 ps, TNS 0.0 ps, hold -23.4 ps
+   5_4_eco     SLVT swap pass 1: 13730 cells on failing paths, 1411 swapped, SLVT 20996 of
+               79422 cells (26.4%); Round 1, slow: setup -102.5 ps
+   5_4_eco     Round 6, slow: setup -93.4 ps, TNS -118451.5 ps (run 033: -61.4, -31989.0)
+   5_4_eco     SLVT swap pass 1: 3182 cells on failing paths, 208 swapped, SLVT 21820 of
+               79422 cells (27.5%)
+   5_4_eco     Round 1 of 200 paths an endpoint, slow: setup -90.4 ps, TNS -104353.3 ps
+   5_4_eco     Round 2 of 200 paths an endpoint, slow: setup -90.0 ps, TNS -99817.0 ps
+   5_4_eco     Round 6 of 200 paths an endpoint, slow: setup -90.2 ps, TNS -100227.0 ps,
+               hold -25.5 ps; SLVT 22183 of 79422 cells (27.9%); 07:19 to 08:24
+
+The routed database starts 38 ps worse than run 033's at SS. Every failing endpoint in the
+extraction (a scratch STA session on 5_route.odb with its SPEF, slow corner) is reached
+from the read data of a lane 0 key macro, the one that holds key words 0 and 1, through the
+resolver's compare and the answer into the nodes' FIFOs and head registers. The worst:
+
+.. code-block:: text
+
+   Startpoint: group[1].lane[0].u_key.u_macro
+   Endpoint: n1[0].u_node.head_l[4]_reg
+    60.64  315.25 ^ clkbuf_leaf_11_clk/Y (BUFx24_ASAP7_75t_SL)
+    50.90  366.16 ^ group[1].lane[0].u_key.u_gate_read.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+   345.73  713.70 ^ group[1].lane[0].u_key.u_macro/rdata_out[33] (fakeregfile_128x64)
+    82.82 1130.63 ^ _071734_/Y (OAI22x1_ASAP7_75t_SL)
+     4.84 1421.45 ^ n1[0].u_node.head_l[4]_reg/CLK (SDFHx1_ASAP7_75t_SL)
+          -104.43   slack (VIOLATED)
+
+The arbiter and key-port changes are not on this path, and up to the first extraction the
+flow is run 033's, so the difference lies in how the new netlist was placed and its tree
+built. That was not examined further.
+
+The rounds over 200 paths an endpoint gained 3.2 ps here (-93.4 to -90.2 ps), where run
+036's trial on run 033's final database gained 10.3 ps; from their third round on they
+swapped 10 to 56 cells a round and the worst slack stayed at -90.2 ps. The hold figures
+are the flow's, with both corners in one session.
+
+The run was stopped at 08:25, when make began the read-clock stage (5_5), so that the
+session ends between stages: 5_4_eco.odb is written, and ``make final`` in the same clone
+and folder resumes at 5_5. Revision B, the sign-offs, our own checks and the views are
+not made.

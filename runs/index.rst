@@ -434,12 +434,12 @@ figure. Utilization counts standard cells, taps and macros against the core.
      - \-
    * - :doc:`037-tie-pairs-root-first`
      - 2026-12-27
-     - c22d206 (RTL), 728ed36 (flow)
-     - in progress (see the record)
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - c22d206 (RTL), e45ee0a (flow, pulled during placement)
+     - first routed SLVT stage (5_4); stopped before 5_5
+     - -90.2 ps (extracted, after 5_4); -104.4 ps before it
+     - -100.23 ns
+     - -25.5 ps (flow, both corners in one session)
+     - 0
+     - 0 (router)
      - 11,661.0 um2 at synthesis, with the macros
      - 51.4% at the floorplan

@@ -19,11 +19,15 @@ along the north edge. `doc/floorplan.rst` has the placement by unit.
 **Neither revision is signed off, and neither is laid out from the current RTL.**
 Commits 203d6e1 and c22d206 changed the RTL of the frozen design for pairs of ties within
 one slot group (below), so revision A is built again from a clean clone of c22d206 (run
-037, in progress at 14 threads), and revision B's ECO then runs again on its result. The
-layouts of runs 033 and 035 are of the RTL before that change (commit f3097e0). Their
-sign-offs were SIGNOFF OPEN with 900 MHz at SS the open item (revision A -62.2 ps, revision
-B -43.0 ps), and their figures in the table below stand until run 037 and its revision B
-replace them.
+037), and revision B's ECO then runs again on its result. Run 037 is routed with no
+router markers, and its extraction after routing reads -104.4 ps at SS, 38 ps worse than run
+033's at the same point, on a lane 0 key macro's tie answer. Its first SLVT stage (5_4)
+brought that to -90.2 ps, and the run stops there, before the read-clock stage. The ECO
+stages after it, the finish, revision B, both sign-offs, our own checks and the views are
+not made yet. The layouts of runs 033 and 035 are of the RTL before the change
+(commit f3097e0). Their sign-offs were SIGNOFF OPEN with 900 MHz at SS the open item
+(revision A -62.2 ps, revision B -43.0 ps), and their figures in the table below stand until
+run 037 and its revision B replace them.
 
 Throughput with ties meets 0.8 records a cycle at FIFO_DEPTH 4, 5 and 6 in the workload run,
 and the delivered depth is 6. It misses at depths 2 and 3 (0.7564 and 0.7974), and at depth
@@ -43,7 +47,8 @@ two-cycle bound on an output read and the four cycles from the root's decision t
 release are unchanged.
 
 For the second attempt at 900 MHz at SS, each routed SLVT stage now adds rounds over up to
-200 paths an endpoint (run 036's trial: -42.1 to -31.8 ps on run 033's final database), and
+200 paths an endpoint (run 036's trial: -42.1 to -31.8 ps on run 033's final database; run
+037's first stage: -93.4 to -90.2 ps), and
 the two clock-skew rounds, which lost slack in run 033, are no longer made
 (`flow/scripts/eco_skew.tcl` stays in the tree, and `make final` at commit 5e24b7f runs
 it).
@@ -110,7 +115,7 @@ flat-timing script runs.
 
 ## Using the repository
 
-The test command, which CI runs on every landing (42 minutes on a clean clone of 6d1551b
+The test command, which CI runs on every landing (40 minutes on a clean clone of a2c7fd0
 at 14 threads with an empty HOME, beside revision A's layout):
 
     make ci
