@@ -1,5 +1,5 @@
 037 tie pairs at the root and below, and revision A again
-=======================================================
+=========================================================
 
 Pairs of ties within one slot group on a winning run's path missed 0.8 records a cycle at
 the delivered FIFO_DEPTH 6 when the upper tie was at the root and the lower one a few
