@@ -209,7 +209,7 @@ The rounds over 200 paths an endpoint gained 3.2 ps here (-93.4 to -90.2 ps), wh
 swapped 10 to 56 cells a round and the worst slack stayed at -90.2 ps. The hold figures
 are the flow's, with both corners in one session.
 
-The run was stopped at 08:25, when make began the read-clock stage (5_5), so that the
-session ends between stages: 5_4_eco.odb is written, and ``make final`` in the same clone
-and folder resumes at 5_5. Revision B, the sign-offs, our own checks and the views are
+The run was stopped at 08:25, when make began the read-clock stage (5_5), so that it ends
+between stages: 5_4_eco.odb is written, and ``make final`` in the same clone and folder
+resumes at 5_5. Revision B, the sign-offs, our own checks and the views are
 not made.
